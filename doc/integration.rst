@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. integration.rst : lane tile boundary, floorplan and hand-off notes
+.. ===========================================================================
+
+=============================================
+Fruiteater-TMC integration notes
+=============================================
+
+1. Lane tile boundary
+=====================
+
+The lane tile ``tmc_tile`` is hardened once and placed 12 times in
+``tmc_top``. Every tile input and output is registered inside the tile,
+except the SRAM read data, which the tile's window register takes directly
+from the SRAM pins. The tile does not know its lane number; the top adds it
+to the muon word.
+
+1.1 Tile ports
+--------------
+
+The tile ports are listed below, with S = ``STUBS_PER_STATION`` and slot
+*m* = S * station + stub (0 to 4S - 1). "Pin cycle" is the cycle of the
+crossing in which the value is on the tile pin, in the crossing numbering
+of the interface document (cycle 0 is the crossing's first track word at
+the top's ports).
+
+==================  ===  =======  ===============================================================
+Port                Dir  Width    Function and pin cycle
+==================  ===  =======  ===============================================================
+``clk``             in   1        core clock
+``rst_n``           in   1        synchronized core reset, active low, taken synchronously
+``scan_en``         in   1        scan shift enable
+``scan_in``         in   2        scan chain inputs
+``scan_out``        out  2        scan chain outputs
+``xing_sof``        in   1        crossing strobe, pin cycle 1 of every crossing once locked
+``trk_valid``       in   1        track *t* valid, pin cycle 1 + t
+``trk_data``        in   96       track word *t*, pin cycle 1 + t
+``stb_valid``       in   8        stub word *i* accepted by this lane, i = 2 * station + word
+``stb_data``        in   256      stub word *i* in bits 32i+31 to 32i: phi, eta, cycle, word
+``win_ce``          out  1        SRAM chip enable
+``win_we``          out  1        SRAM write enable
+``win_addr``        out  8        SRAM address
+``win_wdata``       out  128      SRAM write data
+``win_rdata``       in   128      SRAM read data
+``par_wr``          in   1        parameter write strobe for this tile
+``par_addr``        in   5        parameter address
+``par_wdata``       in   32       parameter data
+``par_rdata``       out  128      window register, for table read-back
+``dup_owned``       out  4S       slot *m* held and owned by a survivor, pin cycle 34
+``dup_id``          out  24S      slot *m* stub identifier in bits 6m+5 to 6m, pin cycle 34
+``dup_quality``     out  36S      slot *m* owner quality in bits 9m+8 to 9m, pin cycle 34
+``dup_cancel``      in   4S       cancel the owner of slot *m*, pin cycle 34
+``cand_count``      out  5        survivors after cancellation, pin cycle 36
+``cand_first``      in   5        first output slot (24 means none), pin cycle 37
+``cand_valid``      out  1        a muon word in this slot, pin cycles 40 to 63
+``cand_data``       out  64       muon word without lane number, zero when not valid
+==================  ===  =======  ===============================================================
+
+A stub word on the ports in cycle *a* is on the tile pins in cycle a + 4
+(port register, accept bits, two broadcast stages). The stubs of crossing
+*n* are therefore on the tile pins in cycles -22 to 3 of crossing *n*. The
+32-bit broadcast form holds ``phi`` in bits 13 to 0, ``eta`` in bits 25 to
+14, the arrival cycle in bits 30 to 26 and the word in bit 31. The stub
+identifier is bits 31 to 26.
+
+Slot *i* of a crossing's output is on the tile pins in cycle 40 + i. The
+top ORs the 12 tiles' words, adds the lane number of the tile whose
+``cand_valid`` is high, and registers the result, which is at the ports in
+cycle 41 + i.
+
+1.2 Parameter bus
+-----------------
+
+The top writes at most one parameter per cycle. A write on the pins in
+cycle *c* is registered by the tile at the end of cycle *c*. The tile's
+parameter addresses are given below.
+
+=======  ===========================================================
+Address  Register
+=======  ===========================================================
+0-3      ``KPHI[s]``, data bits 9 to 0
+4-7      ``KETA[s]``, data bits 9 to 0
+8        ``QMIN``, data bits 8 to 0
+9        ``TQMIN``, data bits 7 to 0
+10       ``LANE_CENTER``, data bits 13 to 0
+16-19    staged table word *j*, bits 32j+31 to 32j
+20       table write of the staged word at address data bits 7 to 0
+21       table read at address data bits 7 to 0
+=======  ===========================================================
+
+After a table read on the pins in cycle *c*, ``par_rdata`` holds the word
+from cycle c + 5 until the tile's next SRAM read. The top sends table
+commands only while the block is idle, so no track read meets them.

@@ -1,0 +1,320 @@
+.. ===========================================================================
+.. spec.rst : specification of the track-to-muon correlator
+.. ===========================================================================
+
+=============================================
+Fruiteater-TMC track-to-muon correlator
+=============================================
+
+1. Description
+==============
+
+Fruiteater-TMC is the track-to-muon correlator of a level-1 muon trigger
+ASIC. It covers the whole detector as 12 lanes of 30 degrees in azimuth. In
+every bunch crossing (26 core cycles at 1.042 GHz) each lane delivers up to
+24 tracks, and four station links deliver the muon stubs of the next
+crossing. Each track is propagated to the four stations, scored against the
+stubs held for its lane, and kept as a muon candidate when its quality is
+high enough. Stubs claimed by two tracks go to the better one, and copies of
+one muon in neighbouring lanes are cancelled. The first 24 surviving muons
+of a crossing leave on one 64-bit stream, each with an isolation sum, at a
+fixed latency of 41 cycles.
+
+The design has two levels. The lane tile ``tmc_tile`` does all the work of
+one lane and is hardened once and placed 12 times. The top ``tmc_top``
+holds the tiles, one 256 x 128 window SRAM (``fakeram_256x128``) for each
+lane, the port registers, the stub distribution, the duplicate
+cancellation, the output stream and the register port.
+
+The ports, word formats and registers are given in the interface document
+(Fruiteater-TMC interface). The bit-exact C++ model in ``model/`` follows
+this specification, and the testbench compares the RTL with it.
+
+2. Parameters and sizes
+=======================
+
+The sizing parameter and the main sizes are given below.
+
+==========================  ======  ===============================================
+Name                        Value   Meaning
+==========================  ======  ===============================================
+``STUBS_PER_STATION`` (S)   3       stub slots per station in each tile (range 2 to 4)
+lanes                       12      tiles, window SRAMs and track ports
+stations                    4       stub links
+tracks per lane             24      per crossing, one per cycle in cycles 0 to 23
+crossing                    26      core cycles
+latency L                   41      cycles from a crossing's cycle 0 to its first muon
+muons per crossing          24      at most
+==========================  ======  ===============================================
+
+``STUBS_PER_STATION`` is set in the package ``tmc_pkg`` and read by both
+levels and by the model.
+
+3. Arithmetic
+=============
+
+All values are two's complement or unsigned integers. The following rules
+hold everywhere, so that the RTL and the model agree bit for bit.
+
+* A product is formed exactly and then shifted right arithmetically, which
+  truncates toward minus infinity. Nothing rounds.
+* A sum is formed exactly and then saturated to its stated width.
+* A magnitude is formed exactly and then saturated to its stated width.
+* ``sat_s(x, n)`` clamps to the signed range of *n* bits, ``sat_u(x, n)``
+  to 0 to 2^n - 1, ``min`` and ``clamp`` are the usual functions.
+* An azimuth is a 14-bit full-circle code. A lane-local azimuth is the
+  difference from the lane centre taken modulo 2^14 and read as a signed
+  14-bit value (``wrap14``). This is the only modular operation.
+
+4. Window table
+===============
+
+Each window SRAM holds the same table of 256 words. The word read for a
+track is at address ``{curv[15:12], eta[11:8]}`` (curvature bin in the
+upper four bits, pseudorapidity bin in the lower four). Each 128-bit word
+holds one 32-bit field for each station *s*, in bits 32s+31 to 32s.
+
+=======  =====  ============  ===================================================
+Bits     Width  Field         Meaning
+=======  =====  ============  ===================================================
+11:0     12     ``off``       signed azimuth offset at the station
+19:12    8      ``hw_phi``    azimuth half-width of the window
+25:20    6      ``hw_eta``    pseudorapidity half-width of the window
+31:26    6      ``rsig``      reciprocal multiple-scattering sigma
+=======  =====  ============  ===================================================
+
+Tables are loaded and read back through the register port while the block
+is idle. The SRAM has a typical timing view only.
+
+5. Processing in a lane tile
+============================
+
+5.1 Track intake
+----------------
+
+A track of lane *k* is taken when its valid bit is high in cycle 0 to 23
+of a locked frame while ``RUN`` is in effect. Its slot *t* is its cycle.
+The tile converts its azimuth to lane-local form once::
+
+    phi_loc = wrap14(phi - LANE_CENTER[k])
+
+5.2 Stubs held for a crossing
+-----------------------------
+
+Lane *k* accepts a stub word when ``RUN`` is in effect and::
+
+    wrap_u14(phi - ACCEPT_LO[k]) <= ACCEPT_WIDTH[k]
+
+where ``wrap_u14`` is the difference modulo 2^14 read as unsigned. The
+accept test is made at the top for every word and lane.
+
+Each tile has S slots per station in each of two banks. The fill bank
+takes the accepted stubs of crossing *n* as they arrive, per station in
+arrival order (word 0 before word 1 within a cycle), until its S slots are
+full. Later stubs of that station and crossing are dropped. Each held stub
+keeps ``phi_loc = wrap14(phi - LANE_CENTER[k])``, ``eta`` and its
+identifier (cycle of arrival 0 to 25, word 0 or 1). Between the last track
+comparison of crossing *n* - 1 and the first of crossing *n*, the active
+bank takes the fill bank and the fill bank starts empty for crossing
+*n* + 1. Every track of crossing *n* is compared with the active bank of
+crossing *n* only.
+
+5.3 Propagation
+---------------
+
+For each station *s* the window word gives ``off``, ``hw_phi``, ``hw_eta``
+and ``rsig``. The predicted position is::
+
+    bend     = (curv * KPHI[s]) >>> 8                (16 x 10 bits)
+    pred_phi = sat_s(phi_loc + bend + off, 16)
+    zterm    = (z0 * KETA[s]) >>> 6                  (10 x 10 bits)
+    pred_eta = sat_s(eta + zterm, 12)
+
+5.4 Stub comparison and score
+-----------------------------
+
+For each held stub *j* of station *s*::
+
+    adphi = sat_u(|stub.phi_loc - pred_phi|, 9)
+    adeta = sat_u(|stub.eta - pred_eta|, 7)
+    in_window = held(j) and adphi <= hw_phi and adeta <= hw_eta
+    cost = sat_u((adphi * rsig) >> 5, 8)             (adphi < 256 in the window)
+
+The best stub of station *s* is the in-window stub of least cost, the
+lowest slot on equal cost. The station term is::
+
+    T[s] = 255 - cost(best)   if station s has an in-window stub (matched)
+    T[s] = 0                  otherwise
+
+5.5 Quality and candidates
+--------------------------
+
+::
+
+    Q = sat_u(T[0] + T[1] + T[2] + T[3], 9)
+
+The track is a candidate when at least one station is matched, ``Q >=
+QMIN`` and ``tq >= TQMIN``. A candidate's matched stubs are the best stubs
+of its matched stations.
+
+5.6 Shared stubs in a lane
+--------------------------
+
+The tile keeps an owner for every held stub of the crossing, in track
+order. A candidate takes each of its matched stubs that has no owner, or
+whose owner's quality is strictly lower than its own. On equal quality the
+earlier track keeps the stub. After the crossing's last track, a candidate
+survives when it owns every stub it matched.
+
+5.7 Duplicates between lanes
+----------------------------
+
+Lanes *k* and (k + 1) mod 12 overlap in azimuth, so both can hold a stub
+and both can produce a muon from it. For each pair of adjacent lanes and
+each station, every held stub of one lane whose owner survived is compared
+with every such stub of the other (S x S comparisons). Two stubs with the
+same identifier make the two owners duplicates. The owner of lower quality
+is cancelled; on equal quality the owner in lane (k + 1) mod 12 is
+cancelled. All 12 pairs decide at once from the survivors of section 5.6,
+so a cancelled candidate still cancels in its other pair. The pair of lanes
+11 and 0 is treated like the others.
+
+5.8 Isolation
+-------------
+
+Each tile keeps a map of its lane's taken tracks for each crossing, in 4
+azimuth columns by 8 pseudorapidity rows. Every taken track adds its coarse
+pT to one bin::
+
+    ptc = pt[15:8]
+    col = clamp((phi_loc >>> 9) + 2, 0, 3)
+    row = clamp((eta >>> 7) + 4, 0, 7)
+    bin[col][row] = sat_u(bin[col][row] + ptc, 8)
+
+The isolation of a surviving candidate is the sum of the bins of the 3 x 3
+block centred on its own bin, counting only bins inside the map, less its
+own coarse pT::
+
+    iso = min(63, sum - ptc)
+
+The sum always includes the candidate's own contribution, so the
+difference is never negative.
+
+5.9 Output order
+----------------
+
+Each tile counts its survivors after cancellation (0 to 24). The top gives
+lane *k* its first output slot, ``first[k] = min(24, sum of the counts of
+lanes 0 to k - 1)``. The tile sends its survivors in track order in slots
+``first[k]`` onward, up to slot 23. Slot *i* is at the ports in cycle
+L + i of the crossing. The top adds the lane number to each muon word.
+
+6. Top functions
+================
+
+``lane_in`` registers the track ports in a band along the north edge and
+keeps the frame: the phase counter, the lock, the ``RUN`` masking and the
+two counters. It sends each tile its track word with a crossing strobe in
+the tile's track-0 cycle.
+
+``stub_rx`` registers the stub links. ``stub_route`` computes the accept
+bits of every word for every lane and broadcasts each word in a 32-bit form
+(``phi`` 14 bits, ``eta`` 12 bits, cycle 5 bits, word 1 bit) over two
+pipeline stages, stations 0 and 1 in the north channel and stations 2 and 3
+in the south channel. Each tile gets the shared words and its own eight
+valid bits.
+
+``dedup`` is one unit for each pair of adjacent lanes, placed between the
+two tiles. Each tile exports, for every slot, whether a survivor owns it,
+the owner's quality and the stub identifier, and receives one cancel bit
+for every slot, the OR of its two pair units.
+
+``mu_out`` registers the survivor counts, returns the first slots, and
+gathers the tiles' muon words through an OR tree into the output register,
+adding the lane number of the tile that drove the word. It holds the muons
+of the frame-locking crossing back.
+
+``cfg_port`` receives the register port on ``cfg_clk``, passes each access
+to the core through a four-phase handshake with two-stage synchronizers in
+both directions, and holds the registers in the core domain. Coefficient,
+threshold and lane-centre writes go to the tiles over the parameter bus;
+table words go to the tiles as four staged 32-bit words and a write or read
+command.
+
+7. Schedule
+===========
+
+The planned schedule is given below. Cycle 0 is the cycle of a crossing's
+first track word at the ports, and track *t* runs *t* cycles later. The
+latency L is 41 and is the same for every crossing.
+
+=======  ===========================================================
+Cycle    Stage
+=======  ===========================================================
+0        lane port register (top)
+1        track input register and SRAM address register (tile)
+2        SRAM clocked at the end of the cycle
+3        SRAM read data into the tile's window register
+4, 5     propagation: products, then sums into the cloned prediction registers
+6        stub comparison against the active bank
+7, 8     score terms, best stub per station
+9        quality, candidate write, ownership update
+32       last track's candidate (9 + 23)
+33       resolution of shared stubs
+34, 35   stub slot export to ``dedup``, cancellation back
+36       survivor count to ``mu_out``
+37       first output slot back to the tile
+38, 39   isolation and muon word in the tile
+40       OR tree and output register
+41       first muon word at the ports
+=======  ===========================================================
+
+The stubs of crossing *n* arrive in cycles -26 to -1. After the port
+register, the accept bits, two broadcast stages and the tile's fill
+register, the last one is in the fill bank at the end of cycle 3. The
+active bank takes the fill bank at the end of cycle 4, after the previous
+crossing's last comparison (cycle 3) and before this crossing's first
+(cycle 6). A stage added on the track path before the comparison therefore
+needs a matching stage on the stub path. The candidate buffer and the pT
+map have three banks, selected by the crossing number modulo 3, so stages
+can be added after cycle 9 without overlap between crossings.
+
+8. Resets, clocks and scan
+==========================
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
+domain. Each is asserted asynchronously and released through a reset
+synchronizer in its domain; the interface document (section 5) gives what
+each does alone. The tiles take the synchronized core reset as a
+synchronous reset. Only the reset synchronizers use asynchronous resets,
+because ASAP7 scan flip-flops have none.
+
+Registers are gated by ICG cells in a wrapper, with the test enable tied to
+``scan_en``. The active stub bank, the fill bank, the candidate banks, the
+pT map banks, the ownership table and the parameters are gated. Every
+register is on a scan chain except the first stages of the synchronizers,
+and each chain stays in one clock domain.
+
+9. Floorplan
+============
+
+The die is a 1.6:1 rectangle with a 70 x 70 um PLL keep-out at the
+southwest corner, free of cells and of routing on M1 to M7. Tiles route
+M1 to M6. The top routes to M7 and carries its power mesh on M8 and M9.
+
+The tiles stand in three rows of four, each with its window SRAM beside it,
+pins facing the tile. The tiles of a pair are mirrored so that their SRAMs
+stand back to back (tile, SRAM, SRAM, tile), and every gap between facing
+macros and every channel is at most 12 um. The north and middle rows start
+at the west edge and the south row east of the keep-out. The strip left at
+the east end of the upper rows holds the stub, register-port and output
+logic. Lanes take grid slots (row, column) in the cycle (0,0) (0,1) (0,2)
+(0,3) (1,3) (2,3) (2,2) (1,2) (1,1) (2,1) (2,0) (1,0), so every pair of
+adjacent lanes stands in neighbouring slots.
+
+Track lanes enter on the north edge, stub links, the register port and the
+scan ports on the east edge, and the muon stream leaves on the south edge
+east of the keep-out. ``clk`` enters beside the keep-out.
+
+The sizes that follow from the first synthesis are derived in the
+floorplan section of the integration notes.
