@@ -91,3 +91,62 @@ Address  Register
 After a table read on the pins in cycle *c*, ``par_rdata`` holds the word
 from cycle c + 5 until the tile's next SRAM read. The top sends table
 commands only while the block is idle, so no track read meets them.
+
+2. Tile port budgets
+====================
+
+The tile is signed off alone, against delays at its pins that count from
+the mean clock arrival at its registers, as the top's port budgets do. Every
+tile port goes straight to or from a register inside the tile, so the tile
+needs only the pin-to-register or register-to-pin part of the 959.6 ps
+cycle. The rest is left to the top, whose wires run across the die between
+the tiles and its own registers in the east strip.
+
+The functional-mode budgets are listed below. The data inputs include
+``rst_n`` and ``scan_in``, but not ``clk`` or ``scan_en``. "Tile share" is
+what remains for the tile's own path after the budget and the 30 ps setup
+uncertainty.
+
+===============================  ===  ========  ========  ==========
+Ports                            Dir  Max (ps)  Min (ps)  Tile share
+===============================  ===  ========  ========  ==========
+``win_rdata``                    in   300       150       630 ps
+every other data input           in   600       0         330 ps
+``win_*``                        out  150       -60       780 ps
+every other output               out  600       0         330 ps
+===============================  ===  ========  ========  ==========
+
+The 600 ps budgets follow from the longest paths of the top. The farthest
+tile stands about 450 um of wire from the east strip, which is estimated at
+225 ps when buffered, at about 50 ps per 100 um at the slow corner. The
+worst input path is the return of the first output slot (``cand_first``),
+where a top register (about 50 ps from clock to output) feeds the prefix sum
+of the 12 survivor counts (about 150 ps) before that wire. With the 5%
+derate it needs about 445 ps, so 600 ps leaves some 150 ps for detours and
+for clock skew between the top's registers and the tile's. The worst output
+path, the muon word through the OR tree and lane encoder into the output
+register, needs less. A tile pin-to-register path holds an input buffer and
+a flip-flop setup, and a register-to-pin path a clock-to-output and an
+output buffer, both about 100 ps, so the tile's 330 ps share has ample
+margin. The pair of budgets on ``dup_*`` and ``dup_cancel`` leaves the
+top's ``tmc_dedup`` unit 270 ps between the pins of two neighbouring tiles
+in the worst case, which covers its identifier and quality comparisons and
+about 50 um of wire on each side. In practice the tiles use far less than
+their share, which leaves the unit most of the cycle.
+
+The window SRAM stands within 12 um of the tile's east edge. Its clock pin
+is on the top's register tree, so it is clocked near the mean arrival. The
+``win_rdata`` maximum is the SRAM's clock-to-output (218 ps in its typical
+view, 240 ps with the 10% derate) plus 30 ps of clock skew and 30 ps of
+wire. The minimum is the early clock-to-output (196 ps) less the skew,
+rounded down to 150 ps. The ``win_*`` output maximum is the SRAM's 50 ps
+setup plus the same skew and 70 ps for the wire and any buffers in the gap.
+The -60 ps minimum makes the tile deliver its SRAM inputs no earlier than
+the SRAM's 50 ps hold plus 10 ps of skew. The hold buffers are thereby
+placed inside the tile, because the gap between tile and SRAM has no room
+for them.
+
+In scan shift mode both clocks run at 10 ns. Every tile port, scan chains
+included, then has 4.0 ns input and output budgets with a minimum of 0, as
+the top's ports have. The top's wire to a tile takes a few hundred
+picoseconds of the remaining 6 ns.

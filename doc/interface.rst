@@ -120,8 +120,10 @@ The first ``trk_sof`` after a core reset locks the frame. From then on the
 frame runs free with a period of 26 cycles, whether or not ``trk_sof`` is
 repeated. A ``trk_sof`` in cycle 0 of the running frame has no effect. A
 ``trk_sof`` in any other cycle is ignored and counted in ``FRAME_ERRORS``.
-Before the frame is locked, track and stub words are ignored and not
-counted.
+The cycle of the locking ``trk_sof`` is cycle 0 of the first crossing, so
+its track words are taken and its stub words belong to the next crossing.
+Before that cycle, track and stub words are ignored and not counted. The
+frame, its lock and ``FRAME_ERRORS`` do not depend on ``RUN``.
 
 The muons of crossing *n* are at the ports in cycles L to L + 23 of
 crossing *n*, where the latency L is 41 cycles. Muon *i* of the crossing
@@ -205,9 +207,11 @@ Coefficient registers are two's complement and read back as written.
 ``RUN`` takes effect at the start of a crossing (cycle 0 of the locked
 frame). Before the frame is locked it takes effect in the next core cycle.
 While ``RUN`` is not in effect, ``trk_valid`` and ``stb_valid`` are
-treated as low. ``IDLE`` is 1 once ``RUN`` has been out of effect for 96
-consecutive core cycles, which is longer than the latency and the stub lead
-together, so no crossing is then in the pipeline.
+treated as low. ``DROP_COUNT`` counts only while ``RUN`` is in effect. ``IDLE`` is 1
+once ``RUN`` has been out of effect for 96 consecutive core cycles, counted
+from the end of a core reset or from the cycle in which ``RUN`` went out of
+effect. That is longer than the latency and the stub lead together, so no
+crossing is then in the pipeline.
 
 4. Requests that meet
 =====================
@@ -248,7 +252,8 @@ through a synchronizer in their own domain. Each can be asserted alone.
 A core reset (``rst_n``) clears every core-domain register: ``CTRL``,
 the counters, the coefficients, the lane and accept registers, the staged
 and read-back table words, the frame lock and every crossing in progress.
-``mu_valid`` is low from the first core cycle of the reset until the
+``mu_valid`` is low from the first core cycle that starts after ``rst_n``
+falls until the
 muons of the first crossing after the next frame lock. The window SRAMs keep
 their contents. The register port keeps running; a request made during the
 reset waits for it to end.
