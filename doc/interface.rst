@@ -94,7 +94,7 @@ Each muon word has the fields below.
 ==========  =====  ================  ==============================================
 Bits        Width  Field             Coding
 ==========  =====  ================  ==============================================
-9:0         10     ``pt``            min(1023, track pt >> 6)
+9:0         10     ``pt``            track pt >> 6 (bits 15 to 6)
 23:10       14     ``phi``           track azimuth as received
 35:24       12     ``eta``           track pseudorapidity as received
 36          1      ``charge``        bit 15 of the track's ``curv``
