@@ -1,0 +1,978 @@
+// ============================================================================
+// tmc_tb.sv : self-checking top-level testbench of the correlator
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tmc_tb;
+
+  // ==========================================================================
+  // Sizes, limits and register map
+  // ==========================================================================
+
+  localparam int LANES        = 12;
+  localparam int CROSSING     = 26;
+  localparam int TRACK_CYCLES = 24;
+
+  localparam int STIM_BITS    = 1685;
+  localparam int EXPECT_BITS  = 65;
+  localparam int OP_BITS      = 52;
+  localparam int META_WORDS   = 7;
+  localparam int MAX_LINES    = 1024;
+  localparam int MAX_OPS      = 4096;
+
+  localparam int ACK_EARLIEST = 2;       // cfg cycles from cfg_req to cfg_ack
+  localparam int ACK_LATEST   = 40;
+  localparam int ACK_WATCHDOG = 64;
+  localparam int POLL_LIMIT   = 64;
+  localparam int IDLE_DELAY   = 96;      // core cycles
+  localparam int REPORT_LIMIT = 8;
+  localparam int ERROR_LIMIT  = 40;
+  localparam int RUN_LIMIT_NS = 2_000_000;
+
+  localparam int CHECK_NONE   = 0;
+  localparam int CHECK_VECTOR = 1;
+  localparam int CHECK_ZERO   = 2;
+
+  localparam logic [15:0] A_ID           = 16'h0000;
+  localparam logic [15:0] A_CTRL         = 16'h0001;
+  localparam logic [15:0] A_STATUS       = 16'h0002;
+  localparam logic [15:0] A_DROP_COUNT   = 16'h0003;
+  localparam logic [15:0] A_FRAME_ERRORS = 16'h0004;
+  localparam logic [15:0] A_STUB_SLOTS   = 16'h0008;
+  localparam logic [15:0] A_TABLE_DATA   = 16'h0010;
+  localparam logic [15:0] A_TABLE_WRITE  = 16'h0014;
+  localparam logic [15:0] A_TABLE_READ   = 16'h0015;
+  localparam logic [15:0] A_TABLE_RDATA  = 16'h0018;
+  localparam logic [15:0] A_KPHI         = 16'h0020;
+  localparam logic [15:0] A_KETA         = 16'h0024;
+  localparam logic [15:0] A_QMIN         = 16'h0028;
+  localparam logic [15:0] A_TQMIN        = 16'h0029;
+  localparam logic [15:0] A_LANE_CENTER  = 16'h0030;
+  localparam logic [15:0] A_ACCEPT_LO    = 16'h0040;
+  localparam logic [15:0] A_ACCEPT_WIDTH = 16'h0050;
+
+  localparam logic [31:0] ID_VALUE       = 32'h544D_4331;
+  localparam logic [31:0] ST_IDLE        = 32'h1;
+  localparam logic [31:0] ST_LOCKED      = 32'h2;
+  localparam logic [31:0] ST_REFUSED     = 32'h4;
+
+  localparam logic [3:0]  OP_WRITE       = 4'd1;
+  localparam logic [3:0]  OP_READ        = 4'd2;
+  localparam logic [3:0]  OP_POLL        = 4'd3;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  period_ns = 0.9596;
+  logic clk       = 1'b0;
+  logic cfg_clk   = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9596;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The odd offset keeps cfg_clk edges away from any fixed phase of clk.
+  // Runs other than workload, reset_cfg and config may shorten the period
+  // to save time; the handshake does not depend on the ratio of the clocks.
+  real  cfg_period_ns = 10.0;
+
+  initial begin
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns)) cfg_period_ns = 10.0;
+    #3.7;
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_period_ns / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period_ns / 2.0);
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle = cycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic          rst_n     = 1'b1;
+  logic          cfg_rst_n = 1'b1;
+  logic          trk_sof   = 1'b0;
+  logic [11:0]   trk_valid = '0;
+  logic [1151:0] trk_data  = '0;
+  logic [7:0]    stb_valid = '0;
+  logic [511:0]  stb_data  = '0;
+  logic          mu_valid;
+  logic [63:0]   mu_data;
+  logic          cfg_req   = 1'b0;
+  logic          cfg_we    = 1'b0;
+  logic [15:0]   cfg_addr  = '0;
+  logic [31:0]   cfg_wdata = '0;
+  logic          cfg_ack;
+  logic [31:0]   cfg_rdata;
+  logic          scan_en   = 1'b0;
+  logic [25:0]   scan_in   = '0;
+  logic [25:0]   scan_out;
+
+  tmc_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .trk_sof   (trk_sof),
+    .trk_valid (trk_valid),
+    .trk_data  (trk_data),
+    .stb_valid (stb_valid),
+    .stb_data  (stb_data),
+    .mu_valid  (mu_valid),
+    .mu_data   (mu_data),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  string test_name = "";
+  int    errors    = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= REPORT_LIMIT) $display("BENCH FAIL %s: %s", test_name, message);
+    if (errors == REPORT_LIMIT + 1) $display("BENCH FAIL %s: further failures not shown", test_name);
+    if (errors >= ERROR_LIMIT) $fatal(1, "%s: %0d failures, run stopped", test_name, errors);
+  endfunction
+
+  initial begin
+    #(RUN_LIMIT_NS * 1.0);
+    $display("BENCH FAIL %s: run watchdog expired at %0.1f ns", test_name, $realtime);
+    $fatal(1, "run watchdog");
+  end
+
+  // ==========================================================================
+  // Test vectors
+  // ==========================================================================
+
+  logic [31:0]            meta     [META_WORDS];
+  logic [OP_BITS-1:0]     ops      [MAX_OPS];
+  logic [STIM_BITS-1:0]   stim     [MAX_LINES];
+  logic [EXPECT_BITS-1:0] expected [MAX_LINES];
+
+  string case_name;
+  int    pre_ops;
+  int    post_ops;
+  int    lines;
+  int    latency;
+  int    case_muons;
+  int    case_crossings;
+  int    stub_slots;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Unread entries keep an all-ones fill, which no valid line can hold in
+  // the expected file (lane 15 does not exist).
+  task automatic load_case(input string name);
+    string base;
+    int    count;
+
+    case_name = name;
+    base = {"tests/cases/", name};
+    foreach (meta[i]) meta[i] = '1;
+    foreach (ops[i]) ops[i] = '1;
+    foreach (stim[i]) stim[i] = '1;
+    foreach (expected[i]) expected[i] = '1;
+
+    if (!file_exists({base, ".meta.hex"}) || !file_exists({base, ".cfg.hex"}) ||
+        !file_exists({base, ".stim.hex"}) || !file_exists({base, ".exp.hex"})) begin
+      $display("BENCH FAIL %s: test vectors %s.{meta,cfg,stim,exp}.hex missing", test_name, base);
+      $fatal(1, "missing test vectors");
+    end
+
+    $readmemh({base, ".meta.hex"}, meta);
+    foreach (meta[i])
+      if (meta[i] === '1) begin
+        $display("BENCH FAIL %s: %s.meta.hex has fewer than %0d words", test_name, base, META_WORDS);
+        $fatal(1, "short meta file");
+      end
+
+    pre_ops        = int'(meta[0]);
+    post_ops       = int'(meta[1]);
+    lines          = int'(meta[2]);
+    latency        = int'(meta[3]);
+    case_muons     = int'(meta[4]);
+    case_crossings = int'(meta[5]);
+    stub_slots     = int'(meta[6]);
+
+    if (pre_ops + post_ops > MAX_OPS || lines < 1 || lines > MAX_LINES) begin
+      $display("BENCH FAIL %s: %s sizes out of range (%0d + %0d ops, %0d lines)",
+               test_name, name, pre_ops, post_ops, lines);
+      $fatal(1, "vector sizes");
+    end
+
+    $readmemh({base, ".cfg.hex"}, ops);
+    $readmemh({base, ".stim.hex"}, stim);
+    $readmemh({base, ".exp.hex"}, expected);
+
+    // Vector consistency
+    for (int i = 0; i < pre_ops + post_ops; i++)
+      if (!(ops[i][51:48] inside {OP_WRITE, OP_READ, OP_POLL}))
+        fail($sformatf("%s.cfg.hex line %0d: missing or unknown operation %h", name, i, ops[i]));
+    if (pre_ops + post_ops < MAX_OPS && ops[pre_ops + post_ops] !== '1)
+      fail($sformatf("%s.cfg.hex holds more than %0d operations", name, pre_ops + post_ops));
+    if (stim[lines - 1] === '1 || expected[lines - 1] === '1)
+      fail($sformatf("%s stimulus or expected file has fewer than %0d lines", name, lines));
+    if (lines < MAX_LINES && (stim[lines] !== '1 || expected[lines] !== '1))
+      fail($sformatf("%s stimulus or expected file has more than %0d lines", name, lines));
+
+    count = 0;
+    for (int j = 0; j < lines; j++) begin
+      if (expected[j][64]) count++;
+      else if (expected[j][63:0] != '0)
+        fail($sformatf("%s.exp.hex line %0d: data without mu_valid", name, j));
+    end
+    if (count != case_muons)
+      fail($sformatf("%s.exp.hex holds %0d muons, meta says %0d", name, count, case_muons));
+
+    $display("%s: case %s, %0d + %0d register operations, %0d lines, %0d muons",
+             test_name, name, pre_ops, post_ops, lines, case_muons);
+  endtask
+
+  // ==========================================================================
+  // Output monitors
+  // ==========================================================================
+
+  bit core_check    = 1'b0;
+  bit stream_active = 1'b0;
+  bit cfg_check     = 1'b0;
+  bit ack_allowed   = 1'b0;
+
+  // Outside a stream of expected lines every muon output must be zero
+  always @(negedge clk) begin
+    if (core_check && !stream_active && (mu_valid !== 1'b0 || mu_data !== '0))
+      fail($sformatf("cycle %0d: muon outside the expected stream (mu_valid %b, mu_data %h)",
+                     cycle, mu_valid, mu_data));
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_check) begin
+      if ($isunknown(cfg_ack))
+        fail($sformatf("cfg_ack unknown at %0.1f ns", $realtime));
+      else if (cfg_ack && !ack_allowed)
+        fail($sformatf("cfg_ack high with no access at %0.1f ns", $realtime));
+      if (cfg_ack !== 1'b1 && cfg_rdata !== '0)
+        fail($sformatf("cfg_rdata %h while cfg_ack is low at %0.1f ns", cfg_rdata, $realtime));
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  realtime cfg_ready_at   = -1.0;
+  longint  last_ack_cycle = 0;
+
+  function automatic string access_kind(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // A single agent drives the port, so its checks exist once in the
+  // compiled bench however many accesses the runs make.
+  bit          access_pending = 1'b0;
+  bit          access_write   = 1'b0;
+  logic [15:0] access_addr    = '0;
+  logic [31:0] access_wdata   = '0;
+  logic [31:0] access_rdata   = '0;
+  bit          access_check   = 1'b0;
+  logic [31:0] access_mask    = '0;
+  logic [31:0] access_want    = '0;
+  string       access_what    = "";
+  int          access_count   = 0;
+  int          access_cycles  = 0;
+
+  always begin : register_agent
+    int waited;
+
+    wait (access_pending);
+
+    // Back-to-back accesses start at the edge that saw cfg_ack fall
+    if ($realtime != cfg_ready_at) @(negedge cfg_clk);
+    cfg_we      = access_write;
+    cfg_addr    = access_addr;
+    cfg_wdata   = access_wdata;
+    cfg_req     = 1'b1;
+    ack_allowed = 1'b1;
+
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > ACK_WATCHDOG) begin
+        $display("BENCH FAIL %s: no cfg_ack within %0d cfg cycles (%s %h)",
+                 test_name, ACK_WATCHDOG, access_kind(access_write), access_addr);
+        $fatal(1, "register port watchdog");
+      end
+    end while (cfg_ack !== 1'b1);
+    last_ack_cycle = cycle;
+    access_rdata   = cfg_rdata;
+    access_cycles += waited;
+
+    if (waited < ACK_EARLIEST || waited > ACK_LATEST)
+      fail($sformatf("cfg_ack %0d cfg cycles after cfg_req (%s %h)",
+                     waited, access_kind(access_write), access_addr));
+    if (access_write && cfg_rdata !== '0)
+      fail($sformatf("cfg_rdata %h on a write to %h", cfg_rdata, access_addr));
+    if (access_check && (cfg_rdata & access_mask) !== access_want)
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h",
+                     access_what, access_addr, cfg_rdata, access_want, access_mask));
+
+    cfg_req   = 1'b0;
+    cfg_we    = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > ACK_WATCHDOG) begin
+        $display("BENCH FAIL %s: cfg_ack still high %0d cfg cycles after cfg_req fell (%h)",
+                 test_name, ACK_WATCHDOG, access_addr);
+        $fatal(1, "register port watchdog");
+      end
+    end while (cfg_ack !== 1'b0);
+    if (waited > ACK_LATEST)
+      fail($sformatf("cfg_ack fell %0d cfg cycles after cfg_req (%h)", waited, access_addr));
+
+    ack_allowed    = 1'b0;
+    cfg_ready_at   = $realtime;
+    access_count++;
+    access_cycles += waited;
+    access_pending = 1'b0;
+  end
+
+  task automatic cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    access_write   = write;
+    access_addr    = addr;
+    access_wdata   = wdata;
+    access_check   = 1'b0;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    rdata = access_rdata;
+  endtask
+
+  task automatic check_masked(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                              input string what);
+    access_write   = 1'b0;
+    access_addr    = addr;
+    access_wdata   = '0;
+    access_check   = 1'b1;
+    access_mask    = mask;
+    access_want    = want;
+    access_what    = what;
+    access_pending = 1'b1;
+    wait (!access_pending);
+  endtask
+
+  task automatic cfg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic cfg_read(input logic [15:0] addr, output logic [31:0] data);
+    cfg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic check_reg(input logic [15:0] addr, input logic [31:0] want, input string what);
+    check_masked(addr, '1, want, what);
+  endtask
+
+  task automatic poll_reg(input logic [15:0] addr, input logic [31:0] mask, input string what);
+    logic [31:0] got;
+    int          reads;
+    reads = 0;
+    do begin
+      cfg_read(addr, got);
+      reads++;
+      if (reads > POLL_LIMIT) begin
+        $display("BENCH FAIL %s: %s: register %h never showed %h in %0d reads (last %h)",
+                 test_name, what, addr, mask, POLL_LIMIT, got);
+        $fatal(1, "poll limit");
+      end
+    end while ((got & mask) !== mask);
+  endtask
+
+  task automatic run_ops(input int first, input int count);
+    logic [3:0]  op;
+    logic [15:0] addr;
+    logic [31:0] data;
+    for (int i = first; i < first + count; i++) begin
+      {op, addr, data} = ops[i];
+      case (op)
+        OP_WRITE: cfg_write(addr, data);
+        OP_READ:  check_reg(addr, data, $sformatf("%s operation %0d", case_name, i));
+        OP_POLL:  poll_reg(addr, data, $sformatf("%s operation %0d", case_name, i));
+        default:  fail($sformatf("%s operation %0d: unknown code %h", case_name, i, op));
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Core ports
+  // ==========================================================================
+
+  int     stream_index    = -1;
+  int     muons_expected  = 0;
+  int     muons_seen      = 0;
+  bit     seen_valid [MAX_LINES];
+  longint lock_cycle      = -1;
+
+  function automatic void apply_line(input logic [STIM_BITS-1:0] line);
+    trk_sof   = line[1684];
+    trk_valid = line[1683:1672];
+    stb_valid = line[1671:1664];
+    trk_data  = line[1663:512];
+    stb_data  = line[511:0];
+  endfunction
+
+  function automatic void apply_idle();
+    apply_line('0);
+  endfunction
+
+  function automatic int frame_phase();
+    return int'((cycle - lock_cycle) % longint'(CROSSING));
+  endfunction
+
+  function automatic void compare_line(input int j);
+    logic [EXPECT_BITS-1:0] got;
+    got = {mu_valid, mu_data};
+    if (got !== expected[j])
+      fail($sformatf("%s line %0d (cycle %0d): expected %h_%h, got %b_%h",
+                     case_name, j, cycle, expected[j][64], expected[j][63:0], mu_valid, mu_data));
+    if (expected[j][64]) muons_expected++;
+    if (mu_valid === 1'b1) begin
+      muons_seen++;
+      seen_valid[j] = 1'b1;
+    end
+  endfunction
+
+  function automatic void compare_zero(input string where);
+    if (mu_valid !== 1'b0 || mu_data !== '0)
+      fail($sformatf("%s (cycle %0d): expected no muon, got %b_%h", where, cycle, mu_valid, mu_data));
+  endfunction
+
+  // Line j is driven in cycle j and the outputs of cycle j are compared
+  // with it. Both happen at the falling edge, clear of the sampling edge.
+  task automatic stream_line(input int j, input int check);
+    @(negedge clk);
+    case (check)
+      CHECK_VECTOR: compare_line(j);
+      CHECK_ZERO:   compare_zero($sformatf("%s line %0d", case_name, j));
+      default: ;
+    endcase
+    apply_line(stim[j]);
+    stream_index = j;
+  endtask
+
+  task automatic run_stream();
+    foreach (seen_valid[j]) seen_valid[j] = 1'b0;
+    stream_index = -1;
+    @(posedge clk);
+    stream_active = 1'b1;
+    for (int j = 0; j < lines; j++) stream_line(j, CHECK_VECTOR);
+    @(negedge clk);
+    compare_zero($sformatf("%s after the last line", case_name));
+    apply_idle();
+    @(posedge clk);
+    stream_active = 1'b0;
+  endtask
+
+  // Crossing n starts at line first_sof + 26n. Its first muon is searched
+  // from cycle L - 2 on, which is still within the gap after the previous
+  // crossing's 24 slots.
+  task automatic analyse_stream(input bit figures);
+    int first_sof;
+    int crossings;
+    int lat_min;
+    int lat_max;
+    int tracks_max;
+    int want_first;
+    int got_first;
+    int tracks;
+
+    first_sof = -1;
+    for (int j = 0; j < lines && first_sof < 0; j++)
+      if (stim[j][1684]) first_sof = j;
+    if (first_sof < 0) begin
+      fail($sformatf("%s has no trk_sof", case_name));
+      return;
+    end
+
+    crossings  = 0;
+    lat_min    = 1 << 30;
+    lat_max    = -1;
+    tracks_max = 0;
+
+    for (int start = first_sof; start < lines; start += CROSSING) begin
+      tracks = 0;
+      for (int j = start; j < start + TRACK_CYCLES && j < lines; j++)
+        tracks += $countones(stim[j][1683:1672]);
+      if (tracks > tracks_max) tracks_max = tracks;
+
+      want_first = -1;
+      got_first  = -1;
+      for (int j = start + latency - 2; j < start + latency + TRACK_CYCLES && j < lines; j++) begin
+        if (want_first < 0 && expected[j][64]) want_first = j;
+        if (got_first < 0 && seen_valid[j]) got_first = j;
+      end
+
+      if (want_first >= 0) begin
+        crossings++;
+        if (want_first != start + latency)
+          fail($sformatf("%s crossing at line %0d: first expected muon at line %0d, not at latency %0d",
+                         case_name, start, want_first, latency));
+      end
+      if (got_first >= 0) begin
+        if (got_first - start < lat_min) lat_min = got_first - start;
+        if (got_first - start > lat_max) lat_max = got_first - start;
+        if (got_first - start != latency)
+          fail($sformatf("%s crossing at line %0d: first muon after %0d cycles, latency is %0d",
+                         case_name, start, got_first - start, latency));
+      end else if (want_first >= 0) begin
+        fail($sformatf("%s crossing at line %0d: no muon seen", case_name, start));
+      end
+    end
+
+    if (crossings != case_crossings)
+      fail($sformatf("%s.exp.hex has muons in %0d crossings, meta says %0d", case_name, crossings, case_crossings));
+
+    if (figures) begin
+      if (lat_max < 0) begin
+        fail($sformatf("%s: no crossing sent a muon, latency not measured", case_name));
+        return;
+      end
+      $display("FIGURE latency_cycles %0d", lat_max);
+      $display("FIGURE latency_spread_cycles %0d", lat_max - lat_min);
+      $display("FIGURE tracks_per_crossing %0d", tracks_max);
+      $display("FIGURE muons %0d", muons_seen);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic reset_all();
+    #1.3;
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        core_check = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge cfg_clk);
+        cfg_check = 1'b1;
+      end
+    join
+    repeat (2) @(posedge cfg_clk);
+    #2.1 cfg_rst_n = 1'b1;
+    @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b1;
+    lock_cycle = -1;
+  endtask
+
+  task automatic pulse_core_reset(input int hold);
+    @(posedge clk);
+    #(0.2 * period_ns) rst_n = 1'b0;
+    repeat (hold) @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b1;
+    lock_cycle = -1;
+  endtask
+
+  // One register of each kind, at scattered indices, stands for its group
+  // because every access costs about 80 core cycles.
+  logic [15:0] param_addr  [$] = '{A_KPHI + 16'd1, A_KETA + 16'd2, A_QMIN, A_TQMIN, A_LANE_CENTER + 16'd5,
+                                   A_ACCEPT_LO + 16'd11, A_ACCEPT_WIDTH};
+  int          param_width [$] = '{10, 10, 9, 8, 14, 14, 14};
+
+  task automatic check_core_reset_values(input string what);
+    check_reg(A_CTRL, 32'h0, what);
+    check_masked(A_STATUS, ST_LOCKED, 32'h0, what);
+    check_reg(A_DROP_COUNT, 32'h0, what);
+    check_reg(A_FRAME_ERRORS, 32'h0, what);
+    foreach (param_addr[i]) check_reg(param_addr[i], 32'h0, what);
+    check_reg(A_TABLE_DATA, 32'h0, what);
+    check_reg(A_TABLE_RDATA + 16'd3, 32'h0, what);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_case(input bit figures);
+    run_ops(0, pre_ops);
+    run_stream();
+    analyse_stream(figures);
+    run_ops(pre_ops, post_ops);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // ------------------------------------------------------------------------
+
+  task automatic test_reset_core();
+    int cut;
+    int count;
+
+    load_case("workload");
+    run_ops(0, pre_ops);
+
+    // Cut in the middle of the expected muons, so some are cut off
+    cut   = -1;
+    count = 0;
+    for (int j = 0; j < lines && cut < 0; j++) begin
+      if (expected[j][64]) count++;
+      if (count > case_muons / 2) cut = j;
+    end
+    if (cut < 0 || cut + 10 >= lines) begin
+      fail("workload has too few muons to cut the stream");
+      return;
+    end
+
+    foreach (seen_valid[j]) seen_valid[j] = 1'b0;
+    @(posedge clk);
+    stream_active = 1'b1;
+    for (int j = 0; j <= cut; j++) stream_line(j, CHECK_VECTOR);
+
+    // Traffic goes on while rst_n is low and stops when it rises
+    @(posedge clk);
+    #(0.2 * period_ns) rst_n = 1'b0;
+    stream_line(cut + 1, CHECK_NONE);
+    for (int j = cut + 2; j < cut + 8; j++) stream_line(j, CHECK_ZERO);
+    @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b1;
+    apply_idle();
+    stream_active = 1'b0;
+    lock_cycle    = -1;
+    $display("%s: rst_n low in lines %0d to %0d of workload", test_name, cut + 1, cut + 7);
+
+    // This access reaches the core while its reset synchronizer releases
+    @(posedge cfg_clk);
+    check_core_reset_values("after core reset");
+
+    load_case("restart");
+    run_case(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register port reset in mid-traffic
+  // ------------------------------------------------------------------------
+
+  // The host drops cfg_req with the reset and repeats the access after it
+  task automatic cfg_reset_during_read(input bit after_ack);
+    int waited;
+
+    @(negedge cfg_clk);
+    cfg_we      = 1'b0;
+    cfg_addr    = A_ID;
+    cfg_req     = 1'b1;
+    ack_allowed = 1'b1;
+    if (after_ack) begin
+      waited = 0;
+      do begin
+        @(negedge cfg_clk);
+        waited++;
+        if (waited > ACK_WATCHDOG) begin
+          $display("BENCH FAIL %s: no cfg_ack within %0d cfg cycles (read %h)", test_name, ACK_WATCHDOG, A_ID);
+          $fatal(1, "register port watchdog");
+        end
+      end while (cfg_ack !== 1'b1);
+      if (cfg_rdata !== ID_VALUE) fail($sformatf("ID reads %h before the cfg reset", cfg_rdata));
+    end else begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b0) fail("cfg_ack one cycle after cfg_req");
+    end
+
+    @(posedge cfg_clk);
+    #3.3;
+    cfg_rst_n   = 1'b0;
+    cfg_req     = 1'b0;
+    cfg_addr    = '0;
+    cfg_check   = 1'b0;
+    ack_allowed = 1'b0;
+    if (after_ack) $display("%s: cfg_rst_n low from line %0d of workload, after cfg_ack", test_name, stream_index);
+    else           $display("%s: cfg_rst_n low from line %0d of workload, before cfg_ack", test_name, stream_index);
+
+    // cfg_ack and cfg_rdata are checked low from the next cfg cycle on
+    @(posedge cfg_clk);
+    cfg_check = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    #6.1 cfg_rst_n = 1'b1;
+
+    @(posedge cfg_clk);
+    cfg_ready_at = -1.0;
+    check_reg(A_ID, ID_VALUE, "first access after cfg reset");
+  endtask
+
+  task automatic cfg_reset_in_stream();
+    wait (stream_index >= lines / 5);
+    cfg_reset_during_read(1'b1);
+    cfg_reset_during_read(1'b0);
+    check_masked(A_STATUS, ST_IDLE | ST_LOCKED, ST_LOCKED, "running after cfg reset");
+    check_masked(A_CTRL, 32'h1, 32'h1, "running after cfg reset");
+  endtask
+
+  task automatic test_reset_cfg();
+    load_case("workload");
+    run_ops(0, pre_ops);
+    fork
+      run_stream();
+      cfg_reset_in_stream();
+    join
+    analyse_stream(1'b0);
+    run_ops(pre_ops, post_ops);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register rules
+  // ------------------------------------------------------------------------
+
+  function automatic logic [31:0] pattern(input int seed);
+    logic [31:0] x;
+    x = 32'h9E37_79B9 * 32'(seed + 1);
+    return x ^ (x >> 13) ^ 32'h5A00_0000;
+  endfunction
+
+  function automatic logic [31:0] width_mask(input int width);
+    return (32'h1 << width) - 32'h1;
+  endfunction
+
+  task automatic drive_cycle(input logic sof, input logic [11:0] valid);
+    @(negedge clk);
+    trk_sof   = sof;
+    trk_valid = valid;
+  endtask
+
+  task automatic wait_phase(input int phase);
+    do @(negedge clk); while (frame_phase() != phase);
+  endtask
+
+  task automatic expect_refused(input logic [15:0] addr, input logic [31:0] data, input string what);
+    cfg_write(addr, data);
+    check_reg(A_STATUS, ST_LOCKED | ST_REFUSED, what);
+    cfg_write(A_STATUS, ST_REFUSED);
+    check_reg(A_STATUS, ST_LOCKED, {what, ", REFUSED cleared"});
+  endtask
+
+  task automatic test_config();
+    logic [127:0] word_a;
+    logic [127:0] word_b;
+    logic [31:0]  word_c;
+    logic [7:0]   addr_a;
+    logic [7:0]   addr_b;
+    logic [15:0]  unlisted [$];
+    logic [31:0]  got;
+    longint       stop_cycle;
+    longint       effect_cycle;
+    int           reads;
+
+    load_case("restart");
+
+    // Identity and reset values
+    check_reg(A_ID, ID_VALUE, "ID");
+    poll_reg(A_STATUS, ST_IDLE, "IDLE after reset");
+    check_reg(A_STATUS, ST_IDLE, "STATUS after reset");
+    check_reg(A_STUB_SLOTS, 32'(stub_slots), "STUB_SLOTS");
+    check_reg(A_CTRL, 32'h0, "reset value");
+    check_reg(A_DROP_COUNT, 32'h0, "reset value");
+    check_reg(A_FRAME_ERRORS, 32'h0, "reset value");
+    check_reg(A_TABLE_DATA + 16'd1, 32'h0, "reset value");
+    check_reg(A_TABLE_RDATA + 16'd2, 32'h0, "reset value");
+
+    // Read-only registers ignore writes
+    cfg_write(A_ID, ~ID_VALUE);
+    cfg_write(A_STUB_SLOTS, 32'hFFFF_FFFF);
+    cfg_write(A_TABLE_RDATA, 32'hFFFF_FFFF);
+    cfg_write(A_STATUS, ST_IDLE | ST_LOCKED);
+    check_reg(A_ID, ID_VALUE, "ID after a write");
+    check_reg(A_STUB_SLOTS, 32'(stub_slots), "STUB_SLOTS after a write");
+    check_reg(A_TABLE_RDATA, 32'h0, "TABLE_RDATA0 after a write");
+    check_reg(A_STATUS, ST_IDLE, "STATUS after a write");
+
+    // Unlisted addresses, including aliases of CTRL and ID in the upper bits
+    cfg_write(16'h8001, 32'hFFFF_FFFF);
+    cfg_write(16'h0101, 32'hFFFF_FFFF);
+    cfg_write(16'h002A, 32'hFFFF_FFFF);
+    unlisted = '{16'h0009, 16'h001C, 16'h002A, 16'h005C, 16'h8000};
+    foreach (unlisted[i]) check_reg(unlisted[i], 32'h0, "unlisted address");
+    check_reg(A_CTRL, 32'h0, "CTRL after unlisted writes");
+
+    // Parameters while stopped and idle, with the bits above each width set
+    foreach (param_addr[i]) cfg_write(param_addr[i], pattern(i) | ~width_mask(param_width[i]));
+    foreach (param_addr[i]) check_reg(param_addr[i], pattern(i) & width_mask(param_width[i]), "parameter write while idle");
+
+    // Window table through the staged word
+    word_a = {pattern(100), pattern(101), pattern(102), pattern(103)};
+    word_b = {pattern(200), pattern(201), pattern(202), pattern(203)};
+    word_c = pattern(300);
+    addr_a = 8'h5A;
+    addr_b = 8'hA5;
+    for (int j = 0; j < 4; j++) cfg_write(A_TABLE_DATA + 16'(j), word_a[32*j +: 32]);
+    cfg_write(A_TABLE_WRITE, {24'h0, addr_a});
+    for (int j = 0; j < 4; j++) cfg_write(A_TABLE_DATA + 16'(j), word_b[32*j +: 32]);
+    cfg_write(A_TABLE_WRITE, {24'hFFFF_FF, addr_b});
+    check_reg(A_TABLE_DATA + 16'd2, word_b[95:64], "TABLE_DATA2");
+    cfg_write(A_TABLE_READ, {24'h0, addr_a});
+    for (int j = 0; j < 4; j++) check_reg(A_TABLE_RDATA + 16'(j), word_a[32*j +: 32], "TABLE_READ of word A");
+    cfg_write(A_TABLE_READ, {24'hFFFF_FF, addr_b});
+    check_reg(A_TABLE_RDATA, word_b[31:0], "TABLE_READ of word B");
+    check_reg(A_TABLE_RDATA + 16'd3, word_b[127:96], "TABLE_READ of word B");
+    check_reg(A_STATUS, ST_IDLE, "STATUS after idle writes");
+
+    // Run before the frame is locked takes effect at once
+    cfg_write(A_CTRL, 32'hFFFF_FFFF);
+    check_reg(A_CTRL, 32'h1, "CTRL run");
+    check_reg(A_STATUS, 32'h0, "STATUS running, not locked");
+
+    // Lock the frame
+    @(negedge clk);
+    trk_sof    = 1'b1;
+    lock_cycle = cycle;
+    @(negedge clk);
+    trk_sof    = 1'b0;
+    check_reg(A_STATUS, ST_LOCKED, "STATUS locked");
+
+    // Five late track words, two misplaced trk_sof and one in cycle 0
+    wait_phase(24);
+    trk_valid = 12'b1000_0010_0001;
+    drive_cycle(1'b0, 12'b0000_1000_1000);
+    drive_cycle(1'b0, 12'h000);
+    wait_phase(5);
+    trk_sof = 1'b1;
+    drive_cycle(1'b0, 12'h000);
+    wait_phase(17);
+    trk_sof = 1'b1;
+    drive_cycle(1'b0, 12'h000);
+    wait_phase(0);
+    trk_sof = 1'b1;
+    drive_cycle(1'b0, 12'h000);
+    check_reg(A_DROP_COUNT, 32'd5, "DROP_COUNT");
+    check_reg(A_FRAME_ERRORS, 32'd2, "FRAME_ERRORS");
+    cfg_write(A_DROP_COUNT, 32'h0000_1234);
+    cfg_write(A_FRAME_ERRORS, 32'hFFFF_FFFF);
+    check_reg(A_DROP_COUNT, 32'h0, "DROP_COUNT cleared");
+    check_reg(A_FRAME_ERRORS, 32'h0, "FRAME_ERRORS cleared");
+
+    // Idle-only writes while running are refused, and REFUSED clears only
+    // on a write of 1 to its bit
+    cfg_write(A_QMIN, 32'h0);
+    cfg_write(A_STATUS, ~ST_REFUSED);
+    check_reg(A_STATUS, ST_LOCKED | ST_REFUSED, "REFUSED after a QMIN write while running");
+    cfg_write(A_STATUS, ST_REFUSED);
+    check_reg(A_STATUS, ST_LOCKED, "REFUSED cleared");
+    expect_refused(param_addr[0], ~pattern(0), "KPHI1 write while running");
+    expect_refused(param_addr[4], ~pattern(4), "LANE_CENTER5 write while running");
+    expect_refused(param_addr[5], ~pattern(5), "ACCEPT_LO11 write while running");
+    check_reg(param_addr[0], pattern(0) & width_mask(param_width[0]), "KPHI1 kept");
+    check_reg(param_addr[2], pattern(2) & width_mask(param_width[2]), "QMIN kept");
+    check_reg(param_addr[4], pattern(4) & width_mask(param_width[4]), "LANE_CENTER5 kept");
+    check_reg(param_addr[5], pattern(5) & width_mask(param_width[5]), "ACCEPT_LO11 kept");
+
+    // The staged word is not idle-only, the table commands are
+    cfg_write(A_TABLE_DATA + 16'd2, word_c);
+    check_reg(A_TABLE_DATA + 16'd2, word_c, "TABLE_DATA2 while running");
+    expect_refused(A_TABLE_WRITE, {24'h0, addr_b}, "TABLE_WRITE while running");
+    expect_refused(A_TABLE_READ, {24'h0, addr_a}, "TABLE_READ while running");
+    check_reg(A_TABLE_RDATA + 16'd1, word_b[63:32], "TABLE_RDATA kept");
+
+    // Stop early in a crossing, so RUN stays in effect until the next
+    // cycle 0. No read may see IDLE before 96 cycles after that.
+    do @(negedge cfg_clk); while (!(frame_phase() inside {[1:8]}));
+    cfg_ready_at = $realtime;
+    stop_cycle   = cycle;
+    effect_cycle = stop_cycle + longint'(CROSSING) - longint'(frame_phase());
+    cfg_write(A_CTRL, 32'h0);
+    reads = 0;
+    do begin
+      cfg_read(A_STATUS, got);
+      reads++;
+      if (got[0] && last_ack_cycle < effect_cycle + longint'(IDLE_DELAY))
+        fail($sformatf("IDLE read %0d cycles after RUN was cleared, RUN is in effect until %0d cycles after",
+                       last_ack_cycle - stop_cycle, effect_cycle - stop_cycle));
+      if (reads > POLL_LIMIT) begin
+        $display("BENCH FAIL %s: IDLE not set after stop", test_name);
+        $fatal(1, "poll limit");
+      end
+    end while (!got[0]);
+    $display("%s: IDLE read %0d cycles after the stop was requested", test_name, last_ack_cycle - stop_cycle);
+    check_reg(A_STATUS, ST_IDLE | ST_LOCKED, "STATUS stopped");
+    check_reg(A_CTRL, 32'h0, "CTRL stopped");
+
+    // The refused table write left word B in place
+    cfg_write(A_TABLE_READ, {24'h0, addr_b});
+    check_reg(A_TABLE_RDATA + 16'd2, word_b[95:64], "table word after refused write");
+
+    // Restart from a core reset
+    pulse_core_reset(6);
+    check_core_reset_values("after core reset");
+    run_case(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $fatal(1, "no test");
+    end
+    #0.1;
+    $display("%s: clk period %0.4f ns", test_name, period_ns);
+
+    reset_all();
+
+    case (test_name)
+      "reset_core": test_reset_core();
+      "reset_cfg":  test_reset_cfg();
+      "config":     test_config();
+      default: begin
+        load_case(test_name);
+        run_case(test_name == "workload");
+      end
+    endcase
+
+    repeat (4) @(negedge cfg_clk);
+    if (muons_seen != muons_expected)
+      fail($sformatf("%0d muons seen, %0d expected", muons_seen, muons_expected));
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d failure(s)", test_name, errors);
+      $fatal(1, "%s failed", test_name);
+    end
+    $display("%s: %0d muons matched, %0d register accesses of %0d cfg cycles on average", test_name,
+             muons_seen, access_count, access_count == 0 ? 0 : access_cycles / access_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
