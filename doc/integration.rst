@@ -134,19 +134,21 @@ in the worst case, which covers its identifier and quality comparisons and
 about 50 um of wire on each side. In practice the tiles use far less than
 their share, which leaves the unit most of the cycle.
 
-The window SRAM stands within 12 um of the tile's east edge. Its clock pin
-is on the top's register tree, so it is clocked near the mean arrival. The
-``win_rdata`` maximum is the SRAM's clock-to-output (218 ps in its typical
-view, 240 ps with the 10% derate) plus 30 ps of clock skew and 30 ps of
-wire. The minimum is the early clock-to-output (196 ps) less the skew,
-rounded down to 150 ps. The ``win_*`` output maximum is the SRAM's 50 ps
-setup plus the same skew and 70 ps for the wire and any buffers in the gap.
-The -60 ps minimum makes the tile deliver its SRAM inputs no earlier than
-the SRAM's 50 ps hold plus 10 ps of skew. The hold buffers are thereby
-placed inside the tile, because the gap between tile and SRAM has no room
-for them.
+The window SRAM stands within 12 um of the tile edge that carries the
+``win_*`` pins. Its clock pin is on the top's register tree, so it is
+clocked near the mean arrival. The ``win_rdata`` maximum is the SRAM's
+clock-to-output (218 ps in its typical view, 240 ps with the 10% derate)
+plus 30 ps of clock skew and 30 ps of wire. The minimum is the early
+clock-to-output (196 ps) less the skew, rounded down to 150 ps. The
+``win_*`` output maximum is the SRAM's 50 ps setup plus the same skew and 70
+ps for the wire and any buffers in the gap. The -60 ps minimum makes the
+tile deliver its SRAM inputs no earlier than the SRAM's 50 ps hold plus 10
+ps of skew. The hold buffers are thereby placed inside the tile, because the
+gap between tile and SRAM has no room for them.
 
 In scan shift mode both clocks run at 10 ns. Every tile port, scan chains
-included, then has 4.0 ns input and output budgets with a minimum of 0, as
-the top's ports have. The top's wire to a tile takes a few hundred
+included, then has 4.0 ns input and output budgets, as the top's ports
+have. The SRAM ports keep their minimums (150 ps and -60 ps), because the
+SRAM's clock-to-output and hold do not depend on the mode, and the other
+ports have a minimum of 0. The top's wire to a tile takes a few hundred
 picoseconds of the remaining 6 ns.
