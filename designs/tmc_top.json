@@ -63,17 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dr1_banks",
-      "+test=dr2_dedup",
-      "+test=dr4_swap",
-      "+test=dr5_ties",
-      "+test=dr6_late",
-      "+test=dr11_wrap",
-      "+test=limits",
-      "+test=random",
-      "+test=reset_core",
+      "+test=dr1_banks +cfg_period_ns=3.1",
+      "+test=dr2_dedup +cfg_period_ns=3.1",
+      "+test=dr4_swap +cfg_period_ns=3.1",
+      "+test=dr5_ties +cfg_period_ns=3.1",
+      "+test=dr6_late +cfg_period_ns=3.1",
+      "+test=dr11_wrap +cfg_period_ns=3.1",
+      "+test=limits +cfg_period_ns=3.1",
+      "+test=random +cfg_period_ns=3.1",
+      "+test=reset_core +cfg_period_ns=3.1",
       "+test=reset_cfg",
-      "+test=config"
+      "+test=config +cfg_period_ns=3.1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,10 +72,10 @@ fi
 # ----------------------------------------------------------------------------
 
 # The register clock runs at its own 100 MHz in workload (whose activity
-# gives power), reset_cfg and config; elsewhere it is shortened to save time.
+# gives power) and reset_cfg; elsewhere it is shortened to save time.
 extra_of() {
   case "$1" in
-    workload|reset_cfg|config) ;;
+    workload|reset_cfg) ;;
     *) echo "+cfg_period_ns=3.1" ;;
   esac
 }

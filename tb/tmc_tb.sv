@@ -75,7 +75,7 @@ module tmc_tb;
   end
 
   // The odd offset keeps cfg_clk edges away from any fixed phase of clk.
-  // Runs other than workload, reset_cfg and config may shorten the period
+  // Runs other than workload and reset_cfg may shorten the period
   // to save time; the handshake does not depend on the ratio of the clocks.
   real  cfg_period_ns = 10.0;
 
