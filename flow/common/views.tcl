@@ -1,0 +1,34 @@
+# ============================================================================
+# views.tcl : timing view of a hardened block at one corner
+# ============================================================================
+
+# One corner a run: with several loaded, every view takes the slow
+# corner's clock-to-output, which hides hold at the level above.
+set design $::env(DESIGN)
+set corner $::env(CORNER_NAME)
+set out    $::env(OUT)
+
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_db $::env(ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# Slack at this corner, with the extracted wires
+set report [open $out/timing_$corner.txt w]
+puts $report [format "%-24s %8.1f ps" "worst setup slack" [worst_slack -max]]
+puts $report [format "%-24s %8.1f ps" "worst hold slack" [worst_slack -min]]
+puts $report [format "%-24s %8.1f ps" "total negative setup" [total_negative_slack -max]]
+close $report
+report_checks -path_delay min_max -group_path_count 5 -digits 1 > $out/timing_${corner}_paths.txt
+
+# The view carries the tree's latency in its arcs, so no source latency
+# may be counted twice.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+if { [info exists ::env(WRITE_LEF)] && $::env(WRITE_LEF) } {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
