@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of the correlator
+# ============================================================================
+
+SHELL            := /bin/bash
+.DEFAULT_GOAL    := all
+
+include flow/tmc_tile/flow.mk
+include flow/common/synth.mk
+include flow/tmc_top/flow.mk
+
+SIGNOFF          ?= signoff
+SIGNOFF_OUT      := $(BUILD)/signoff
+
+.PHONY: all vectors model-check bench views signoff ci ci-signoff ci-flow ci-early ci-targets clean
+
+all: views
+
+# ----------------------------------------------------------------------------
+# Model and testbench
+# ----------------------------------------------------------------------------
+vectors:
+	$(MAKE) -C model vectors
+
+model-check:
+	$(MAKE) -C model check
+
+bench:
+	tb/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+views: final-tile final-top
+
+# ----------------------------------------------------------------------------
+# Sign-off, outside CI
+# ----------------------------------------------------------------------------
+signoff: views
+	$(SIGNOFF) run signoff/tmc_tile.toml --out $(SIGNOFF_OUT)/tmc_tile
+	$(SIGNOFF) run signoff/tmc_top.toml --out $(SIGNOFF_OUT)/tmc_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: ci-signoff ci-flow ci-early ci-targets
+
+ci-signoff:
+	$(SIGNOFF) run signoff/tmc_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile
+	$(SIGNOFF) run signoff/tmc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+
+ci-flow: equiv-tile
+
+ci-early: place-tile synth-top
+	$(SIGNOFF) run signoff/tmc_tile.toml --early $(TILE_PLACE)/tmc_tile.def --out $(SIGNOFF_OUT)/ci_tile_early
+	$(SIGNOFF) run signoff/tmc_top.toml --early $(TOP_SYNTH)/tmc_top.v --out $(SIGNOFF_OUT)/ci_top_early
+
+ci-targets: place-tile
+	scripts/check_targets.sh tmc_tile
+
+clean:
+	rm -rf build/*
