@@ -12,7 +12,7 @@ include flow/tmc_top/flow.mk
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 
-.PHONY: all vectors model-check bench views signoff ci ci-signoff ci-flow ci-early ci-targets clean
+.PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean
 
 all: views
 
@@ -43,7 +43,11 @@ signoff: views
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-signoff ci-flow ci-early ci-targets
+# The bench and mutants run beside the tile's layout, which keeps four cores.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
+
+ci-layout: ci-flow ci-early ci-targets
 
 ci-signoff:
 	$(SIGNOFF) run signoff/tmc_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile

@@ -156,3 +156,11 @@ set_input_delay  {*}$config_outside -max  400 [get_ports {scan_in[25]}]
 set_input_delay  {*}$config_outside -min    0 [get_ports {scan_in[25]}]
 set_output_delay {*}$config_outside -max  500 [get_ports {scan_out[25]}]
 set_output_delay {*}$config_outside -min    0 [get_ports {scan_out[25]}]
+
+# The scan ports reach only the scan inputs of flip-flops and leave only
+# from chain ends, which carry no functional data while scan_en is low: the
+# equivalence check proves the netlist, with scan_en held at 0, equal to the
+# RTL, which has no scan path. Their setup is timed in the shift mode; hold
+# stays checked here too, so that repair sees it.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]

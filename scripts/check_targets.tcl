@@ -113,6 +113,51 @@ foreach bterm [$block getBTerms] {
 report [expr { $unplaced == 0 }] "pins placed" "$unplaced ports without a pin"
 
 # ----------------------------------------------------------------------------
+# Supplies and macros
+# ----------------------------------------------------------------------------
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ne "POWER" && $type ne "GROUND" } { continue }
+    if { [$iterm getNet] eq "NULL" } { lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+report [expr { [llength $unconnected] == 0 }] "supplies connected" \
+  "[llength $unconnected] supply pins without a net [lrange $unconnected 0 2]"
+
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } { lappend macros $inst }
+}
+set tech [[ord::get_db] getTech]
+set grid [expr { [$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1 }]
+set bad {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if { [$macro getPlacementStatus] ne "FIRM" && [$macro getPlacementStatus] ne "LOCKED" } {
+    lappend bad "[$macro getName]:[$macro getPlacementStatus]"
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || \
+       [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    lappend bad "[$macro getName]:outside"
+  }
+  if { [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 } {
+    lappend bad "[$macro getName]:off-grid"
+  }
+  foreach other $macros {
+    if { $other eq $macro } { continue }
+    set obox [$other getBBox]
+    if { [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && \
+         [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax] } {
+      lappend bad "[$macro getName]:overlaps:[$other getName]"
+    }
+  }
+}
+report [expr { [llength $bad] == 0 }] "macros legal" \
+  "[llength $macros] macros, [llength $bad] placed outside, off the manufacturing grid, unfixed or overlapping [lrange $bad 0 2]"
+
+# ----------------------------------------------------------------------------
 # Utilization of the tile
 # ----------------------------------------------------------------------------
 # The target is the floorplan's: the synthesized cells, scan flops swapped

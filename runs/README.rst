@@ -1,0 +1,19 @@
+.. ===========================================================================
+.. README.rst : run table and run records
+.. ===========================================================================
+
+=====================
+Fruiteater-TMC runs
+=====================
+
+``runs.csv`` holds one line for each run and stage that was judged. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) in ps, with the 5% derates and
+30 ps setup and 10 ps hold uncertainty of the constraints; hold is the worst
+over the slow and fast corners. Overflow is the global router's final
+overflow and DRC the router's violation count. The area is the cell area at
+synthesis and the core area in layout. Each run that decided something has
+a record below, named in the table's last column.
+
+* ``trial_synthesis.rst``: first synthesis of both levels and the choice of
+  ``STUBS_PER_STATION``.
+* ``tile_1.rst``: first layout of the lane tile, to routed GDS and views.
