@@ -34,11 +34,14 @@
     "files": [
       "rtl/tmc_sync.sv",
       "rtl/tmc_reset_sync.sv",
+      "rtl/tmc_reset_pipe.sv",
       "rtl/tmc_window_ram.sv",
       "rtl/tmc_lane_in.sv",
       "rtl/tmc_stub_rx.sv",
       "rtl/tmc_stub_route.sv",
+      "rtl/tmc_stub_row.sv",
       "rtl/tmc_dedup.sv",
+      "rtl/tmc_mu_row.sv",
       "rtl/tmc_mu_out.sv",
       "rtl/tmc_cfg_port.sv",
       "rtl/tmc_top.sv",

@@ -17,11 +17,14 @@
     "rtl/tmc_tile.sv",
     "rtl/tmc_sync.sv",
     "rtl/tmc_reset_sync.sv",
+    "rtl/tmc_reset_pipe.sv",
     "rtl/tmc_window_ram.sv",
     "rtl/tmc_lane_in.sv",
     "rtl/tmc_stub_rx.sv",
     "rtl/tmc_stub_route.sv",
+    "rtl/tmc_stub_row.sv",
     "rtl/tmc_dedup.sv",
+    "rtl/tmc_mu_row.sv",
     "rtl/tmc_mu_out.sv",
     "rtl/tmc_cfg_port.sv",
     "rtl/tmc_top.sv"
@@ -97,7 +100,7 @@
   },
   "goal": {
     "figure": "bench_max_latency_cycles",
-    "claimed": 41
+    "claimed": 43
   },
   "lineage": {
     "kind": "own",

@@ -28,15 +28,15 @@ the top's ports).
 Port                Dir  Width    Function and pin cycle
 ==================  ===  =======  ===============================================================
 ``clk``             in   1        core clock
-``rst_n``           in   1        synchronized core reset, active low, taken synchronously
+``rst_n``           in   1        core reset from the row's reset register, active low, taken synchronously
 ``scan_en``         in   1        scan shift enable
 ``scan_in``         in   2        scan chain inputs
 ``scan_out``        out  2        scan chain outputs
 ``xing_sof``        in   1        crossing strobe, pin cycle 1 of every crossing once locked
 ``trk_valid``       in   1        track *t* valid, pin cycle 1 + t
 ``trk_data``        in   96       track word *t*, pin cycle 1 + t
-``stb_valid``       in   8        stub word *i* accepted by this lane, i = 2 * station + word
-``stb_data``        in   256      stub word *i* in bits 32i+31 to 32i: phi, eta, cycle, word
+``stb_valid``       in   8        stub word *i* accepted by this lane, i = 2 * station + word, pin cycle a + 5
+``stb_data``        in   256      stub word *i* in bits 32i+31 to 32i, pin cycle a + 5
 ``win_ce``          out  1        SRAM chip enable
 ``win_we``          out  1        SRAM write enable
 ``win_addr``        out  8        SRAM address
@@ -49,24 +49,38 @@ Port                Dir  Width    Function and pin cycle
 ``dup_owned``       out  4S       slot *m* held and owned by a survivor, pin cycle 34
 ``dup_id``          out  24S      slot *m* stub identifier in bits 6m+5 to 6m, pin cycle 34
 ``dup_quality``     out  36S      slot *m* owner quality in bits 9m+8 to 9m, pin cycle 34
-``dup_cancel``      in   4S       cancel the owner of slot *m*, pin cycle 34
-``cand_count``      out  5        survivors after cancellation, pin cycle 36
-``cand_first``      in   5        first output slot (24 means none), pin cycle 37
-``cand_valid``      out  1        a muon word in this slot, pin cycles 40 to 63
+``dup_cancel``      in   4S       cancel the owner of slot *m*, pin cycle 35
+``cand_count``      out  5        survivors after cancellation, pin cycle 37
+``cand_first``      in   5        first output slot (24 means none), pin cycle 39
+``cand_valid``      out  1        a muon word in this slot, pin cycles 41 to 64
 ``cand_data``       out  64       muon word without lane number, zero when not valid
 ==================  ===  =======  ===============================================================
 
-A stub word on the ports in cycle *a* is on the tile pins in cycle a + 4
-(port register, accept bits, two broadcast stages). The stubs of crossing
-*n* are therefore on the tile pins in cycles -22 to 3 of crossing *n*. The
-32-bit broadcast form holds ``phi`` in bits 13 to 0, ``eta`` in bits 25 to
-14, the arrival cycle in bits 30 to 26 and the word in bit 31. The stub
-identifier is bits 31 to 26.
+A stub word on the ports in cycle *a* is on the tile pins in cycle a + 5,
+after the port register, the accept bits and three broadcast stages, the
+last of which stands at the tile's row. The stubs of crossing *n* are
+therefore on the tile pins in cycles -21 to 4 of crossing *n*, and the tile
+takes each into its fill bank at the end of its pin cycle. The 32-bit
+broadcast form holds ``phi`` in bits 13 to 0, ``eta`` in bits 25 to 14, the
+arrival cycle in bits 30 to 26 and the word in bit 31. The stub identifier
+is bits 31 to 26.
 
-Slot *i* of a crossing's output is on the tile pins in cycle 40 + i. The
-top ORs the 12 tiles' words, adds the lane number of the tile whose
-``cand_valid`` is high, and registers the result, which is at the ports in
-cycle 41 + i.
+The duplicate exchange of a crossing runs over three pin cycles. The
+``dup_*`` outputs are valid in pin cycle 34, and the ``tmc_dedup`` unit
+between two tiles registers its cancels at the end of that cycle. The
+cancels are on the ``dup_cancel`` pins in cycle 35 and the tile takes them
+at the end of it. The tile applies them and counts its survivors in cycle
+36, so ``cand_count`` is on its pins in cycle 37. The top loads the counts
+at the end of cycle 37 and the first slots, from their prefix sum, at the
+end of cycle 38. ``cand_first`` is then on the tile pins from cycle 39
+until the next crossing's value in cycle 65, and the tile takes it at the
+end of cycle 39.
+
+Slot *i* of a crossing's output is on the tile pins in cycle 41 + i. The OR
+stage of the tile's row combines the row's four words, adds the lane number
+of the tile whose ``cand_valid`` is high and registers the result at the
+end of cycle 41 + i. The output register takes the OR of the three rows at
+the end of cycle 42 + i, and the word is at the ports in cycle 43 + i.
 
 1.2 Parameter bus
 -----------------
@@ -118,21 +132,22 @@ every other output               out  600       0         330 ps
 
 The 600 ps budgets follow from the longest paths of the top. The farthest
 tile stands about 450 um of wire from the east strip, which is estimated at
-225 ps when buffered, at about 50 ps per 100 um at the slow corner. The
-worst input path is the return of the first output slot (``cand_first``),
-where a top register (about 50 ps from clock to output) feeds the prefix sum
-of the 12 survivor counts (about 150 ps) before that wire. With the 5%
-derate it needs about 445 ps, so 600 ps leaves some 150 ps for detours and
-for clock skew between the top's registers and the tile's. The worst output
-path, the muon word through the OR tree and lane encoder into the output
-register, needs less. A tile pin-to-register path holds an input buffer and
-a flip-flop setup, and a register-to-pin path a clock-to-output and an
-output buffer, both about 100 ps, so the tile's 330 ps share has ample
-margin. The pair of budgets on ``dup_*`` and ``dup_cancel`` leaves the
-top's ``tmc_dedup`` unit 270 ps between the pins of two neighbouring tiles
-in the worst case, which covers its identifier and quality comparisons and
-about 50 um of wire on each side. In practice the tiles use far less than
-their share, which leaves the unit most of the cycle.
+225 ps when buffered, at about 50 ps per 100 um at the slow corner. Every
+data input of the tile but the SRAM data and the scan inputs comes from a
+register of the top, at most through one gate, and the stub words and the
+reset come from registers at the tile's own row. The worst input path is therefore a
+top register (about 50 ps from clock to output) and that wire, about 290 ps
+with the 5% derate. The rest of the 600 ps covers detours, the buffer trees
+of the nets that reach all 12 tiles (the parameter bus and the crossing
+strobe) and clock skew between the top's registers and the tile's. Every
+tile output but ``win_*`` and the scan outputs likewise ends at a register
+of the top. The survivor counts end at the ``mu_out`` count registers, the
+muon words at the OR stage of the tile's row, and the ``dup_*`` outputs at
+the cancel registers of the ``tmc_dedup`` unit between the two tiles, whose
+identifier and quality comparisons and about 50 um of wire have the whole
+600 ps. A tile pin-to-register path holds an input buffer and a flip-flop
+setup, and a register-to-pin path a clock-to-output and an output buffer,
+both about 100 ps, so the tile's 330 ps share has ample margin.
 
 The window SRAM stands within 12 um of the tile edge that carries the
 ``win_*`` pins. Its clock pin is on the top's register tree, so it is

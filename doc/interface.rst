@@ -126,7 +126,7 @@ Before that cycle, track and stub words are ignored and not counted. The
 frame, its lock and ``FRAME_ERRORS`` do not depend on ``RUN``.
 
 The muons of crossing *n* are at the ports in cycles L to L + 23 of
-crossing *n*, where the latency L is 41 cycles. Muon *i* of the crossing
+crossing *n*, where the latency L is 43 cycles. Muon *i* of the crossing
 (i = 0 to 23) is at the ports in cycle L + i. Muons are ordered by lane,
 then by track. Where fewer than 24 muons survive, the remaining cycles carry
 ``mu_valid`` low; ``mu_valid`` is also low in cycles L + 24 and L + 25.
@@ -163,27 +163,27 @@ has no effect.
 Writes marked "idle" are accepted only while ``STATUS.IDLE`` is 1. At any
 other time they are acknowledged, have no effect and set ``STATUS.REFUSED``.
 
-==============  ==================  ======  =====  =====  ==========================================
-Address         Name                Access  Width  Reset  Function
-==============  ==================  ======  =====  =====  ==========================================
-0x0000          ``ID``              RO      32     --     0x544D4331
-0x0001          ``CTRL``            RW      1      0      bit 0 ``RUN``: accept tracks and stubs
-0x0002          ``STATUS``          RO/W1C  3      --     see below
-0x0003          ``DROP_COUNT``      RO/WC   16     0      track words dropped in cycles 24 and 25
-0x0004          ``FRAME_ERRORS``    RO/WC   16     0      ``trk_sof`` outside cycle 0
-0x0008          ``STUB_SLOTS``      RO      3      --     stubs kept per station (``STUBS_PER_STATION``)
-0x0010-0x0013   ``TABLE_DATA0-3``   RW      32     0      staged window word, bits 32j+31 to 32j
-0x0014          ``TABLE_WRITE``     WO      8      --     idle: write the staged word at this address
-0x0015          ``TABLE_READ``      WO      8      --     idle: read this address into ``TABLE_RDATA``
-0x0018-0x001B   ``TABLE_RDATA0-3``  RO      32     0      window word read by ``TABLE_READ``
-0x0020-0x0023   ``KPHI0-3``         RW      10     0      idle: azimuth bend coefficient of station s
-0x0024-0x0027   ``KETA0-3``         RW      10     0      idle: pseudorapidity coefficient of station s
-0x0028          ``QMIN``            RW      9      0      idle: least quality of a candidate
-0x0029          ``TQMIN``           RW      8      0      idle: least track quality of a candidate
-0x0030-0x003B   ``LANE_CENTER0-11`` RW      14     0      idle: azimuth of the centre of lane k
-0x0040-0x004B   ``ACCEPT_LO0-11``   RW      14     0      idle: lowest stub azimuth accepted by lane k
-0x0050-0x005B   ``ACCEPT_WIDTH0-11`` RW     14     0      idle: azimuth range accepted by lane k
-==============  ==================  ======  =====  =====  ==========================================
+==============  ====================  ======  =====  =====  ==========================================
+Address         Name                  Access  Width  Reset  Function
+==============  ====================  ======  =====  =====  ==========================================
+0x0000          ``ID``                RO      32     --     0x544D4331
+0x0001          ``CTRL``              RW      1      0      bit 0 ``RUN``: accept tracks and stubs
+0x0002          ``STATUS``            RO/W1C  3      --     see below
+0x0003          ``DROP_COUNT``        RO/WC   16     0      track words dropped in cycles 24 and 25
+0x0004          ``FRAME_ERRORS``      RO/WC   16     0      ``trk_sof`` outside cycle 0
+0x0008          ``STUB_SLOTS``        RO      3      --     stubs kept per station (``STUBS_PER_STATION``)
+0x0010-0x0013   ``TABLE_DATA0-3``     RW      32     0      staged window word, bits 32j+31 to 32j
+0x0014          ``TABLE_WRITE``       WO      8      --     idle: write the staged word at this address
+0x0015          ``TABLE_READ``        WO      8      --     idle: read this address into ``TABLE_RDATA``
+0x0018-0x001B   ``TABLE_RDATA0-3``    RO      32     0      window word read by ``TABLE_READ``
+0x0020-0x0023   ``KPHI0-3``           RW      10     0      idle: azimuth bend coefficient of station s
+0x0024-0x0027   ``KETA0-3``           RW      10     0      idle: pseudorapidity coefficient of station s
+0x0028          ``QMIN``              RW      9      0      idle: least quality of a candidate
+0x0029          ``TQMIN``             RW      8      0      idle: least track quality of a candidate
+0x0030-0x003B   ``LANE_CENTER0-11``   RW      14     0      idle: azimuth of the centre of lane k
+0x0040-0x004B   ``ACCEPT_LO0-11``     RW      14     0      idle: lowest stub azimuth accepted by lane k
+0x0050-0x005B   ``ACCEPT_WIDTH0-11``   RW     14     0      idle: azimuth range accepted by lane k
+==============  ====================  ======  =====  =====  ==========================================
 
 The ``STATUS`` bits are given below.
 

@@ -18,7 +18,7 @@ stubs held for its lane, and kept as a muon candidate when its quality is
 high enough. Stubs claimed by two tracks go to the better one, and copies of
 one muon in neighbouring lanes are cancelled. The first 24 surviving muons
 of a crossing leave on one 64-bit stream, each with an isolation sum, at a
-fixed latency of 41 cycles.
+fixed latency of 43 cycles.
 
 The design has two levels. The lane tile ``tmc_tile`` does all the work of
 one lane and is hardened once and placed 12 times. The top ``tmc_top``
@@ -43,7 +43,7 @@ lanes                       12      tiles, window SRAMs and track ports
 stations                    4       stub links
 tracks per lane             24      per crossing, one per cycle in cycles 0 to 23
 crossing                    26      core cycles
-latency L                   41      cycles from a crossing's cycle 0 to its first muon
+latency L                   43      cycles from a crossing's cycle 0 to its first muon
 muons per crossing          24      at most
 ==========================  ======  ===============================================
 
@@ -221,18 +221,32 @@ the tile's track-0 cycle.
 bits of every word for every lane and broadcasts each word in a 32-bit form
 (``phi`` 14 bits, ``eta`` 12 bits, cycle 5 bits, word 1 bit) over two
 pipeline stages, stations 0 and 1 in the north channel and stations 2 and 3
-in the south channel. Each tile gets the shared words and its own eight
-valid bits.
+in the south channel. A third stage ``stub_row``, one copy placed at each
+row of tiles, drives the four tiles of its row. Each tile gets the shared
+words and its own eight valid bits.
 
 ``dedup`` is one unit for each pair of adjacent lanes, placed between the
 two tiles. Each tile exports, for every slot, whether a survivor owns it,
 the owner's quality and the stub identifier, and receives one cancel bit
-for every slot, the OR of its two pair units.
+for every slot, the OR of its two pair units. Each unit registers its
+cancel bits.
 
-``mu_out`` registers the survivor counts, returns the first slots, and
-gathers the tiles' muon words through an OR tree into the output register,
-adding the lane number of the tile that drove the word. It holds the muons
-of the frame-locking crossing back.
+``mu_row`` is one OR stage for each row of tiles, placed at the row. It
+ORs the muon words of its four tiles, adds the lane number of the tile that
+drove the word and registers the result. ``mu_out`` registers the survivor
+counts, returns the first slots from a register, and ORs the three rows'
+words into the output register. It holds the muons of the frame-locking
+crossing back.
+
+The tile rows are listed below, with their lanes from west to east.
+
+=====  ==========  ==============
+Row    Position    Lanes
+=====  ==========  ==============
+0      north       0, 1, 2, 3
+1      middle      11, 8, 7, 4
+2      south       10, 9, 6, 5
+=====  ==========  ==============
 
 ``cfg_port`` receives the register port on ``cfg_clk``, passes each access
 to the core through a four-phase handshake with two-stage synchronizers in
@@ -244,9 +258,11 @@ command.
 7. Schedule
 ===========
 
-The planned schedule is given below. Cycle 0 is the cycle of a crossing's
-first track word at the ports, and track *t* runs *t* cycles later. The
-latency L is 41 and is the same for every crossing.
+The schedule is given below. Cycle 0 is the cycle of a crossing's first
+track word at the ports, and track *t* runs *t* cycles later. The latency L
+is 43 and is the same for every crossing. The stage table (Fruiteater-TMC
+stage table) lists every register stage of the track and stub paths and the
+cause of each stage added to the planned schedule.
 
 =======  ===========================================================
 Cycle    Stage
@@ -260,24 +276,41 @@ Cycle    Stage
 7, 8     score terms, best stub per station
 9        quality, candidate write, ownership update
 32       last track's candidate (9 + 23)
-33       resolution of shared stubs
-34, 35   stub slot export to ``dedup``, cancellation back
-36       survivor count to ``mu_out``
-37       first output slot back to the tile
-38, 39   isolation and muon word in the tile
-40       OR tree and output register
-41       first muon word at the ports
+33       resolution of shared stubs, slot export register
+34       stub slots to ``dedup``, compared and registered there
+35       cancellation back to the tile
+36       cancels applied, survivors counted
+37       survivor counts into the ``mu_out`` count registers
+38       prefix sum into the first-slot register
+39       first output slot back to the tile
+40       isolation and muon word into the tile's output register
+41       row OR stage and lane number
+42       OR of the three rows into the output register
+43       first muon word at the ports
 =======  ===========================================================
 
-The stubs of crossing *n* arrive in cycles -26 to -1. After the port
-register, the accept bits, two broadcast stages and the tile's fill
-register, the last one is in the fill bank at the end of cycle 3. The
-active bank takes the fill bank at the end of cycle 4, after the previous
-crossing's last comparison (cycle 3) and before this crossing's first
-(cycle 6). A stage added on the track path before the comparison therefore
-needs a matching stage on the stub path. The candidate buffer and the pT
-map have three banks, selected by the crossing number modulo 3, so stages
-can be added after cycle 9 without overlap between crossings.
+The tile primes its readout in cycles 37 to 39, so the first survivor's
+entry and isolation sums are ready when the first output slot arrives.
+Slot *i* leaves the tile in cycle 41 + i and the ports in cycle 43 + i.
+
+The stubs of crossing *n* arrive at the ports in cycles -26 to -1. After
+the port register, the accept bits and three broadcast stages they are on
+the tile pins in cycles -21 to 4, and the tile's fill register takes each
+one at the end of its pin cycle, the last at the end of cycle 4. The first
+stub of crossing *n* + 1 is on the tile pins in cycle 5. The active bank
+therefore takes the fill bank at the end of cycle 5, and at the same edge
+the fill bank starts empty and takes that stub. The swap falls two cycles
+after the previous crossing's last comparison (track 23, cycle 3) and just
+before this crossing's first (cycle 6). A stage added on the stub path
+therefore needs a matching stage on the track path before the comparison,
+while up to two stages can be added on the track path alone. The candidate
+buffer and the pT map have three banks, selected by the crossing number
+modulo 3, so stages can be added after cycle 9 without overlap between
+crossings.
+
+The next crossing takes over the ownership table in cycle 35, a cycle
+before the cancels are applied, so the tile copies the owners and the
+surviving candidates of its crossing at the export in cycle 33.
 
 8. Resets, clocks and scan
 ==========================
@@ -285,9 +318,35 @@ can be added after cycle 9 without overlap between crossings.
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
 domain. Each is asserted asynchronously and released through a reset
 synchronizer in its domain; the interface document (section 5) gives what
-each does alone. The tiles take the synchronized core reset as a
-synchronous reset. Only the reset synchronizers use asynchronous resets,
+each does alone. Only the reset synchronizers use asynchronous resets,
 because ASAP7 scan flip-flops have none.
+
+The synchronized core reset reaches each region of the die through a
+register of its own, placed in that region, and is taken there as a
+synchronous reset. The reset registers are listed below. The muon output
+register alone is cleared by the synchronizer directly, so that
+``mu_valid`` is low from the first core cycle after ``rst_n`` falls.
+
+=======================  ==========================================================
+Reset register           Loads
+=======================  ==========================================================
+``u_reset_row_0``        tiles of row 0, ``stub_row`` and ``mu_row`` of row 0
+``u_reset_row_1``        tiles of row 1, ``stub_row`` and ``mu_row`` of row 1
+``u_reset_row_2``        tiles of row 2, ``stub_row`` and ``mu_row`` of row 2
+``u_reset_lane_in``      ``lane_in``
+``u_reset_stub_north``   north channel of ``stub_route`` (stations 0 and 1)
+``u_reset_stub_south``   south channel of ``stub_route`` (stations 2 and 3)
+``u_reset_mu_out``       ``mu_out``, except its output register
+``u_reset_cfg_port``     core side of ``cfg_port``
+=======================  ==========================================================
+
+The top's units leave reset one cycle after the synchronizer releases, and
+the tiles, which register their reset once more, one cycle after that. A
+``trk_sof`` in the first cycle after ``lane_in`` leaves reset sends its
+crossing strobe to the tiles in the next cycle, which they take at their
+first edge out of reset. A register access waits for its request to pass
+the core side's synchronizer, so it reaches the tiles at least two cycles
+after they leave reset.
 
 Registers are gated by ICG cells in a wrapper, with the test enable tied to
 ``scan_en``. The active stub bank, the fill bank, the candidate banks, the
@@ -310,7 +369,9 @@ at the west edge and the south row east of the keep-out. The strip left at
 the east end of the upper rows holds the stub, register-port and output
 logic. Lanes take grid slots (row, column) in the cycle (0,0) (0,1) (0,2)
 (0,3) (1,3) (2,3) (2,2) (1,2) (1,1) (2,1) (2,0) (1,0), so every pair of
-adjacent lanes stands in neighbouring slots.
+adjacent lanes stands in neighbouring slots. Each row's reset register,
+stub stage and muon OR stage stand beside that row, and each ``dedup``
+unit between its two tiles.
 
 Track lanes enter on the north edge, stub links, the register port and the
 scan ports on the east edge, and the muon stream leaves on the south edge

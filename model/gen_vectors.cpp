@@ -130,6 +130,7 @@ public:
   Config config;
   std::map<unsigned, WindowWord> windows;
   std::vector<PortInput> lines;
+  bool read_all = false;
 
   int crossings() const { return crossings_; }
   int line(int crossing, int cycle) const { return LEAD_LINES + crossing * CROSSING_CYCLES + cycle; }
@@ -301,6 +302,8 @@ CaseRun run_case(const CaseBuilder& builder) {
         require(builder.windows.count(address), "valid track without a window word");
       addresses.insert(address);
     }
+  for (const auto& [address, word] : builder.windows)
+    addresses.insert(address);
   for (unsigned address : addresses) {
     const auto found = builder.windows.find(address);
     const WindowWord word = found == builder.windows.end() ? WindowWord{} : found->second;
@@ -335,6 +338,14 @@ CaseRun run_case(const CaseBuilder& builder) {
   read(run.pre, REG_LANE_CENTER + 11);
   read(run.pre, REG_ACCEPT_LO + 6);
   read(run.pre, REG_ACCEPT_WIDTH + 11);
+  if (builder.read_all) {
+    for (int s = 0; s < STATIONS; ++s) {
+      read(run.pre, REG_KPHI + unsigned(s));
+      read(run.pre, REG_KETA + unsigned(s));
+    }
+    for (int k = 0; k < LANES; ++k)
+      read(run.pre, REG_LANE_CENTER + unsigned(k));
+  }
   write(REG_TABLE_READ, *addresses.rbegin());
   for (int j = 0; j < STATIONS; ++j)
     read(run.pre, REG_TABLE_RDATA + unsigned(j));
@@ -467,7 +478,6 @@ struct TrafficStyle {
   int twins = 0;
   int random_stubs = 6;
   bool full_stubs = false;
-  bool garbage = false;
 };
 
 Track random_track(const CaseBuilder& plan, Random& random, const TrafficStyle& style, int lane) {
@@ -525,10 +535,8 @@ void random_traffic(CaseBuilder& plan, Random& random, const TrafficStyle& style
           continue;
         const Track track = random_track(plan, random, style, lane);
         if (random.chance(style.track_percent)) {
-          plan.put_track(n, lane, t, track, style.garbage ? uint32_t(random.next()) : 0);
+          plan.put_track(n, lane, t, track);
           lane_tracks[lane].push_back(track);
-        } else if (style.garbage) {
-          plan.put_track_line(plan.line(n, t), lane, track, uint32_t(random.next()), false);
         }
       }
 
@@ -552,17 +560,10 @@ void random_traffic(CaseBuilder& plan, Random& random, const TrafficStyle& style
         order.push_back(stub);
       }
       for (const Stub& stub : order)
-        if (!plan.put_stub(n, s, stub, style.garbage ? random.next() : 0))
+        if (!plan.put_stub(n, s, stub))
           break;
     }
   }
-
-  // Random data on idle stub words
-  if (style.garbage)
-    for (PortInput& in : plan.lines)
-      for (int w = 0; w < STUB_WORDS; ++w)
-        if (!((in.stb_valid >> w) & 1))
-          in.stb_data[w] = random.next();
 }
 
 // ----------------------------------------------------------------------------
@@ -1399,54 +1400,622 @@ CaseRun case_limits() {
 }
 
 // ----------------------------------------------------------------------------
-// random and restart
+// random
 // ----------------------------------------------------------------------------
 
+int map_column_of(int phi_local) { return int(clamp(shift_right(phi_local, 9) + 2, 0, 3)); }
+int map_row_of(int eta) { return int(clamp(shift_right(eta, 7) + 4, 0, 7)); }
+
+// Every lane gets, in rotation: twins with both neighbours on every station,
+// slot and side, equal-quality ties and steals on every slot, a track below
+// TQMIN beside its own stub, and a full load of low-pT tracks that keeps the
+// isolation sums below saturation. Stubs are placed per lane so that their
+// slot is known, and only the twins' stubs fall where two lanes accept them.
 CaseRun case_random() {
-  CaseBuilder plan("random", 10);
+  const int crossings = 30;
+  CaseBuilder plan("random", crossings);
+  plan.read_all = true;
   Random random(0x5EED2026ull);
 
+  // Lanes with jittered centres and a narrow overlap
   const int first_center = random.range(0, PHI_CODES - 1);
-  plan.config = regular_config(first_center, 900, 900);
+  plan.config = regular_config(first_center, 700, 700);
   for (int k = 0; k < LANES; ++k) {
-    const int center = int(plan.config.lane_center[k]) + random.range(-80, 80);
+    const int center = int(plan.config.lane_center[k]) + random.range(-8, 8);
+    const int below = random.range(695, 705);
+    const int above = random.range(695, 705);
     plan.config.lane_center[k] = phi_code(center);
-    plan.config.accept_lo[k] = phi_code(center - random.range(700, 1150));
-    plan.config.accept_width[k] = unsigned(random.range(1400, 2300));
+    plan.config.accept_lo[k] = phi_code(center - below);
+    plan.config.accept_width[k] = unsigned(below + above);
   }
   for (int s = 0; s < STATIONS; ++s) {
-    plan.config.kphi[s] = raw10(random.range(-80, 80));
-    plan.config.keta[s] = raw10(random.range(-60, 60));
+    plan.config.kphi[s] = raw10((s % 2 ? -1 : 1) * random.range(2, 6));
+    plan.config.keta[s] = raw10(random.range(-20, 20));
   }
-  plan.config.qmin = unsigned(random.range(120, 300));
-  plan.config.tqmin = unsigned(random.range(0, 40));
+  plan.config.qmin = unsigned(random.range(120, 200));
+  plan.config.tqmin = unsigned(random.range(30, 60));
+  const unsigned tqmin = plan.config.tqmin;
 
-  TrafficStyle style;
-  for (int curv : {0x0, 0x1, 0xE, 0xF})
-    style.addresses.push_back(address_of(curv, random.range(0, 15)));
-  for (unsigned address : style.addresses) {
+  // Four window words for the four row pairs of the map, and the single-bit
+  // neighbours of the first one pushed far off, so that a wrong address bit
+  // moves every prediction out of its window
+  const std::vector<unsigned> homes = {address_of(0, 0), address_of(0, 1), address_of(0, 0xE), address_of(0, 0xF)};
+  const int home_off[4] = {-110, 110, 110, -110};
+  for (size_t i = 0; i < homes.size(); ++i) {
     std::array<Window, STATIONS> fields;
     for (int s = 0; s < STATIONS; ++s)
-      fields[s] = Window{random.range(-150, 150), unsigned(random.range(20, 255)), unsigned(random.range(4, 63)),
-                         unsigned(random.range(0, 63))};
-    plan.set_window(address, fields);
+      fields[s] = Window{home_off[i] + random.range(-10, 10), unsigned(random.range(40, 70)),
+                         unsigned(random.range(16, 40)), unsigned(random.range(16, 40))};
+    plan.set_window(homes[i], fields);
   }
-  style.phi_spread = 900;
-  style.z0_spread = 300;
-  style.random_stubs = 10;
-  style.garbage = true;
-  for (int n = 0; n <= plan.crossings(); ++n) {
-    style.track_percent = random.range(3, 45);
-    style.targets = random.range(0, 2);
-    style.twins = random.range(0, 3);
-    random_traffic(plan, random, style, n, n);
+  for (int b = 1; b < 8; ++b) {
+    std::array<Window, STATIONS> fields;
+    for (int s = 0; s < STATIONS; ++s)
+      fields[s] = Window{(random.chance(50) ? 1 : -1) * random.range(250, 400), unsigned(random.range(20, 255)),
+                         unsigned(random.range(4, 63)), unsigned(random.range(0, 63))};
+    plan.set_window(homes[0] ^ (1u << b), fields);
   }
+
+  // Overlap of lanes k and k + 1, relative to the centre of lane k
+  std::array<int, LANES> overlap_mid{};
+  for (int k = 0; k < LANES; ++k) {
+    const int next = (k + 1) % LANES;
+    const int low = local_phi(plan.config, k, plan.config.accept_lo[next]);
+    const int high = local_phi(plan.config, k, plan.config.accept_lo[k] + plan.config.accept_width[k]);
+    require(high - low >= 4, "lane overlap too narrow");
+    overlap_mid[size_t(k)] = (low + high) / 2;
+  }
+
+  // Rows of the planned survivors in turn for each lane and map bank
+  std::array<std::array<int, 3>, LANES> survivor_rows{};
+  int crossing_bank = 0;
+  auto next_row = [&](int lane) { return (3 * survivor_rows[size_t(lane)][size_t(crossing_bank)]++) % 8; };
+  auto pick_track = [&](int lane, int phi_low, int phi_high, unsigned tq, int row = -1) {
+    const unsigned address = random.pick(homes);
+    const int eta = row >= 0 ? (row - 4) * 128 + random.range(0, 127)
+                             : int(sign_extend((uint64_t(address & 0xF) << 8) | uint64_t(random.range(0, 255)), 12));
+    const unsigned pt = (unsigned(random.range(1, 7)) << 8) | unsigned(random.range(0, 255));
+    return plan.make(lane, random.range(phi_low, phi_high), eta, random.range(0, 4095), random.range(-60, 60), pt, tq);
+  };
+  auto in_window = [&](const Track& track, int lane, int station, const Stub& stub) {
+    const Comparison c = compare(plan.window(track, station), plan.predicted(track, lane, station),
+                                 local_phi(plan.config, lane, stub.phi), stub.eta);
+    return c.in_window;
+  };
+  auto private_stub = [&](const Stub& stub, int lane) {
+    return std::abs(local_phi(plan.config, lane, stub.phi)) <= 600;
+  };
+
+  struct Entry { int slot; Track track; bool survives; };
+  std::array<std::array<std::array<int, 32>, 3>, LANES> read_count{};
+  std::array<std::vector<int>, LANES> previous_bins;
+  std::array<int, LANES> ties{}, steals{}, primaries{};
+  std::array<bool, LANES> first_taken{};
+  std::array<std::array<bool, SLOTS>, LANES> tie_done{};
+
+  for (int n = 0; n <= crossings; ++n) {
+    crossing_bank = n % 3;
+    std::array<std::vector<Entry>, LANES> entries;
+    std::vector<Stub> stubs;
+    std::array<std::array<std::array<int, STUBS_PER_STATION>, STATIONS>, LANES> held;
+    for (auto& lane : held)
+      for (auto& station : lane)
+        station.fill(-1);
+    std::array<std::array<bool, TRACKS>, LANES> busy{};
+
+    auto free_slot = [&](int lane, int low, int high) {
+      std::vector<int> slots;
+      for (int t = low; t <= high; ++t)
+        if (!busy[size_t(lane)][size_t(t)])
+          slots.push_back(t);
+      if (slots.empty())
+        return -1;
+      const int t = random.pick(slots);
+      busy[size_t(lane)][size_t(t)] = true;
+      return t;
+    };
+
+    // A stub may not fall in the window of another track of the lane
+    auto stub_clear = [&](const Stub& stub, int lane, int station) {
+      for (const Entry& entry : entries[size_t(lane)])
+        if (in_window(entry.track, lane, station, stub))
+          return false;
+      return true;
+    };
+    // and a track sees only the stubs it wants
+    auto track_clear = [&](const Track& track, int lane, const std::vector<std::pair<int, Stub>>& wanted) {
+      for (int s = 0; s < STATIONS; ++s)
+        for (int j = 0; j < STUBS_PER_STATION; ++j) {
+          const int index = held[size_t(lane)][size_t(s)][size_t(j)];
+          if (index >= 0 && in_window(track, lane, s, stubs[size_t(index)]))
+            return false;
+        }
+      for (const auto& [station, stub] : wanted)
+        if (!in_window(track, lane, station, stub))
+          return false;
+      return true;
+    };
+    auto add_stub = [&](const Stub& stub, int lane, int station, int j) {
+      stubs.push_back(stub);
+      held[size_t(lane)][size_t(station)][size_t(j)] = int(stubs.size()) - 1;
+      return int(stubs.size()) - 1;
+    };
+    auto free_position = [&](int lane, int station, int preferred) {
+      for (int i = 0; i < STUBS_PER_STATION; ++i) {
+        const int j = (preferred + i) % STUBS_PER_STATION;
+        if (held[size_t(lane)][size_t(station)][size_t(j)] < 0)
+          return j;
+      }
+      return -1;
+    };
+    auto small = [&](int width) { return random.range(-width / 4, width / 4); };
+
+    if (n >= 1) {
+      // Twins across every pair of lanes
+      for (int k = 0; k < LANES; ++k) {
+        const int next = (k + 1) % LANES;
+        const int combo = (n + 5 * k) % (2 * SLOTS);
+        const int station = combo % STATIONS;
+        const int side = combo / SLOTS;
+        int j = -1;
+        for (int i = 0; i < STUBS_PER_STATION && j < 0; ++i) {
+          const int trial = (combo / STATIONS + i) % STUBS_PER_STATION;
+          if (held[size_t(k)][size_t(station)][size_t(trial)] < 0 && held[size_t(next)][size_t(station)][size_t(trial)] < 0)
+            j = trial;
+        }
+        if (j < 0)
+          continue;
+        const unsigned target = phi_code(int64_t(plan.config.lane_center[k]) + overlap_mid[size_t(k)]);
+        for (int attempt = 0; attempt < 200; ++attempt) {
+          Track track = pick_track(k, 300, 900, unsigned(random.range(int(tqmin), 255)), next_row(side ? next : k));
+          // The stub sits in the middle of the overlap; the copy that wins is
+          // the one predicted exactly on it
+          const int shift = side ? 8 : (((n + k) % 2) ? 0 : 8 * (random.chance(50) ? 1 : -1));
+          track = plan.aimed(track, k, station, side ? phi_code(int64_t(target) - shift) : target);
+          Track copy = track;
+          copy.phi = phi_code(int64_t(track.phi) + shift);
+          const Window window = plan.window(track, station);
+          Stub stub = plan.near(track, k, station, side ? shift : 0, small(int(window.hw_eta)));
+          if (!stub_clear(stub, k, station) || !stub_clear(stub, next, station))
+            continue;
+          if (!track_clear(track, k, {{station, stub}}) || !track_clear(copy, next, {{station, stub}}))
+            continue;
+          const int slot_low = free_slot(k, 0, TRACKS - 1);
+          const int slot_high = free_slot(next, 0, TRACKS - 1);
+          if (slot_low < 0 || slot_high < 0)
+            break;
+          const int index = add_stub(stub, k, station, j);
+          held[size_t(next)][size_t(station)][size_t(j)] = index;
+          entries[size_t(k)].push_back({slot_low, track, side == 0});
+          entries[size_t(next)].push_back({slot_high, copy, side == 1});
+          break;
+        }
+      }
+
+      // One planned survivor in two lanes of three
+      for (int k = 0; k < LANES; ++k) {
+        if ((n + k) % 3 == 0)
+          continue;
+        if (primaries[size_t(k)]++ % 4 != 3) {
+          // Three copies on one stub: the first takes it, the second ties and
+          // gets nothing, the third has a second station and steals it
+          // Slots not tied yet come first
+          int m = (ties[size_t(k)] * 5 + k) % SLOTS;
+          for (int i = 0; i < SLOTS; ++i) {
+            const int trial = (ties[size_t(k)] * 5 + k + i) % SLOTS;
+            if (!tie_done[size_t(k)][size_t(trial)] &&
+                held[size_t(k)][size_t(trial / STUBS_PER_STATION)][size_t(trial % STUBS_PER_STATION)] < 0) {
+              m = trial;
+              break;
+            }
+          }
+          int station = m / STUBS_PER_STATION;
+          int j = free_position(k, station, m % STUBS_PER_STATION);
+          for (int i = 1; j < 0 && i < STATIONS; ++i) {
+            station = (m / STUBS_PER_STATION + i) % STATIONS;
+            j = free_position(k, station, m % STUBS_PER_STATION);
+          }
+          const int other = (station + 1 + random.range(0, 2)) % STATIONS;
+          const int j_other = free_position(k, other, random.range(0, STUBS_PER_STATION - 1));
+          if (j < 0 || j_other < 0)
+            continue;
+          const int victim = first_taken[size_t(k)] ? (steals[size_t(k)] * 8 + k) % (TRACKS - 3) : 0;
+          for (int attempt = 0; attempt < 400; ++attempt) {
+            Track weak = pick_track(k, -560, 560, unsigned(random.range(int(tqmin), 255)), next_row(k));
+            const Window at = plan.window(weak, station);
+            const Window beside = plan.window(weak, other);
+            const int low = int(beside.hw_eta) + 2, high = 2 * int(at.hw_eta) - 2;
+            if (low > high)
+              continue;
+            Track strong = weak;
+            strong.eta = weak.eta + (random.chance(50) ? 1 : -1) * random.range(low, high);
+            if (window_address(strong) != window_address(weak))
+              continue;
+            const Prediction p_weak = plan.predicted(weak, k, station);
+            const Prediction p_other = plan.predicted(strong, k, other);
+            if (std::abs(p_weak.phi) > 560 || std::abs(p_other.phi) > 560)
+              continue;
+            const Prediction p_strong = plan.predicted(strong, k, station);
+            Stub x = plan.near(weak, k, station, small(int(at.hw_phi)), (p_strong.eta - p_weak.eta) / 2);
+            Stub y = plan.near(strong, k, other, small(int(beside.hw_phi)),
+                               (strong.eta > weak.eta ? 1 : -1) * random.range(0, 2));
+            if (!private_stub(x, k) || !private_stub(y, k) || in_window(weak, k, other, y))
+              continue;
+            if (!stub_clear(x, k, station) || !stub_clear(y, k, other))
+              continue;
+            if (!track_clear(weak, k, {{station, x}}) || !track_clear(strong, k, {{station, x}, {other, y}}))
+              continue;
+            int slot_weak = free_slot(k, victim, victim);
+            if (slot_weak < 0)
+              slot_weak = free_slot(k, 0, TRACKS - 3);
+            const int slot_copy = slot_weak < 0 ? -1 : free_slot(k, slot_weak + 1, TRACKS - 2);
+            const int slot_strong = slot_copy < 0 ? -1 : free_slot(k, slot_copy + 1, TRACKS - 1);
+            if (slot_strong < 0)
+              break;
+            add_stub(x, k, station, j);
+            add_stub(y, k, other, j_other);
+            entries[size_t(k)].push_back({slot_weak, weak, false});
+            entries[size_t(k)].push_back({slot_copy, weak, false});
+            entries[size_t(k)].push_back({slot_strong, strong, true});
+            ++ties[size_t(k)];
+            ++steals[size_t(k)];
+            first_taken[size_t(k)] = first_taken[size_t(k)] || slot_weak == 0;
+            tie_done[size_t(k)][size_t(station * STUBS_PER_STATION + j)] = true;
+            break;
+          }
+        } else {
+          // A candidate on two to four stations, each with a second stub of
+          // higher cost in its window where a slot is free
+          std::vector<int> stations = {0, 1, 2, 3};
+          random.shuffle(stations);
+          stations.resize(size_t(random.range(2, 4)));
+          for (int attempt = 0; attempt < 200; ++attempt) {
+            Track track = pick_track(k, -560, 560, unsigned(random.range(int(tqmin), 255)), next_row(k));
+            std::vector<std::pair<int, Stub>> wanted, extra;
+            bool good = true;
+            for (int s : stations) {
+              const Window window = plan.window(track, s);
+              if (std::abs(plan.predicted(track, k, s).phi) > 560 || free_position(k, s, 0) < 0) {
+                good = false;
+                break;
+              }
+              const int dphi = small(int(window.hw_phi));
+              const Stub stub = plan.near(track, k, s, dphi, small(int(window.hw_eta)));
+              good = good && private_stub(stub, k) && stub_clear(stub, k, s);
+              wanted.push_back({s, stub});
+              int free_count = 0;
+              for (int j = 0; j < STUBS_PER_STATION; ++j)
+                free_count += held[size_t(k)][size_t(s)][size_t(j)] < 0;
+              if (free_count >= 2) {
+                const int far = (dphi >= 0 ? 1 : -1) * random.range(std::abs(dphi) + 3, int(window.hw_phi));
+                const Stub second = plan.near(track, k, s, far, small(int(window.hw_eta)));
+                good = good && private_stub(second, k) && stub_clear(second, k, s);
+                extra.push_back({s, second});
+              }
+            }
+            std::vector<std::pair<int, Stub>> seen = wanted;
+            seen.insert(seen.end(), extra.begin(), extra.end());
+            if (!good || !track_clear(track, k, seen))
+              continue;
+            const int slot = free_slot(k, 0, TRACKS - 1);
+            if (slot < 0)
+              break;
+            // The second stub mostly goes in below the best one
+            for (const auto& [s, stub] : wanted) {
+              const bool paired = std::any_of(extra.begin(), extra.end(), [&](const auto& e) { return e.first == s; });
+              std::vector<int> open;
+              for (int j = 0; j < STUBS_PER_STATION; ++j)
+                if (held[size_t(k)][size_t(s)][size_t(j)] < 0)
+                  open.push_back(j);
+              const int best = paired && random.chance(75) ? open[size_t(random.range(1, int(open.size()) - 1))]
+                                                           : random.pick(open);
+              add_stub(stub, k, s, best);
+            }
+            for (const auto& [s, stub] : extra) {
+              std::vector<int> open;
+              for (int j = 0; j < STUBS_PER_STATION; ++j)
+                if (held[size_t(k)][size_t(s)][size_t(j)] < 0)
+                  open.push_back(j);
+              add_stub(stub, k, s, open.front());
+            }
+            entries[size_t(k)].push_back({slot, track, true});
+            break;
+          }
+        }
+      }
+
+      // Below TQMIN beside a stub of its own
+      for (int k = 0; k < LANES; ++k) {
+        const int station = random.range(0, STATIONS - 1);
+        const int j = free_position(k, station, random.range(0, STUBS_PER_STATION - 1));
+        if (j < 0)
+          continue;
+        const unsigned tq = unsigned(random.range(0, int(tqmin) - 1));
+        for (int attempt = 0; attempt < 200; ++attempt) {
+          const Track track = pick_track(k, -560, 560, tq);
+          const Window window = plan.window(track, station);
+          if (std::abs(plan.predicted(track, k, station).phi) > 560)
+            continue;
+          const Stub stub = plan.near(track, k, station, small(int(window.hw_phi)), small(int(window.hw_eta)));
+          if (!private_stub(stub, k) || !stub_clear(stub, k, station) || !track_clear(track, k, {{station, stub}}))
+            continue;
+          const int slot = free_slot(k, 0, TRACKS - 1);
+          if (slot >= 0) {
+            add_stub(stub, k, station, j);
+            entries[size_t(k)].push_back({slot, track, false});
+          }
+          break;
+        }
+      }
+
+      // Fillers below the highest used slot of every station, and some above
+      for (int k = 0; k < LANES; ++k)
+        for (int s = 0; s < STATIONS; ++s) {
+          int top = -1;
+          for (int j = 0; j < STUBS_PER_STATION; ++j)
+            if (held[size_t(k)][size_t(s)][size_t(j)] >= 0)
+              top = j;
+          for (int j = 0; j < STUBS_PER_STATION; ++j) {
+            if (held[size_t(k)][size_t(s)][size_t(j)] >= 0)
+              continue;
+            if (j > top && random.chance(40))
+              break;
+            for (int attempt = 0; attempt < 200; ++attempt) {
+              Stub stub;
+              stub.phi = phi_code(int64_t(plan.config.lane_center[k]) + random.range(-600, 600));
+              stub.eta = random.range(-1500, 1500);
+              if (!entries[size_t(k)].empty() && attempt < 100 && random.chance(70)) {
+                // Just outside a window in one direction only
+                const Track& track = random.pick(entries[size_t(k)]).track;
+                const Window window = plan.window(track, s);
+                const int miss_phi = int(window.hw_phi) + random.range(1, 6);
+                const int miss_eta = int(window.hw_eta) + random.range(1, 6);
+                const int sign = random.chance(50) ? 1 : -1;
+                stub = random.chance(50) ? plan.near(track, k, s, sign * miss_phi, small(int(window.hw_eta)))
+                                         : plan.near(track, k, s, small(int(window.hw_phi)), sign * miss_eta);
+                if (!private_stub(stub, k))
+                  continue;
+              }
+              if (stub_clear(stub, k, s)) {
+                add_stub(stub, k, s, j);
+                break;
+              }
+            }
+            require(held[size_t(k)][size_t(s)][size_t(j)] >= 0, "no room for a filler stub");
+          }
+        }
+    }
+
+    // Planned tracks, then low-pT tracks below TQMIN in most free slots
+    for (int k = 0; k < LANES; ++k) {
+      for (const Entry& entry : entries[size_t(k)])
+        plan.put_track(n, k, entry.slot, entry.track, uint32_t(random.next()));
+      // Bins read by the planned survivors first, least read ones before
+      // the others, then the remaining bins in turn
+      std::vector<int> bins;
+      for (const Entry& entry : entries[size_t(k)]) {
+        if (!entry.survives)
+          continue;
+        const int column = map_column_of(local_phi(plan.config, k, entry.track.phi));
+        const int row = map_row_of(entry.track.eta);
+        for (int c = std::max(0, column - 1); c <= std::min(3, column + 1); ++c)
+          for (int r = std::max(0, row - 1); r <= std::min(7, row + 1); ++r)
+            if (std::find(bins.begin(), bins.end(), 4 * r + c) == bins.end())
+              bins.push_back(4 * r + c);
+      }
+      auto& counts = read_count[size_t(k)][size_t(n % 3)];
+      std::stable_sort(bins.begin(), bins.end(), [&](int a, int b) { return counts[size_t(a)] < counts[size_t(b)]; });
+      for (int b : bins)
+        ++counts[size_t(b)];
+
+      // The first tracks go to bins that the previous crossing's survivors
+      // read while these tracks update the next bank
+      std::vector<int> early = previous_bins[size_t(k)];
+      random.shuffle(early);
+      early.resize(std::min<size_t>(early.size(), 6));
+      previous_bins[size_t(k)] = bins;
+      bins.insert(bins.begin(), early.begin(), early.end());
+      for (int i = 0; i < 32; ++i)
+        if (std::find(bins.begin(), bins.end(), (n * 7 + k * 3 + i) % 32) == bins.end())
+          bins.push_back((n * 7 + k * 3 + i) % 32);
+      int filled = 0;
+      for (int t = 0; t < TRACKS; ++t) {
+        if (busy[size_t(k)][size_t(t)])
+          continue;
+        const int bin = bins[size_t(filled++ % 32)];
+        const int column = bin % 4, row = bin / 4;
+        const int phi_low[4] = {-1100, -512, 0, 512};
+        const int phi_high[4] = {-513, -1, 511, 1100};
+        Track track = pick_track(k, phi_low[column], phi_high[column], unsigned(random.range(0, int(tqmin) - 1)));
+        track.eta = (row - 4) * 128 + random.range(0, 127);
+        if (random.chance(85))
+          plan.put_track(n, k, t, track, uint32_t(random.next()));
+        else
+          plan.put_track_line(plan.line(n, t), k, track, uint32_t(random.next()), false);
+      }
+    }
+
+    // Stubs in slot order, lane by lane
+    for (int s = 0; s < STATIONS && n >= 1; ++s) {
+      std::vector<bool> placed(stubs.size(), false);
+      for (int j = 0; j < STUBS_PER_STATION; ++j)
+        for (int k = 0; k < LANES; ++k) {
+          const int index = held[size_t(k)][size_t(s)][size_t(j)];
+          if (index < 0 || placed[size_t(index)])
+            continue;
+          placed[size_t(index)] = true;
+          require(plan.put_stub(n, s, stubs[size_t(index)], random.next()), "no room for a stub");
+        }
+    }
+  }
+
+  // Random data on idle stub words, and one missing trk_sof
+  for (PortInput& in : plan.lines)
+    for (int w = 0; w < STUB_WORDS; ++w)
+      if (!((in.stb_valid >> w) & 1))
+        in.stb_data[w] = random.next();
   plan.set_sof(plan.line(6, 0), false);
 
   CaseRun run = run_case(plan);
+
+  // Coverage of the intent
+  std::array<std::array<int, SLOTS>, LANES> owned{}, tied{}, lost_low{}, lost_high{};
+  std::array<std::array<int, STATIONS>, LANES> pair_station{};
+  std::array<int, LANES> low_tq{};
+  std::array<std::array<bool, TRACKS>, LANES> robbed_at{};
+  std::array<std::array<int, STATIONS>, LANES> later_best{};
+  std::array<std::array<std::array<std::array<int, 8>, 4>, 3>, LANES> iso_bins{};
+  for (int n = 1; n <= crossings; ++n) {
+    const CrossingRecord& record = run.crossings[size_t(n)];
+    const CrossingResult& result = record.result;
+    std::array<bool, LANES> visible{};
+    for (int k = 0; k < LANES; ++k)
+      visible[size_t(k)] = result.first[k] + result.lane_survivors[k] < OUTPUT_SLOTS;
+
+    for (int k = 0; k < LANES; ++k) {
+      // Ownership replayed in track order
+      std::array<int, SLOTS> owner;
+      owner.fill(-1);
+      std::array<unsigned, SLOTS> owner_quality{};
+      std::array<int, TRACKS> lost_at;
+      lost_at.fill(-2);
+      for (int t = 0; t < TRACKS; ++t) {
+        const TrackResult& entry = result.track[k][t];
+        if (!entry.candidate)
+          continue;
+        int lost = 0;
+        for (int s = 0; s < STATIONS; ++s) {
+          if (!entry.matched[s])
+            continue;
+          const int m = s * STUBS_PER_STATION + entry.best[s];
+          if (owner[size_t(m)] >= 0 && owner_quality[size_t(m)] >= entry.quality) {
+            ++lost;
+            lost_at[size_t(t)] = m;
+          } else {
+            owner[size_t(m)] = t;
+            owner_quality[size_t(m)] = entry.quality;
+          }
+        }
+        if (lost == 0)
+          lost_at[size_t(t)] = -1;
+        else if (lost > 1)
+          lost_at[size_t(t)] = -2;
+      }
+      for (int t = 0; t < TRACKS && visible[size_t(k)]; ++t) {
+        const TrackResult& entry = result.track[k][t];
+        const Track& track = record.input.track[k][t];
+        if (entry.candidate && lost_at[size_t(t)] == -1 && !entry.owns_all)
+          robbed_at[size_t(k)][size_t(t)] = true;
+        if (entry.candidate && lost_at[size_t(t)] >= 0) {
+          bool keeps = true;
+          for (int s = 0; s < STATIONS; ++s) {
+            const int m = s * STUBS_PER_STATION + entry.best[s];
+            if (entry.matched[s] && m != lost_at[size_t(t)] && owner[size_t(m)] != t)
+              keeps = false;
+          }
+          if (keeps)
+            ++tied[size_t(k)][size_t(lost_at[size_t(t)])];
+        }
+        if (entry.taken && !entry.candidate && track.tq < tqmin && entry.quality >= plan.config.qmin &&
+            std::any_of(entry.matched.begin(), entry.matched.end(), [](bool b) { return b; }))
+          ++low_tq[size_t(k)];
+      }
+      for (int t = 0; t < TRACKS; ++t) {
+        const TrackResult& entry = result.track[k][t];
+        if (entry.slot < 0)
+          continue;
+        const Track& track = record.input.track[k][t];
+        const WindowWord& word = plan.windows.at(window_address(track));
+        for (int s = 0; s < STATIONS; ++s) {
+          if (!entry.matched[s])
+            continue;
+          const Window window = decode_window(word, s);
+          const Prediction prediction = predict(plan.config, window, s, entry.phi_local, track);
+          for (int j = 0; j < entry.best[s]; ++j) {
+            const HeldStub& stub = record.input.bank[size_t(k)].station[size_t(s)][size_t(j)];
+            if (compare(window, prediction, stub.phi_local, stub.eta).in_window)
+              ++later_best[size_t(k)][size_t(s)];
+          }
+        }
+        for (int s = 0; s < STATIONS; ++s)
+          if (entry.matched[s])
+            ++owned[size_t(k)][size_t(s * STUBS_PER_STATION + entry.best[s])];
+      }
+
+      // Isolation: every non-empty bin read by an unsaturated survivor, with
+      // map bank n mod 3 counted from the frame-locking crossing
+      std::array<std::array<unsigned, 8>, 4> map{};
+      for (int t = 0; t < TRACKS; ++t)
+        if (record.input.taken[k][t]) {
+          const Track& track = record.input.track[k][t];
+          unsigned& bin = map[size_t(map_column_of(result.track[k][t].phi_local))][size_t(map_row_of(track.eta))];
+          bin = unsigned(sat_u(int64_t(bin) + (track.pt >> 8), 8));
+        }
+      for (int t = 0; t < TRACKS; ++t) {
+        const TrackResult& entry = result.track[k][t];
+        if (entry.slot < 0 || entry.iso >= 63)
+          continue;
+        const int column = map_column_of(entry.phi_local);
+        const int row = map_row_of(record.input.track[k][t].eta);
+        for (int c = std::max(0, column - 1); c <= std::min(3, column + 1); ++c)
+          for (int r = std::max(0, row - 1); r <= std::min(7, row + 1); ++r)
+            if (map[size_t(c)][size_t(r)] > 0)
+              ++iso_bins[size_t(k)][size_t(n % 3)][size_t(c)][size_t(r)];
+      }
+    }
+
+    // Duplicates cancelled through one slot only
+    for (const Duplicate& dup : result.duplicates) {
+      int times = 0;
+      for (const Duplicate& other : result.duplicates)
+        times += other.cancel_lane == dup.cancel_lane && other.cancel_track == dup.cancel_track;
+      const bool low_side = (dup.cancel_lane + 1) % LANES == dup.kept_lane;
+      pair_station[size_t(low_side ? dup.cancel_lane : dup.kept_lane)][size_t(dup.station)]++;
+      if (times != 1 || !visible[size_t(dup.cancel_lane)])
+        continue;
+      const auto& held = record.input.bank[size_t(dup.cancel_lane)].station[size_t(dup.station)];
+      for (int j = 0; j < int(held.size()); ++j)
+        if (held[size_t(j)].id == dup.id)
+          ++(low_side ? lost_low : lost_high)[size_t(dup.cancel_lane)][size_t(dup.station * STUBS_PER_STATION + j)];
+    }
+  }
+
+  auto count_zero = [](const auto& table) {
+    int zero = 0;
+    for (const auto& row : table)
+      for (int value : row)
+        zero += value == 0;
+    return zero;
+  };
+  int iso_read = 0;
+  for (const auto& lane : iso_bins)
+    for (const auto& bank : lane)
+      for (const auto& column : bank)
+        iso_read += int(std::count_if(column.begin(), column.end(), [](int value) { return value > 0; }));
+  std::printf("random      map bins read %d of %d, ties on %d of %d lane slots, cancels on %d and %d of %d lane "
+              "slots from below and above\n",
+              iso_read, LANES * 3 * 32, LANES * SLOTS - count_zero(tied), LANES * SLOTS,
+              LANES * SLOTS - count_zero(lost_high), LANES * SLOTS - count_zero(lost_low), LANES * SLOTS);
+
+  require(count_zero(owned) == 0, "a slot of a lane never owned by a muon");
+  require(count_zero(pair_station) == 0, "a pair of lanes without a duplicate on some station");
+  require(count_zero(later_best) == 0, "a station of a lane where the best stub never follows another in its window");
+  for (int k = 0; k < LANES; ++k) {
+    const std::string lane = "lane " + std::to_string(k) + ": ";
+    require(robbed_at[size_t(k)][0], lane + "track 0 never loses a stub after taking all of its own");
+    require(low_tq[size_t(k)] > 0, lane + "no track below TQMIN beside its own stub");
+  }
+  require(count_zero(tied) == 0, "a slot of a lane without an equal-quality loser");
+  require(count_zero(lost_low) == 0 && count_zero(lost_high) == 0,
+          "a slot of a lane not cancelled from both neighbours");
+  require(iso_read * 100 >= 96 * LANES * 3 * 32, "too few map bins read below isolation saturation");
   require(run.muons > 0, "no muons");
   return run;
 }
+
+// ----------------------------------------------------------------------------
+// restart
+// ----------------------------------------------------------------------------
 
 CaseRun case_restart() {
   CaseBuilder plan("restart", 4);

@@ -11,7 +11,7 @@ module tmc_cand_buf
 
   // Crossing phase strobes
   input  logic [1:0]                   bank,
-  input  logic                         restart,
+  input  logic                         tally,
   input  logic                         prime,
   input  logic                         start,
 
@@ -99,17 +99,13 @@ module tmc_cand_buf
   end
 
   // Readout control
-  // The pipeline is primed in cycles 36 to 38 and then advances once per
-  // output slot from the tile's first slot to slot 23.
-  logic [4:0]        first_in;
+  // The pipeline is primed in cycles 37 to 39 and then advances once per
+  // output slot from the tile's first slot to slot 23. The first slot is
+  // taken from the pins at the end of cycle 39, its first cycle there.
   logic [4:0]        first;
   logic [4:0]        out_slot;
   logic              reading;
   logic              window;
-
-  always_ff @(posedge clk) begin
-    first_in <= cand_first;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +115,7 @@ module tmc_cand_buf
     end else if (start) begin
       reading  <= 1'b1;
       out_slot <= '0;
-      first    <= first_in;
+      first    <= cand_first;
     end else if (reading) begin
       reading  <= (out_slot != 5'(TRACKS - 1));
       out_slot <= out_slot + 5'd1;
@@ -132,7 +128,7 @@ module tmc_cand_buf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_bank <= '0;
-    end else if (restart) begin
+    end else if (tally) begin
       read_bank <= (bank == 2'd0) ? 2'd2 : bank - 2'd1;
     end
   end
@@ -150,7 +146,7 @@ module tmc_cand_buf
       remaining <= '0;
       p1_valid  <= 1'b0;
     end else begin
-      if (restart) begin
+      if (tally) begin
         remaining <= survivors;
       end else if (advance) begin
         remaining <= remaining & ~pick;

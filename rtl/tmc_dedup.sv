@@ -5,6 +5,8 @@
 module tmc_dedup
   import tmc_pkg::*;
 (
+  input  logic                                 clk,
+
   input  logic [SLOTS-1:0]                     owned_a,
   input  logic [SLOTS*STUB_ID_BITS-1:0]        id_a,
   input  logic [SLOTS*QUALITY_BITS-1:0]        quality_a,
@@ -18,7 +20,9 @@ module tmc_dedup
 
   // Lane a is lane k and lane b is lane (k + 1) mod 12, which loses a tie.
   // Every slot pair gets its own quality compare, in parallel with the
-  // identifier compare, to keep the path between the tiles short.
+  // identifier compare, to keep the path between the tiles short. The cancels
+  // are registered in the unit, which stands between its two tiles, so the
+  // wire back to each tile pin has a cycle of its own.
   localparam int S = STUBS_PER_STATION;
 
   logic [SLOTS-1:0][S-1:0] beaten_a;
@@ -46,11 +50,14 @@ module tmc_dedup
         end
       end
     end
-
-    for (i = 0; i < SLOTS; i++) begin : g_cancel
-      assign cancel_a[i] = |beaten_a[i];
-      assign cancel_b[i] = |beaten_b[i];
-    end
   endgenerate
+
+  // Cancel registers
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < SLOTS; m++) begin
+      cancel_a[m] <= |beaten_a[m];
+      cancel_b[m] <= |beaten_b[m];
+    end
+  end
 
 endmodule

@@ -32,9 +32,9 @@ module tmc_lane_in
 
   localparam int IDLE_CYCLES = 96;
 
-  // Survivor counts reach the tile pins in cycle 36, which is phase 10 of
+  // Survivor counts reach the tile pins in cycle 37, which is phase 11 of
   // the following crossing
-  localparam int COUNT_PHASE = 36 - CROSSING_CYCLES;
+  localparam int COUNT_PHASE = 37 - CROSSING_CYCLES;
 
   // --------------------------------------------------------------------------
   // Frame phase

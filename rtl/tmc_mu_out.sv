@@ -5,26 +5,25 @@
 module tmc_mu_out
   import tmc_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              scan_en,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  clear_n,
+  input  logic                                  scan_en,
 
-  input  logic                              count_strobe,
-  input  logic [LANES-1:0][4:0]             cand_count,
-  output logic [LANES-1:0][4:0]             cand_first,
+  input  logic                                  count_strobe,
+  input  logic [LANES-1:0][4:0]                 cand_count,
+  output logic [LANES-1:0][4:0]                 cand_first,
 
-  input  logic [LANES-1:0]                  cand_valid,
-  input  logic [LANES-1:0][MUON_BITS-1:0]   cand_data,
+  input  logic [TILE_ROWS-1:0]                  row_valid,
+  input  logic [TILE_ROWS-1:0][MUON_BITS-1:0]   row_data,
 
-  output logic                              mu_valid,
-  output logic [MUON_BITS-1:0]              mu_data
+  output logic                                  mu_valid,
+  output logic [MUON_BITS-1:0]                  mu_data
 );
 
   localparam int COUNTED     = LANES - 1;
   localparam int SUM_BITS    = 9;
   localparam int LEVELS      = 4;
-  localparam int LANE_BITS   = 4;
-  localparam int LANE_LSB    = 52;
 
   // --------------------------------------------------------------------------
   // Survivor counts
@@ -49,6 +48,7 @@ module tmc_mu_out
   // frame-locking crossing, so both hand every tile the empty slot 24
   logic [1:0] loads;
   logic       hold;
+  logic       first_strobe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,11 +60,20 @@ module tmc_mu_out
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_strobe <= 1'b0;
+    end else begin
+      first_strobe <= count_strobe;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // First slot per lane: prefix sum of the counts, clamped at 24
   // --------------------------------------------------------------------------
 
   logic [LEVELS:0][COUNTED-1:0][SUM_BITS-1:0] prefix;
+  logic [LANES-1:0][4:0]                      first;
 
   genvar l;
   genvar k;
@@ -85,60 +94,54 @@ module tmc_mu_out
       end
     end
 
-    assign cand_first[0] = hold ? 5'(TRACKS) : 5'd0;
+    assign first[0] = hold ? 5'(TRACKS) : 5'd0;
 
     for (k = 1; k < LANES; k++) begin : g_first
       logic full;
 
-      assign full          = hold | (prefix[LEVELS][k-1] >= SUM_BITS'(TRACKS));
-      assign cand_first[k] = full ? 5'(TRACKS) : prefix[LEVELS][k-1][4:0];
+      assign full     = hold | (prefix[LEVELS][k-1] >= SUM_BITS'(TRACKS));
+      assign first[k] = full ? 5'(TRACKS) : prefix[LEVELS][k-1][4:0];
     end
   endgenerate
 
-  // --------------------------------------------------------------------------
-  // OR tree and lane encoder
-  // --------------------------------------------------------------------------
+  // First slot register
+  // Loaded once per crossing, the cycle after the counts, and held for the
+  // tiles until the next crossing's value.
+  logic first_clk;
 
-  logic [LANE_BITS-1:0][LANES-1:0] lane_select;
-  logic [LANE_BITS-1:0]            lane;
-  logic [MUON_BITS-1:0]            merged;
+  tmc_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_strobe),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
 
-  genvar b;
-  generate
-    for (b = 0; b < LANE_BITS; b++) begin : g_lane_bit
-      for (k = 0; k < LANES; k++) begin : g_lane
-        assign lane_select[b][k] = cand_valid[k] & 1'((k >> b) % 2);
-      end
-
-      assign lane[b] = |lane_select[b];
-    end
-
-    // The tiles leave the lane field zero
-    for (b = 0; b < MUON_BITS; b++) begin : g_bit
-      if (b >= LANE_LSB && b < LANE_LSB + LANE_BITS) begin : g_lane_field
-        assign merged[b] = lane[b-LANE_LSB];
-      end else begin : g_or
-        logic [LANES-1:0] column;
-
-        for (k = 0; k < LANES; k++) begin : g_lane
-          assign column[k] = cand_data[k][b];
-        end
-
-        assign merged[b] = |column;
-      end
-    end
-  endgenerate
+  always_ff @(posedge first_clk) begin
+    cand_first <= first;
+  end
 
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
+  logic [MUON_BITS-1:0] merged;
+
+  always_comb begin
+    merged = '0;
+    for (int r = 0; r < TILE_ROWS; r++) begin
+      merged = merged | row_data[r];
+    end
+  end
+
+  // Cleared straight from the reset synchronizer, without the region
+  // register that the rest of the unit waits for, so that mu_valid is low
+  // from the first cycle after rst_n falls.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       mu_valid <= 1'b0;
       mu_data  <= '0;
     end else begin
-      mu_valid <= |cand_valid;
+      mu_valid <= |row_valid;
       mu_data  <= merged;
     end
   end

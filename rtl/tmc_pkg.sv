@@ -10,10 +10,14 @@ package tmc_pkg;
   localparam int LANES             = 12;
   localparam int SLOTS             = STATIONS * STUBS_PER_STATION;
 
+  // Tile rows of the floorplan
+  localparam int TILE_ROWS         = 3;
+  localparam int ROW_TILES         = LANES / TILE_ROWS;
+
   // Crossing frame
   localparam int CROSSING_CYCLES   = 26;
   localparam int TRACKS            = 24;
-  localparam int LATENCY           = 41;
+  localparam int LATENCY           = 43;
 
   // Word widths
   localparam int TRACK_BITS        = 96;
@@ -25,5 +29,15 @@ package tmc_pkg;
   localparam int ETA_BITS          = 12;
   localparam int QUALITY_BITS      = 9;
   localparam int STUB_ID_BITS      = 6;
+
+  // Lane of the tile in each row and column, rows north to south and
+  // columns west to east
+  function automatic int row_lane(input int row, input int column);
+    int lanes [LANES];
+    lanes = '{0, 1, 2, 3,
+              11, 8, 7, 4,
+              10, 9, 6, 5};
+    return lanes[ROW_TILES * row + column];
+  endfunction
 
 endpackage

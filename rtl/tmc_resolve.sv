@@ -12,6 +12,7 @@ module tmc_resolve
   // Crossing phase strobes
   input  logic                                  restart,
   input  logic                                  export_now,
+  input  logic                                  tally,
 
   // Candidate, cycle 9
   input  logic [4:0]                            slot,
@@ -121,6 +122,25 @@ module tmc_resolve
     end
   end
 
+  // Crossing copy for the cancellation
+  // The next crossing overwrites the owners and clears alive in cycle 35,
+  // a cycle before the cancels are applied, so both are copied at the export.
+  logic                   export_clk;
+  logic [SLOTS-1:0][4:0]  export_owner;
+  logic [TRACKS-1:0]      export_alive;
+
+  tmc_clock_gate u_export_gate (
+    .clk       (clk),
+    .enable    (export_now),
+    .scan_en   (scan_en),
+    .gated_clk (export_clk)
+  );
+
+  always_ff @(posedge export_clk) begin
+    export_owner <= owner;
+    export_alive <= alive;
+  end
+
   // Cancellation
   logic [SLOTS-1:0]  cancel;
   logic [TRACKS-1:0] cancelled;
@@ -133,12 +153,12 @@ module tmc_resolve
     for (int u = 0; u < TRACKS; u++) begin
       cancelled[u] = 1'b0;
       for (int m = 0; m < SLOTS; m++) begin
-        cancelled[u] = cancelled[u] || (cancel[m] && dup_owned[m] && (owner[m] == 5'(u)));
+        cancelled[u] = cancelled[u] || (cancel[m] && dup_owned[m] && (export_owner[m] == 5'(u)));
       end
     end
   end
 
-  assign survivors = alive & ~cancelled;
+  assign survivors = export_alive & ~cancelled;
 
   // Survivor count
   logic [4:0] count;
@@ -153,7 +173,7 @@ module tmc_resolve
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_count <= '0;
-    end else if (restart) begin
+    end else if (tally) begin
       cand_count <= count;
     end
   end

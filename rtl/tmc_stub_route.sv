@@ -1,12 +1,12 @@
 // ============================================================================
-// tmc_stub_route.sv : stub accept bits and broadcast to the tiles
+// tmc_stub_route.sv : stub accept bits and broadcast to the tile rows
 // ============================================================================
 
 module tmc_stub_route
   import tmc_pkg::*;
 (
   input  logic                                      clk,
-  input  logic                                      rst_n,
+  input  logic [1:0]                                channel_rst_n,
 
   input  logic [2*STATIONS-1:0]                     word_valid,
   input  logic [2*STATIONS-1:0][PHI_BITS-1:0]       word_phi,
@@ -22,7 +22,8 @@ module tmc_stub_route
 );
 
   // Stations 0 and 1 travel in one channel and stations 2 and 3 in another,
-  // each with its own registers so that placement can keep them apart
+  // each with its own registers and reset so that placement can keep them
+  // apart
   localparam int CHANNELS      = 2;
   localparam int CHANNEL_WORDS = 2 * STATIONS / CHANNELS;
 
@@ -79,7 +80,7 @@ module tmc_stub_route
       logic [4:0]                                         drive_cycle;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!channel_rst_n[c]) begin
           accept_valid <= '0;
           relay_valid  <= '0;
           drive_valid  <= '0;

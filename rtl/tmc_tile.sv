@@ -135,14 +135,16 @@ module tmc_tile
   logic swap;
   logic export_now;
   logic restart;
+  logic tally;
   logic prime;
   logic start;
 
-  assign swap       = (tick == 5'd2);
+  assign swap       = (tick == 5'd3);
   assign export_now = (tick == 5'd5);
   assign restart    = (tick == 5'd7);
-  assign prime      = (tick == 5'd8) || (tick == 5'd9) || (tick == 5'd10);
-  assign start      = (tick == 5'd10);
+  assign tally      = (tick == 5'd8);
+  assign prime      = (tick == 5'd9) || (tick == 5'd10) || (tick == 5'd11);
+  assign start      = (tick == 5'd11);
 
   // ==========================================================================
   // Window SRAM
@@ -323,6 +325,7 @@ module tmc_tile
     .scan_en     (scan_en),
     .restart     (restart),
     .export_now  (export_now),
+    .tally       (tally),
     .slot        (s9_slot),
     .candidate   (candidate),
     .quality     (quality),
@@ -368,7 +371,7 @@ module tmc_tile
     .rst_n      (reset_n),
     .scan_en    (scan_en),
     .bank       (bank),
-    .restart    (restart),
+    .tally      (tally),
     .prime      (prime),
     .start      (start),
     .in_valid   (in_valid),

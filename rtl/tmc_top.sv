@@ -50,6 +50,68 @@ module tmc_top
     .sync_rst_n  (port_rst_n)
   );
 
+  // --------------------------------------------------------------------------
+  // Reset registers by region
+  // --------------------------------------------------------------------------
+
+  // Each region takes the core reset through a register placed in it, so
+  // that no reset net spans the die. Only the muon output register is
+  // cleared by the synchronizer directly, to drop mu_valid in the first
+  // cycle after rst_n falls.
+  logic [TILE_ROWS-1:0] row_rst_n;
+  logic                 lane_in_rst_n;
+  logic [1:0]           stub_rst_n;
+  logic                 mu_out_rst_n;
+  logic                 cfg_port_rst_n;
+
+  tmc_reset_pipe u_reset_row_0 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (row_rst_n[0])
+  );
+
+  tmc_reset_pipe u_reset_row_1 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (row_rst_n[1])
+  );
+
+  tmc_reset_pipe u_reset_row_2 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (row_rst_n[2])
+  );
+
+  tmc_reset_pipe u_reset_lane_in (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (lane_in_rst_n)
+  );
+
+  tmc_reset_pipe u_reset_stub_north (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (stub_rst_n[0])
+  );
+
+  tmc_reset_pipe u_reset_stub_south (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (stub_rst_n[1])
+  );
+
+  tmc_reset_pipe u_reset_mu_out (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (mu_out_rst_n)
+  );
+
+  tmc_reset_pipe u_reset_cfg_port (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (cfg_port_rst_n)
+  );
+
   // ==========================================================================
   // Top units
   // ==========================================================================
@@ -72,8 +134,8 @@ module tmc_top
   logic [2*STATIONS-1:0]                     word_valid;
   logic [2*STATIONS-1:0][PHI_BITS-1:0]       word_phi;
   logic [2*STATIONS-1:0][ETA_BITS-1:0]       word_eta;
-  logic [LANES-1:0][2*STATIONS-1:0]          tile_stb_valid;
-  logic [2*STATIONS*BROADCAST_BITS-1:0]      tile_stb_data;
+  logic [LANES-1:0][2*STATIONS-1:0]          route_stb_valid;
+  logic [2*STATIONS*BROADCAST_BITS-1:0]      route_stb_data;
   logic [LANES-1:0]                          par_wr;
   logic [4:0]                                par_addr;
   logic [31:0]                               par_wdata;
@@ -88,10 +150,12 @@ module tmc_top
   logic [LANES-1:0][4:0]                     cand_first;
   logic [LANES-1:0]                          cand_valid;
   logic [LANES-1:0][MUON_BITS-1:0]           cand_data;
+  logic [TILE_ROWS-1:0]                      row_valid;
+  logic [TILE_ROWS-1:0][MUON_BITS-1:0]       row_data;
 
   tmc_lane_in u_lane_in (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (lane_in_rst_n),
     .trk_sof            (trk_sof),
     .trk_valid          (trk_valid),
     .trk_data           (trk_data),
@@ -121,7 +185,7 @@ module tmc_top
 
   tmc_stub_route u_stub_route (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .channel_rst_n  (stub_rst_n),
     .word_valid     (word_valid),
     .word_phi       (word_phi),
     .word_eta       (word_eta),
@@ -129,19 +193,20 @@ module tmc_top
     .stub_cycle     (stub_cycle),
     .accept_lo      (accept_lo),
     .accept_width   (accept_width),
-    .tile_stb_valid (tile_stb_valid),
-    .tile_stb_data  (tile_stb_data)
+    .tile_stb_valid (route_stb_valid),
+    .tile_stb_data  (route_stb_data)
   );
 
   tmc_mu_out u_mu_out (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (mu_out_rst_n),
+    .clear_n      (core_rst_n),
     .scan_en      (scan_en),
     .count_strobe (count_strobe),
     .cand_count   (cand_count),
     .cand_first   (cand_first),
-    .cand_valid   (cand_valid),
-    .cand_data    (cand_data),
+    .row_valid    (row_valid),
+    .row_data     (row_data),
     .mu_valid     (mu_valid),
     .mu_data      (mu_data)
   );
@@ -156,7 +221,7 @@ module tmc_top
     .cfg_ack            (cfg_ack),
     .cfg_rdata          (cfg_rdata),
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (cfg_port_rst_n),
     .scan_en            (scan_en),
     .idle               (idle),
     .locked             (locked),
@@ -171,6 +236,103 @@ module tmc_top
     .par_addr           (par_addr),
     .par_wdata          (par_wdata),
     .table_rdata        (par_rdata[0])
+  );
+
+  // ==========================================================================
+  // Tile rows
+  // ==========================================================================
+
+  logic [LANES-1:0]                                       tile_rst_n;
+  logic [LANES-1:0][2*STATIONS-1:0]                       tile_stb_valid;
+  logic [LANES-1:0][2*STATIONS*BROADCAST_BITS-1:0]        tile_stb_data;
+  logic [TILE_ROWS-1:0][ROW_TILES-1:0][2*STATIONS-1:0]    row_route_valid;
+  logic [TILE_ROWS-1:0][ROW_TILES-1:0][2*STATIONS-1:0]    row_stb_valid;
+  logic [TILE_ROWS-1:0][2*STATIONS*BROADCAST_BITS-1:0]    row_stb_data;
+  logic [TILE_ROWS-1:0][ROW_TILES-1:0]                    row_cand_valid;
+  logic [TILE_ROWS-1:0][ROW_TILES-1:0][MUON_BITS-1:0]     row_cand_data;
+
+  // Lanes by row and column
+  genvar r;
+  genvar c;
+  generate
+    for (r = 0; r < TILE_ROWS; r++) begin : g_row
+      for (c = 0; c < ROW_TILES; c++) begin : g_column
+        localparam int LANE = row_lane(r, c);
+
+        assign tile_rst_n[LANE]      = row_rst_n[r];
+        assign row_route_valid[r][c] = route_stb_valid[LANE];
+        assign tile_stb_valid[LANE]  = row_stb_valid[r][c];
+        assign tile_stb_data[LANE]   = row_stb_data[r];
+        assign row_cand_valid[r][c]  = cand_valid[LANE];
+        assign row_cand_data[r][c]   = cand_data[LANE];
+      end
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Row 0: lanes 0, 1, 2 and 3
+  // --------------------------------------------------------------------------
+
+  tmc_stub_row u_stub_row_0 (
+    .clk            (clk),
+    .rst_n          (row_rst_n[0]),
+    .in_valid       (row_route_valid[0]),
+    .in_data        (route_stb_data),
+    .tile_stb_valid (row_stb_valid[0]),
+    .tile_stb_data  (row_stb_data[0])
+  );
+
+  tmc_mu_row #(.ROW(0)) u_mu_row_0 (
+    .clk        (clk),
+    .rst_n      (row_rst_n[0]),
+    .cand_valid (row_cand_valid[0]),
+    .cand_data  (row_cand_data[0]),
+    .row_valid  (row_valid[0]),
+    .row_data   (row_data[0])
+  );
+
+  // --------------------------------------------------------------------------
+  // Row 1: lanes 11, 8, 7 and 4
+  // --------------------------------------------------------------------------
+
+  tmc_stub_row u_stub_row_1 (
+    .clk            (clk),
+    .rst_n          (row_rst_n[1]),
+    .in_valid       (row_route_valid[1]),
+    .in_data        (route_stb_data),
+    .tile_stb_valid (row_stb_valid[1]),
+    .tile_stb_data  (row_stb_data[1])
+  );
+
+  tmc_mu_row #(.ROW(1)) u_mu_row_1 (
+    .clk        (clk),
+    .rst_n      (row_rst_n[1]),
+    .cand_valid (row_cand_valid[1]),
+    .cand_data  (row_cand_data[1]),
+    .row_valid  (row_valid[1]),
+    .row_data   (row_data[1])
+  );
+
+  // --------------------------------------------------------------------------
+  // Row 2: lanes 10, 9, 6 and 5
+  // --------------------------------------------------------------------------
+
+  tmc_stub_row u_stub_row_2 (
+    .clk            (clk),
+    .rst_n          (row_rst_n[2]),
+    .in_valid       (row_route_valid[2]),
+    .in_data        (route_stb_data),
+    .tile_stb_valid (row_stb_valid[2]),
+    .tile_stb_data  (row_stb_data[2])
+  );
+
+  tmc_mu_row #(.ROW(2)) u_mu_row_2 (
+    .clk        (clk),
+    .rst_n      (row_rst_n[2]),
+    .cand_valid (row_cand_valid[2]),
+    .cand_data  (row_cand_data[2]),
+    .row_valid  (row_valid[2]),
+    .row_data   (row_data[2])
   );
 
   // ==========================================================================
@@ -200,7 +362,7 @@ module tmc_top
 
   tmc_tile u_tile_0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[1:0]),
     .scan_out    (scan_out[1:0]),
@@ -208,7 +370,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[0]),
     .trk_data    (tile_trk_data[TRACK_BITS*0 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[0]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[0]),
     .win_ce      (win_ce[0]),
     .win_we      (win_we[0]),
     .win_addr    (win_addr[0]),
@@ -238,6 +400,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_0 (
+    .clk       (clk),
     .owned_a   (dup_owned[0]),
     .id_a      (dup_id[0]),
     .quality_a (dup_quality[0]),
@@ -254,7 +417,7 @@ module tmc_top
 
   tmc_tile u_tile_1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:2]),
     .scan_out    (scan_out[3:2]),
@@ -262,7 +425,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[1]),
     .trk_data    (tile_trk_data[TRACK_BITS*1 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[1]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[1]),
     .win_ce      (win_ce[1]),
     .win_we      (win_we[1]),
     .win_addr    (win_addr[1]),
@@ -292,6 +455,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_1 (
+    .clk       (clk),
     .owned_a   (dup_owned[1]),
     .id_a      (dup_id[1]),
     .quality_a (dup_quality[1]),
@@ -308,7 +472,7 @@ module tmc_top
 
   tmc_tile u_tile_2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[5:4]),
     .scan_out    (scan_out[5:4]),
@@ -316,7 +480,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[2]),
     .trk_data    (tile_trk_data[TRACK_BITS*2 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[2]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[2]),
     .win_ce      (win_ce[2]),
     .win_we      (win_we[2]),
     .win_addr    (win_addr[2]),
@@ -346,6 +510,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_2 (
+    .clk       (clk),
     .owned_a   (dup_owned[2]),
     .id_a      (dup_id[2]),
     .quality_a (dup_quality[2]),
@@ -362,7 +527,7 @@ module tmc_top
 
   tmc_tile u_tile_3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:6]),
     .scan_out    (scan_out[7:6]),
@@ -370,7 +535,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[3]),
     .trk_data    (tile_trk_data[TRACK_BITS*3 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[3]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[3]),
     .win_ce      (win_ce[3]),
     .win_we      (win_we[3]),
     .win_addr    (win_addr[3]),
@@ -400,6 +565,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_3 (
+    .clk       (clk),
     .owned_a   (dup_owned[3]),
     .id_a      (dup_id[3]),
     .quality_a (dup_quality[3]),
@@ -416,7 +582,7 @@ module tmc_top
 
   tmc_tile u_tile_4 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[4]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[9:8]),
     .scan_out    (scan_out[9:8]),
@@ -424,7 +590,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[4]),
     .trk_data    (tile_trk_data[TRACK_BITS*4 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[4]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[4]),
     .win_ce      (win_ce[4]),
     .win_we      (win_we[4]),
     .win_addr    (win_addr[4]),
@@ -454,6 +620,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_4 (
+    .clk       (clk),
     .owned_a   (dup_owned[4]),
     .id_a      (dup_id[4]),
     .quality_a (dup_quality[4]),
@@ -470,7 +637,7 @@ module tmc_top
 
   tmc_tile u_tile_5 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[5]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:10]),
     .scan_out    (scan_out[11:10]),
@@ -478,7 +645,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[5]),
     .trk_data    (tile_trk_data[TRACK_BITS*5 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[5]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[5]),
     .win_ce      (win_ce[5]),
     .win_we      (win_we[5]),
     .win_addr    (win_addr[5]),
@@ -508,6 +675,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_5 (
+    .clk       (clk),
     .owned_a   (dup_owned[5]),
     .id_a      (dup_id[5]),
     .quality_a (dup_quality[5]),
@@ -524,7 +692,7 @@ module tmc_top
 
   tmc_tile u_tile_6 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[6]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[13:12]),
     .scan_out    (scan_out[13:12]),
@@ -532,7 +700,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[6]),
     .trk_data    (tile_trk_data[TRACK_BITS*6 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[6]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[6]),
     .win_ce      (win_ce[6]),
     .win_we      (win_we[6]),
     .win_addr    (win_addr[6]),
@@ -562,6 +730,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_6 (
+    .clk       (clk),
     .owned_a   (dup_owned[6]),
     .id_a      (dup_id[6]),
     .quality_a (dup_quality[6]),
@@ -578,7 +747,7 @@ module tmc_top
 
   tmc_tile u_tile_7 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[7]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:14]),
     .scan_out    (scan_out[15:14]),
@@ -586,7 +755,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[7]),
     .trk_data    (tile_trk_data[TRACK_BITS*7 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[7]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[7]),
     .win_ce      (win_ce[7]),
     .win_we      (win_we[7]),
     .win_addr    (win_addr[7]),
@@ -616,6 +785,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_7 (
+    .clk       (clk),
     .owned_a   (dup_owned[7]),
     .id_a      (dup_id[7]),
     .quality_a (dup_quality[7]),
@@ -632,7 +802,7 @@ module tmc_top
 
   tmc_tile u_tile_8 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[8]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[17:16]),
     .scan_out    (scan_out[17:16]),
@@ -640,7 +810,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[8]),
     .trk_data    (tile_trk_data[TRACK_BITS*8 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[8]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[8]),
     .win_ce      (win_ce[8]),
     .win_we      (win_we[8]),
     .win_addr    (win_addr[8]),
@@ -670,6 +840,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_8 (
+    .clk       (clk),
     .owned_a   (dup_owned[8]),
     .id_a      (dup_id[8]),
     .quality_a (dup_quality[8]),
@@ -686,7 +857,7 @@ module tmc_top
 
   tmc_tile u_tile_9 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[9]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[19:18]),
     .scan_out    (scan_out[19:18]),
@@ -694,7 +865,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[9]),
     .trk_data    (tile_trk_data[TRACK_BITS*9 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[9]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[9]),
     .win_ce      (win_ce[9]),
     .win_we      (win_we[9]),
     .win_addr    (win_addr[9]),
@@ -724,6 +895,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_9 (
+    .clk       (clk),
     .owned_a   (dup_owned[9]),
     .id_a      (dup_id[9]),
     .quality_a (dup_quality[9]),
@@ -740,7 +912,7 @@ module tmc_top
 
   tmc_tile u_tile_10 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[10]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[21:20]),
     .scan_out    (scan_out[21:20]),
@@ -748,7 +920,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[10]),
     .trk_data    (tile_trk_data[TRACK_BITS*10 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[10]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[10]),
     .win_ce      (win_ce[10]),
     .win_we      (win_we[10]),
     .win_addr    (win_addr[10]),
@@ -778,6 +950,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_10 (
+    .clk       (clk),
     .owned_a   (dup_owned[10]),
     .id_a      (dup_id[10]),
     .quality_a (dup_quality[10]),
@@ -794,7 +967,7 @@ module tmc_top
 
   tmc_tile u_tile_11 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (tile_rst_n[11]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:22]),
     .scan_out    (scan_out[23:22]),
@@ -802,7 +975,7 @@ module tmc_top
     .trk_valid   (tile_trk_valid[11]),
     .trk_data    (tile_trk_data[TRACK_BITS*11 +: TRACK_BITS]),
     .stb_valid   (tile_stb_valid[11]),
-    .stb_data    (tile_stb_data),
+    .stb_data    (tile_stb_data[11]),
     .win_ce      (win_ce[11]),
     .win_we      (win_we[11]),
     .win_addr    (win_addr[11]),
@@ -832,6 +1005,7 @@ module tmc_top
   );
 
   tmc_dedup u_dedup_11 (
+    .clk       (clk),
     .owned_a   (dup_owned[11]),
     .id_a      (dup_id[11]),
     .quality_a (dup_quality[11]),
