@@ -1,0 +1,67 @@
+# ============================================================================
+# config.mk : stock-flow design settings of the top level
+# ============================================================================
+
+FLOW_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_TOP_DIR)/../common/orfs.mk
+
+export DESIGN_NAME           = tmc_top
+export DESIGN_NICKNAME       = tmc_top
+
+# The netlist and its SDC are put into the results folder by the top's make
+# include; FLOW_SDC is the same SDC for the hooks that read it again.
+export SDC_FILE              = $(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The tile views come from the tile's final step, TILE_VIEWS being their
+# folder. The SRAM has a typical view only, which stands in every corner.
+export SRAM_LEF              = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB              = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS       = $(SRAM_LEF) $(TILE_VIEWS)/tmc_tile.lef
+export SLOW_MACRO_LIBS       = $(SRAM_LIB) $(TILE_VIEWS)/tmc_tile_slow.lib
+export FAST_MACRO_LIBS       = $(SRAM_LIB) $(TILE_VIEWS)/tmc_tile_fast.lib
+export TYPICAL_MACRO_LIBS    = $(SRAM_LIB) $(TILE_VIEWS)/tmc_tile_typical.lib
+export ADDITIONAL_GDS        = $(TILE_VIEWS)/tmc_tile.gds
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# floorplan.tcl sets the die and core from the tile and SRAM sizes; the
+# footprint places the macros, the keep-out and the pins, and the regions
+# follow the scan swap. The macros carry their own halos, so the macro
+# placer gets none.
+export PRE_FLOORPLAN_TCL     = $(FLOW_TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL         = $(FLOW_TOP_DIR)/footprint.tcl
+export POST_MACRO_PLACE_TCL  = $(FLOW_TOP_DIR)/regions.tcl
+export PDN_TCL               = $(FLOW_TOP_DIR)/pdn.tcl
+export MACRO_PLACE_HALO      = 0 0
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own chains, one a clock; the tiles carry chains 0 to 23.
+export SCAN_CHAINS           = {clk scan_in[24] scan_out[24]} {cfg_clk scan_in[25] scan_out[25]}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The SRAMs are left out of the tree and hung on their tiles' leaf nets
+# after it; the tree balances the tiles' clock pins by the insertion delay
+# of their timing views.
+export PRE_CTS_TCL           = $(FLOW_TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL          = $(FLOW_TOP_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(FLOW_TOP_DIR)/supply_rc.tcl

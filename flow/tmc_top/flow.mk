@@ -1,0 +1,125 @@
+# ============================================================================
+# flow.mk : top-level targets, floorplan to final layout
+# ============================================================================
+
+FLOW_TOP         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_TOP)/../common/common.mk
+
+TOP_BUILD        ?= $(BUILD)/tmc_top
+TOP_SDC          ?= $(PROJECT_ROOT)/constraints/tmc_top_func.sdc
+TOP_CPUS         ?= 8-11
+TOP_SYNTH        ?= $(TOP_BUILD)/synth
+TOP_NETLIST      ?= $(TOP_SYNTH)/tmc_top.v
+TOP_UNSCANNED    ?= $(TOP_SYNTH)/tmc_top.unscanned.txt
+TILE_VIEWS       ?= $(BUILD)/tmc_tile/final
+PICTURE_EXE      ?= openroad
+
+# The netlist and the tile views come from these targets; runs on other
+# inputs set TOP_INPUTS empty.
+TOP_INPUTS       ?= synth-top final-tile
+
+TOP_ORFS         := $(TOP_BUILD)/orfs
+TOP_RESULTS      := $(TOP_ORFS)/results/asap7/tmc_top/base
+TOP_FLOORPLAN    := $(TOP_BUILD)/floorplan
+TOP_PLACE        := $(TOP_BUILD)/place
+TOP_FINAL        := $(TOP_BUILD)/final
+TOP_STAMPS       ?= $(TOP_BUILD)/stamps
+
+TOP_TILE_FILES   = $(TILE_VIEWS)/tmc_tile.lef $(TILE_VIEWS)/tmc_tile_slow.lib \
+                   $(TILE_VIEWS)/tmc_tile_fast.lib $(TILE_VIEWS)/tmc_tile_typical.lib
+
+# As at the tile, the flow times scan_en free, so that repair sees the shift
+# paths too; sign-off holds it by case analysis in each mode.
+TOP_FLOW_SDC     := $(TOP_BUILD)/sdc/tmc_top_flow.sdc
+TOP_SDC_CMD      = mkdir -p $(TOP_BUILD)/sdc && \
+                   sed '/^ *set_case_analysis .*scan_en/d' $(TOP_SDC) > $(TOP_FLOW_SDC)
+
+TOP_FLOW_FILES   := $(FLOW_TOP)/config.mk $(FLOW_TOP)/floorplan.tcl $(FLOW_COMMON)/orfs.mk \
+                    $(FLOW_COMMON)/parasitics.tcl $(PROJECT_ROOT)/tools/tools.mk
+
+# Four threads on four fixed cores.
+TOP_RUN          = taskset -c $(TOP_CPUS)
+TOP_ORFS_MAKE    = $(TOP_RUN) $(ORFS_MAKE) \
+                     DESIGN_CONFIG=$(FLOW_TOP)/config.mk \
+                     WORK_HOME=$(TOP_ORFS) \
+                     FLOW_SDC=$(TOP_FLOW_SDC) \
+                     TILE_VIEWS=$(TILE_VIEWS) \
+                     SCAN_EXCLUDE_FILE=$(TOP_UNSCANNED) \
+                     SCAN_CHAIN_FILE=$(TOP_PLACE)/tmc_top.chains.tsv
+
+# A script of ours in the stock flow's environment; $(3) names another tool.
+top_script       = $(TOP_ORFS_MAKE) $(if $(3),OPENROAD_EXE=$(3)) run \
+                     RUN_SCRIPT=$(FLOW_TOP)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# Timing, size, netlist and DEF of a saved stage, as at the tile
+TOP_REPORT       = $(TOP_RUN) env DESIGN=tmc_top SDC=$(TOP_FLOW_SDC) \
+                     LIBS='$(strip $(SYNTH_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/tmc_tile_slow.lib)' \
+                     FLOW_COMMON=$(FLOW_COMMON) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 WRITE=1 \
+                     $(PNR_RUN) -threads $(THREADS) $(FLOW_COMMON)/place_report.tcl
+
+.PHONY: floorplan-top place-top cts-top route-top final-top
+
+# ----------------------------------------------------------------------------
+# Floorplan: die, macros, keep-out, regions, pins, scan swap, taps, grid
+# ----------------------------------------------------------------------------
+TOP_FLOORPLAN_CMD = $(TOP_SDC_CMD) && \
+                    mkdir -p $(TOP_RESULTS) $(TOP_FLOORPLAN)/reports && \
+                    cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
+                    cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+                    $(TOP_ORFS_MAKE) do-1_synth do-floorplan && \
+                    STAGE=floorplan OUT=$(TOP_FLOORPLAN) ODB=$(TOP_RESULTS)/2_floorplan.odb \
+                      $(TOP_REPORT) > $(TOP_FLOORPLAN)/reports/floorplan.log 2>&1 && \
+                    cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOORPLAN)/tmc_top.odb
+
+floorplan-top: $(TOP_INPUTS)
+	@$(STAGE) $(TOP_STAMPS)/floorplan.stamp "$(TOP_FLOORPLAN_CMD)" \
+	  $(TOP_NETLIST) $(TOP_UNSCANNED) $(TOP_SDC) $(TOP_TILE_FILES) $(TOP_FLOW_FILES) \
+	  $(FLOW_TOP)/footprint.tcl $(FLOW_TOP)/macros.tcl $(FLOW_TOP)/pins.tcl \
+	  $(FLOW_TOP)/regions.tcl $(FLOW_TOP)/pdn.tcl $(FLOW_COMMON)/scan_swap.tcl $(FLOW_COMMON)/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Placement: first placement, scan stitch, timed placement, legalization
+# ----------------------------------------------------------------------------
+# The placed top is then checked, routed globally for the congestion of the
+# channels, and drawn.
+TOP_PLACE_CMD    = mkdir -p $(TOP_PLACE)/reports && \
+                   $(TOP_ORFS_MAKE) do-place && \
+                   STAGE=global_place OUT=$(TOP_PLACE) ODB=$(TOP_RESULTS)/3_3_place_gp.odb WRITE=0 \
+                     $(TOP_REPORT) > $(TOP_PLACE)/reports/global_place.log 2>&1 && \
+                   STAGE=place OUT=$(TOP_PLACE) ODB=$(TOP_RESULTS)/3_place.odb \
+                     $(TOP_REPORT) > $(TOP_PLACE)/reports/place.log 2>&1 && \
+                   cp $(TOP_RESULTS)/3_place.odb $(TOP_PLACE)/tmc_top.odb && \
+                   TOP_STAGE=3_place TOP_OUT=$(TOP_PLACE) $(call top_script,checks.tcl,checks_place) && \
+                   QT_QPA_PLATFORM=offscreen TOP_OUT=$(TOP_PLACE) \
+                     $(call top_script,picture.tcl,picture_place,$(PICTURE_EXE))
+
+place-top: floorplan-top
+	@$(STAGE) $(TOP_STAMPS)/place.stamp "$(TOP_PLACE_CMD)" \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_SDC) $(TOP_FLOW_FILES) \
+	  $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/place_report.tcl \
+	  $(FLOW_TOP)/checks.tcl $(FLOW_TOP)/picture.tcl
+	@cat $(TOP_PLACE)/reports/checks.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+cts-top: place-top
+	@$(STAGE) $(TOP_STAMPS)/cts.stamp "$(TOP_ORFS_MAKE) do-cts" \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_SDC) $(TOP_FLOW_FILES) \
+	  $(FLOW_TOP)/pre_cts.tcl $(FLOW_TOP)/post_cts.tcl $(FLOW_COMMON)/post_cts.tcl
+
+route-top: cts-top
+	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) do-route" \
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES)
+
+# Sign-off reads the DEF and the merged GDS.
+TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
+                   $(TOP_ORFS_MAKE) do-finish do-gds && \
+                   cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/tmc_top.def && \
+                   cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tmc_top.gds && \
+                   cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tmc_top.v
+
+final-top: route-top
+	@$(STAGE) $(TOP_STAMPS)/final.stamp "$(TOP_FINAL_CMD)" \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl \
+	  $(TILE_VIEWS)/tmc_tile.gds
