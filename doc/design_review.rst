@@ -18,42 +18,41 @@ row; "open" means that run has not yet been made.
 
 The findings are listed below in order of severity.
 
-=====  ===============================================================  ========  ============================================================  ==========================================
-Row    Failing case                                                     Severity  Fix                                                           Covered by
-=====  ===============================================================  ========  ============================================================  ==========================================
-DR-1   With two candidate and pT-map banks, crossing n+2 writes a       high      Three banks, selected by the crossing number modulo 3,     `  `dr1_banks``, ``workload``
-       bank in the cycle in which crossing n reads slot 23. With one              which leaves 26 cycles between a bank's last read and its
-       added stage after cycle 9, lanes 0 to 4 with 23 survivors and              next write.
-       lane 5's track 0 surviving send crossing n+2's track 0 as
-       muon 23.
-DR-2   Cancelling duplicates by track index needs 576 comparisons per   high      Duplicates are survivors in adjacent lanes that own the       ``dr2_dedup``; cell count of ``tmc_dedup``
-       lane pair at full load (about 83,000 cells); a short summary               same stub. Each pair unit compares stub slots station by   i  n the trial synthesis record
-       lets the fifth duplicate through.                                          station (S x S per station), complete at any load.
-DR-3   The horizontal channels had to carry about 711 wires at their    high      The broadcast carries at most 32 bits a stub word and is   t  op global-route congestion map; channel
-       east end against about 505 routable tracks.                                split by station pair between the two channels; 12 um      w  ire count in the integration notes (open)
-                                                                                  channels, about 330 wires each.
-DR-4   The stub swap has no spare cycle. Two stages added before the    medium    A stage added on the track path before the comparison      `  `dr4_swap``; stage table
-       comparison make track 23 compare with the next crossing's                  needs a matching stage on the stub path, and the stage
-       stubs, with no error raised.                                               table records both.
-DR-5   Equal qualities were not resolved: a track copied into two       medium    Ownership changes only on a strictly higher quality, so    `  `dr5_ties``, ``dr2_dedup``
-       lanes has one quality, so neither copy was cancelled; inside               the earlier track keeps a stub; between lanes the copy in
-       a lane the sequential update decided silently.                             lane (k + 1) mod 12 is cancelled on a tie.
-DR-6   A valid track word in cycle 24 or 25 has no candidate entry      medium    Only words in cycles 0 to 23 are taken; later valid words  `  `dr6_late``
-       and is compared with the next crossing's stubs.                            are dropped and counted in ``DROP_COUNT``.
-DR-7   After a core reset in mid-traffic the stub stream has no         medium    The crossing of the first ``trk_sof`` after a core reset   `  `reset_core``
-       frame, so the first crossing is scored against unframed stubs.             is processed but sends no muon.
-DR-8   A per-cycle output grant crossed the die (about 800 um there     medium    The top returns each tile's first output slot once per     p  laced timing of the count and first-slot
-       and back with a 12-lane prefix) in one cycle.                              crossing, and tiles send their survivors in their own      p  aths (open); output order in every run
-                                                                                  slots.
-DR-9   The cell setting's comment called twice the estimate a           low       The comment now says that the setting is twice the         c  ell counts and utilization in the trial
-       ceiling, while sign-off allows synthesis 1.5 times the setting.            estimate; area is held by 60% tile utilization and the     s  ynthesis and placement record
-                                                                                  die area at RTL freeze.
-DR-10  An idle state inferred from traffic lets a table write meet a    low       Idle is a host-set stop bit (``CTRL.RUN`` = 0); writes are `  `config``
-       crossing's SRAM read on the single port.                                   taken only when stopped and drained, else refused with
-                                                                                  ``STATUS.REFUSED``.
-DR-11  Saturating azimuth sums clamp predictions that cross 180         low       Tiles work in lane-local azimuth; the only modular step is `  `dr11_wrap``
-       degrees in lanes 11 and 0.                                                 the conversion from the full-circle code.
-DR-12  One feed point for each 50 um bump may read over 2% at the       low       Bumps are given to sign-off as 16 um pads on M9; a         I  R-drop runs at both levels and their sum
-       top, and the tile's drop is fed along whole pins.                          script adds the two levels' worst drops for each rail.     (  open)
-=====  ===============================================================  ========  ============================================================  ==========================================
-
+=====  ==============================================================  ========  ==========================================================  ==============================================
+Row    Failing case                                                    Severity  Fix                                                         Covered by
+=====  ==============================================================  ========  ==========================================================  ==============================================
+DR-1   With two candidate and pT-map banks, crossing n+2 writes a      high      Three banks, selected by the crossing number modulo 3,      ``dr1_banks``, ``workload``
+       bank in the cycle in which crossing n reads slot 23. With one             which leaves 26 cycles between a bank's last read and its
+       added stage after cycle 9, lanes 0 to 4 with 23 survivors and             next write.
+       lane 5's track 0 surviving send crossing n+2's track 0 as muon
+       23.
+DR-2   Cancelling duplicates by track index needs 576 comparisons per  high      Duplicates are survivors in adjacent lanes that own the     ``dr2_dedup``, ``random``; ``tmc_dedup`` cell
+       lane pair at full load (about 83,000 cells); a short summary              same stub. Each pair unit compares stub slots station by    count in the trial synthesis record
+       lets the fifth duplicate through.                                         station (S x S per station), complete at any load.
+DR-3   The horizontal channels had to carry about 711 wires at their   high      The broadcast carries at most 32 bits a stub word and is    top placement checks and global route
+       east end against about 505 routable tracks.                               split by station pair between the two channels; 12 um       (integration notes, section 3.3): about 650
+                                                                                 channels, about 330 wires each.                             nets a channel, overflow; open
+DR-4   The stub swap has no spare cycle. Two stages added before the   medium    A stage added on the track path before the comparison       ``dr4_swap``; stage table
+       comparison make track 23 compare with the next crossing's                 needs a matching stage on the stub path, and the stage
+       stubs, with no error raised.                                              table records both.
+DR-5   Equal qualities were not resolved: a track copied into two      medium    Ownership changes only on a strictly higher quality, so     ``dr5_ties``, ``dr2_dedup``, ``random``
+       lanes has one quality, so neither copy was cancelled; inside a            the earlier track keeps a stub; between lanes the copy in
+       lane the sequential update decided silently.                              lane (k + 1) mod 12 is cancelled on a tie.
+DR-6   A valid track word in cycle 24 or 25 has no candidate entry     medium    Only words in cycles 0 to 23 are taken; later valid words   ``dr6_late``
+       and is compared with the next crossing's stubs.                           are dropped and counted in ``DROP_COUNT``.
+DR-7   After a core reset in mid-traffic the stub stream has no        medium    The crossing of the first ``trk_sof`` after a core reset    ``reset_core``
+       frame, so the first crossing is scored against unframed stubs.            is processed but sends no muon.
+DR-8   A per-cycle output grant crossed the die (about 800 um there    medium    The top returns each tile's first output slot once per      stage table, stage 4; placed top timing after
+       and back with a 12-lane prefix) in one cycle.                             crossing, and tiles send their survivors in their own       the clock tree; output order in every run
+                                                                                 slots.
+DR-9   The cell setting's comment called twice the estimate a          low       The comment now says that the setting is twice the          trial synthesis record; tile utilization in
+       ceiling, while sign-off allows synthesis 1.5 times the                    estimate; area is held by 60% tile utilization and the die  the target check
+       setting.                                                                  area at RTL freeze.
+DR-10  An idle state inferred from traffic lets a table write meet a   low       Idle is a host-set stop bit (``CTRL.RUN`` = 0); writes are  ``config``
+       crossing's SRAM read on the single port.                                  taken only when stopped and drained, else refused with
+                                                                                 ``STATUS.REFUSED``.
+DR-11  Saturating azimuth sums clamp predictions that cross 180        low       Tiles work in lane-local azimuth; the only modular step is  ``dr11_wrap``
+       degrees in lanes 11 and 0.                                                the conversion from the full-circle code.
+DR-12  One feed point for each 50 um bump may read over 2% at the      low       Bumps are given to sign-off as 16 um pads on M9; a script   tile IR drop 0.19% (tile record); top and the
+       top, and the tile's drop is fed along whole pins.                         adds the two levels' worst drops for each rail.             sum open
+=====  ==============================================================  ========  ==========================================================  ==============================================

@@ -167,3 +167,101 @@ have. The SRAM ports keep their minimums (150 ps and -60 ps), because the
 SRAM's clock-to-output and hold do not depend on the mode, and the other
 ports have a minimum of 0. The top's wire to a tile takes a few hundred
 picoseconds of the remaining 6 ns.
+
+3. Floorplan
+============
+
+3.1 Tile
+--------
+
+The tile's core is sized from its synthesized netlist: the cell area after
+synthesis plus the area that the scan swap adds, over the 60% utilization
+target. For the committed RTL that is (3,913.7 + 569) / 0.60 = 7,471 um2.
+The core is 90.18 um high, which is the 84 um SRAM plus 3 um above and
+below, rounded to rows, so the SRAM standing beside the tile faces only
+tile pins. The width follows from the area, 82.89 um, and is just above
+what the 807 north-edge pins need at two M5 tracks each (81.5 um). With
+a 1.08 um margin on every side the die is 85.08 x 92.376 um. The SRAM's
+bottom edge stands 4.176 um above the tile's, so that each ``win_*`` pin
+faces the SRAM pin it meets and the top joins them with a straight M4
+wire.
+
+3.2 Top
+-------
+
+The top's outline follows from the tile and SRAM sizes, the channels and
+the keep-out. Each row holds two mirrored pairs of tile, SRAM, SRAM, tile
+with a channel between the pairs. The sizes that result are given below
+(placed top of the committed RTL and tile).
+
+=============================  ====================================
+Item                           Value
+=============================  ====================================
+die                            517.104 x 324.000 um, aspect 1.596
+row channels                   11.304 um
+channel between pairs          11.688 um (widest gap between macros)
+tile to SRAM gap               4.02 um
+SRAMs back to back             0.45 um
+row lower edges                2.16, 105.84 and 209.52 um
+south row                      x = 70.416 to 506.28 um
+east strip                     x = 436.3 to 517.1 um (80.8 um)
+north band                     19.9 um
+keep-out                       0 to 70 um in x and y
+=============================  ====================================
+
+The north band is wider than the 6 um that the lane port registers need
+because the outline must keep the 1.6:1 aspect. The south row ends 10.8 um
+short of the east edge to leave room for the ``mu_*`` pins east of the
+keep-out.
+
+3.3 Channel wiring
+------------------
+
+The top's horizontal wires can run only in the row channels, the north
+band and the east strip, because the tiles use M1 to M6 and M7 is
+vertical. Each 11.3 um row channel offers about 725 horizontal tracks on
+M2, M4 and M6, and about 540 after the router's adjustment. The nets that
+cross each channel after placement are given below, counted by the flow's
+placement checks at five cuts along the channel.
+
+=============  =====  =====  =====  =====  =====
+Channel        42.5   169.5  266.3  393.3  435.3
+=============  =====  =====  =====  =====  =====
+north          450    402    606    625    653
+south          217    505    652    484    673
+=============  =====  =====  =====  =====  =====
+
+The design review planned about 330 nets a channel. The counts are about
+twice that, because every tile pin but those of the SRAM is on the tile's
+north edge: each row's whole stub broadcast (256 data bits and eight valid
+bits a tile), its four muon words and its parameter bus run along the one
+channel that the row faces, together with the buffer trees that repair
+adds. Global routing overflows in both channels and in the channel between
+the pairs of the middle row. This is design review row DR-3 and stays open
+until the tile's pins and the row stages are placed so that each row's
+traffic splits between the band, the channels and M7.
+
+4. Clone record
+===============
+
+A register is cloned only when a placed-timing path calls for it. The
+clones so far are listed below, each with the path of the placed top that
+caused it (slow corner, first placement of the planned schedule, before the
+stages of the stage table were added).
+
+=====================================  ========  ==================================================  =========
+Cloned register                        Copies    Placed path that caused it                          Slack
+=====================================  ========  ==================================================  =========
+synchronized core reset                8         ``u_core_reset.sync_rst_n`` to ``u_tile_10/rst_n``  -542.9 ps
+(``u_reset_row_0..2``, ``u_reset_*``)
+second stub broadcast stage            3         ``u_stub_route.g_channel[0].drive_word[96]`` to     -361.8 ps
+(``u_stub_row_0..2``)                            ``u_tile_10/stb_data[114]``
+=====================================  ========  ==================================================  =========
+
+The plan called for cloning the tile's prediction registers, one copy for
+each station's comparator group. Each station already has its own
+prediction registers, which drive only that station's S comparators, and
+the placed tile gives these paths 15.6 ps of slack after global placement
+(``u_prop.pred_phi[0]`` to ``u_match.in_window[2]``), so no further copy
+was made. Neither synthesis nor the flow's repair clones registers: both
+keep every register of the RTL by name.

@@ -80,3 +80,19 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cand_data[52]", "cand_data[53]", "cand_data[54]", "cand_data[55]"]
+reason = "the muon word's lane field is left zero by the tile, which does not know its lane; the top's row stage writes the lane number into these bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["trk_data[16]", "trk_data[17]", "trk_data[18]", "trk_data[19]", "trk_data[20]", "trk_data[21]",
+          "trk_data[46]", "trk_data[47]", "trk_data[60]", "trk_data[61]", "trk_data[62]", "trk_data[63]",
+          "trk_data[74]", "trk_data[75]", "trk_data[76]", "trk_data[77]", "trk_data[78]", "trk_data[79]"]
+reason = "reserved bits of the track word, and pt bits 5 to 0, which lie below both the muon word's pT field (pt >> 6) and the coarse pT of the isolation map (pt >> 8)"
