@@ -17,3 +17,5 @@ a record below, named in the table's last column.
 * ``trial_synthesis.rst``: first synthesis of both levels and the choice of
   ``STUBS_PER_STATION``.
 * ``tile_1.rst``: first layout of the lane tile, to routed GDS and views.
+* ``tile_2.rst``: the lane tile with the added pipeline stages.
+* ``target_check.rst``: the floorplan and scan target check on bad inputs.

@@ -303,13 +303,15 @@ proc clock_root { iterm } {
 # The next link of a chain: an SI pin on this net, or behind at most a few
 # buffers and inverters that the placement's repair put on it.
 proc next_link { net depth } {
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getIoType] eq "OUTPUT" } { return [list port [$bterm getName]] }
-  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [[$iterm getMTerm] getName] eq "SI" && [string match "SDF*" [[$inst getMaster] getName]] } {
       return [list flop $inst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]] } {
+      return [list port [$bterm getName]]
     }
   }
   if { $depth >= 4 } { return {} }

@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. target_check.rst : the floorplan and scan target check on bad inputs
+.. ===========================================================================
+
+=============================================
+Target check on bad inputs
+=============================================
+
+The target check (``scripts/check_targets.sh``) was run on the placed tile
+and on a copy of its DEF with one pin moved. Its first runs also failed on
+the real tile, for two faults of the check itself, which were fixed.
+
+1. Runs
+=======
+
+The runs and their outcome are given below.
+
+===========================================  ==============================================  ========
+Input                                        Lines that failed                               Exit
+===========================================  ==============================================  ========
+placed tile of commit 41c5501                utilization 63.1% (placed cells counted)        1
+same, chain walk through repair buffers      chain 0 and chain 1 ended early                 1
+placed tile of commit a169342                chain 1 ended at ``win_wdata[100]``             1
+same, after the fixes below                  none (16 of 16 passed)                          0
+copy with ``trk_data[5]`` on the south edge  ``pins trk_*``: ``trk_data[5]:south``           1
+===========================================  ==============================================  ========
+
+2. Fixes
+========
+
+The target for utilization is the floorplan's, so the check counts the
+synthesized cells over the core and reports the placed figure beside it.
+The chain walk followed the last buffer on a scan output's net, which led
+into functional logic; it now searches every buffer and inverter, up to
+four deep, for the next scan input. It also stopped at any output port on
+the way, and a scan output that also drives ``win_wdata[100]`` ended the
+chain there; only a ``scan_out`` port now ends a chain.
