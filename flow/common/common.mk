@@ -38,7 +38,9 @@ SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*
 # ----------------------------------------------------------------------------
 THREADS          ?= 4
 STAGE            = $(FLOW_COMMON)/stage.sh
-ORFS_MAKE        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) NUM_CORES=$(THREADS)
+# The stock flow's stages depend on each other's files, not on targets, so
+# its make runs them one at a time even under a parallel make.
+ORFS_MAKE        = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) NUM_CORES=$(THREADS)
 
 STUBS_PER_STATION := $(shell sed -n 's/.*STUBS_PER_STATION *= *\([0-9]*\).*/\1/p' $(PROJECT_ROOT)/rtl/tmc_pkg.sv)
 
