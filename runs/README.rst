@@ -18,4 +18,6 @@ a record below, named in the table's last column.
   ``STUBS_PER_STATION``.
 * ``tile_1.rst``: first layout of the lane tile, to routed GDS and views.
 * ``tile_2.rst``: the lane tile with the added pipeline stages.
+* ``top_1.rst``: first placement of the top, and the stages it called for.
+* ``top_2.rst``: the top with the added stages, placed and clock tree built.
 * ``target_check.rst``: the floorplan and scan target check on bad inputs.

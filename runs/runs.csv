@@ -1,7 +1,10 @@
 run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 trial-synthesis,41c5501,tmc_tile,synthesis,+4,0,,,,3913.7,trial_synthesis.rst
-trial-synthesis,41c5501,tmc_top,synthesis,+2,0,,,,79170.0,trial_synthesis.rst
+trial-synthesis,41c5501,tmc_top,synthesis,+2,0,,,,,trial_synthesis.rst
 tile-1,41c5501,tmc_tile,global placement,+1.7,0,,,,7475.0,tile_1.rst
 tile-1,41c5501,tmc_tile,routed,+15.2,0,+12.3,0,0,7475.0,tile_1.rst
 tile-2,a169342,tmc_tile,global placement,+0.5,0,,,,7533.5,tile_2.rst
 tile-2,a169342,tmc_tile,routed,+16.1,0,+12.7,0,0,7533.5,tile_2.rst
+top-1,33eca57,tmc_top,placement,-542.9,-68238.4,,,,165031.6,top_1.rst
+top-2,de2f05b,tmc_top,placement,-373.4,-29923.3,,,,167259.0,top_2.rst
+top-2,de2f05b,tmc_top,clock tree,+24.3,0,+15.0,overflow,,167259.0,top_2.rst
