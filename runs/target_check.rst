@@ -35,3 +35,19 @@ into functional logic; it now searches every buffer and inverter, up to
 four deep, for the next scan input. It also stopped at any output port on
 the way, and a scan output that also drives ``win_wdata[100]`` ended the
 chain there; only a ``scan_out`` port now ends a chain.
+
+3. SLVT share
+=============
+
+The SLVT share (``scripts/vt_share.py``, limit 32% of the standard cells at
+each level, fill, taps and macros left out) was run on the routed tile of
+commit a169342, on the placed top of commit de2f05b, and on a copy of the
+tile's DEF with every RVT cell renamed to its SLVT twin.
+
+===========================================  ================================================  ====
+Input                                        Result                                            Exit
+===========================================  ================================================  ====
+routed tile                                  27,959 cells: RVT 78.2%, LVT 15.5%, SLVT 6.3%     0
+placed top (tiles as macros)                 47,855 cells: RVT 71.2%, LVT 16.2%, SLVT 12.6%    0
+tile copy with RVT renamed to SLVT           SLVT 84.5%, above 32%                             1
+===========================================  ================================================  ====
