@@ -176,12 +176,12 @@ picoseconds of the remaining 6 ns.
 
 The tile's core is sized from its synthesized netlist: the cell area after
 synthesis plus the area that the scan swap adds, over the 60% utilization
-target. For the committed RTL that is (3,913.7 + 569) / 0.60 = 7,471 um2.
+target. For the committed RTL that is (3,943.5 + 574.7) / 0.60 = 7,530.5 um2.
 The core is 90.18 um high, which is the 84 um SRAM plus 3 um above and
 below, rounded to rows, so the SRAM standing beside the tile faces only
-tile pins. The width follows from the area, 82.89 um, and is just above
+tile pins. The width follows from the area, 83.538 um, and is just above
 what the 807 north-edge pins need at two M5 tracks each (81.5 um). With
-a 1.08 um margin on every side the die is 85.08 x 92.376 um. The SRAM's
+a 1.08 um margin on every side the die is 85.704 x 92.376 um. The SRAM's
 bottom edge stands 4.176 um above the tile's, so that each ``win_*`` pin
 faces the SRAM pin it meets and the top joins them with a straight M4
 wire.
@@ -209,6 +209,12 @@ north band                     19.9 um
 keep-out                       0 to 70 um in x and y
 =============================  ====================================
 
+The placed top is shown below, drawn by the flow's picture script
+(``flow/tmc_top/picture.tcl``) and scaled down.
+
+.. image:: images/tmc_top_floorplan.png
+   :width: 100%
+
 The north band is wider than the 6 um that the lane port registers need
 because the outline must keep the 1.6:1 aspect. The south row ends 10.8 um
 short of the east edge to leave room for the ``mu_*`` pins east of the
@@ -230,6 +236,12 @@ Channel        42.5   169.5  266.3  393.3  435.3
 north          450    402    606    625    653
 south          217    505    652    484    673
 =============  =====  =====  =====  =====  =====
+
+The congestion map below, from the same script, marks the gcell edges on
+which the global route overflows, over the macro outlines.
+
+.. image:: images/tmc_top_congestion.png
+   :width: 100%
 
 The design review planned about 330 nets a channel. The counts are about
 twice that, because every tile pin but those of the SRAM is on the tile's
