@@ -197,15 +197,15 @@ with a channel between the pairs. The sizes that result are given below
 =============================  ====================================
 Item                           Value
 =============================  ====================================
-die                            517.104 x 324.000 um, aspect 1.596
+die                            520.560 x 326.160 um, aspect 1.596
 row channels                   11.304 um
-channel between pairs          11.688 um (widest gap between macros)
-tile to SRAM gap               4.02 um
-SRAMs back to back             0.45 um
+channel between pairs          11.928 um (widest gap between macros)
+tile to SRAM gap               4.044 um
+SRAMs back to back             0.452 um
 row lower edges                2.16, 105.84 and 209.52 um
-south row                      x = 70.416 to 506.28 um
-east strip                     x = 436.3 to 517.1 um (80.8 um)
-north band                     19.9 um
+south row                      x = 70.416 to 509.496 um
+east strip                     81.048 um wide
+north band                     22.104 um
 keep-out                       0 to 70 um in x and y
 =============================  ====================================
 
@@ -216,7 +216,7 @@ The placed top is shown below, drawn by the flow's picture script
    :width: 100%
 
 The north band is wider than the 6 um that the lane port registers need
-because the outline must keep the 1.6:1 aspect. The south row ends 10.8 um
+because the outline must keep the 1.6:1 aspect. The south row ends 11.064 um
 short of the east edge to leave room for the ``mu_*`` pins east of the
 keep-out.
 
@@ -231,10 +231,10 @@ cross each channel after placement are given below, counted by the flow's
 placement checks at five cuts along the channel.
 
 =============  =====  =====  =====  =====  =====
-Channel        42.5   169.5  266.3  393.3  435.3
+Channel        42.9   170.7  268.4  396.2  438.5
 =============  =====  =====  =====  =====  =====
-north          450    402    606    625    653
-south          217    505    652    484    673
+north          429    393    586    561    622
+south          187    483    671    493    637
 =============  =====  =====  =====  =====  =====
 
 The congestion map below, from the same script, marks the gcell edges on

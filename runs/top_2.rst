@@ -10,7 +10,7 @@ Top, second placement and clock tree
 ======
 
 ``make cts-top`` at commit de2f05b (latency 43) with the second tile's
-views (85.704 x 92.376 um), four threads. The die is 517.1 x 324.0 um.
+views (85.704 x 92.376 um), four threads. The die is 520.56 x 326.16 um.
 
 2. Results
 ==========

@@ -96,239 +96,284 @@ reason = "while shifting, every other register takes its scan input and each cha
 # ----------------------------------------------------------------------------
 
 # ---- generated bump list: begin
-# Written by signoff/tmc_top_bumps.py for a 490 x 306 um die, at the pad centres.
+# Written by signoff/tmc_top_bumps.py for a 520.56 x 326.16 um die and the M9 straps of build/tmc_top/place/tmc_top.def.
 # Rerun it when the die or the power grid changes, rather than editing the list.
 [power]
 sources.VDD = [
-  ["M9", 20.000, 15.500],
-  ["M9", 70.000, 15.500],
-  ["M9", 120.000, 15.500],
-  ["M9", 170.000, 15.500],
-  ["M9", 220.000, 15.500],
-  ["M9", 270.000, 15.500],
-  ["M9", 320.000, 15.500],
-  ["M9", 370.000, 15.500],
-  ["M9", 420.000, 15.500],
-  ["M9", 470.000, 15.500],
-  ["M9", 45.000, 40.500],
-  ["M9", 95.000, 40.500],
-  ["M9", 145.000, 40.500],
-  ["M9", 195.000, 40.500],
-  ["M9", 245.000, 40.500],
-  ["M9", 295.000, 40.500],
-  ["M9", 345.000, 40.500],
-  ["M9", 395.000, 40.500],
-  ["M9", 445.000, 40.500],
-  ["M9", 20.000, 65.500],
-  ["M9", 70.000, 65.500],
-  ["M9", 120.000, 65.500],
-  ["M9", 170.000, 65.500],
-  ["M9", 220.000, 65.500],
-  ["M9", 270.000, 65.500],
-  ["M9", 320.000, 65.500],
-  ["M9", 370.000, 65.500],
-  ["M9", 420.000, 65.500],
-  ["M9", 470.000, 65.500],
-  ["M9", 45.000, 90.500],
-  ["M9", 95.000, 90.500],
-  ["M9", 145.000, 90.500],
-  ["M9", 195.000, 90.500],
-  ["M9", 245.000, 90.500],
-  ["M9", 295.000, 90.500],
-  ["M9", 345.000, 90.500],
-  ["M9", 395.000, 90.500],
-  ["M9", 445.000, 90.500],
-  ["M9", 20.000, 115.500],
-  ["M9", 70.000, 115.500],
-  ["M9", 120.000, 115.500],
-  ["M9", 170.000, 115.500],
-  ["M9", 220.000, 115.500],
-  ["M9", 270.000, 115.500],
-  ["M9", 320.000, 115.500],
-  ["M9", 370.000, 115.500],
-  ["M9", 420.000, 115.500],
-  ["M9", 470.000, 115.500],
-  ["M9", 45.000, 140.500],
-  ["M9", 95.000, 140.500],
-  ["M9", 145.000, 140.500],
-  ["M9", 195.000, 140.500],
-  ["M9", 245.000, 140.500],
-  ["M9", 295.000, 140.500],
-  ["M9", 345.000, 140.500],
-  ["M9", 395.000, 140.500],
-  ["M9", 445.000, 140.500],
-  ["M9", 20.000, 165.500],
-  ["M9", 70.000, 165.500],
-  ["M9", 120.000, 165.500],
-  ["M9", 170.000, 165.500],
-  ["M9", 220.000, 165.500],
-  ["M9", 270.000, 165.500],
-  ["M9", 320.000, 165.500],
-  ["M9", 370.000, 165.500],
-  ["M9", 420.000, 165.500],
-  ["M9", 470.000, 165.500],
-  ["M9", 45.000, 190.500],
-  ["M9", 95.000, 190.500],
-  ["M9", 145.000, 190.500],
-  ["M9", 195.000, 190.500],
-  ["M9", 245.000, 190.500],
-  ["M9", 295.000, 190.500],
-  ["M9", 345.000, 190.500],
-  ["M9", 395.000, 190.500],
-  ["M9", 445.000, 190.500],
-  ["M9", 20.000, 215.500],
-  ["M9", 70.000, 215.500],
-  ["M9", 120.000, 215.500],
-  ["M9", 170.000, 215.500],
-  ["M9", 220.000, 215.500],
-  ["M9", 270.000, 215.500],
-  ["M9", 320.000, 215.500],
-  ["M9", 370.000, 215.500],
-  ["M9", 420.000, 215.500],
-  ["M9", 470.000, 215.500],
-  ["M9", 45.000, 240.500],
-  ["M9", 95.000, 240.500],
-  ["M9", 145.000, 240.500],
-  ["M9", 195.000, 240.500],
-  ["M9", 245.000, 240.500],
-  ["M9", 295.000, 240.500],
-  ["M9", 345.000, 240.500],
-  ["M9", 395.000, 240.500],
-  ["M9", 445.000, 240.500],
-  ["M9", 20.000, 265.500],
-  ["M9", 70.000, 265.500],
-  ["M9", 120.000, 265.500],
-  ["M9", 170.000, 265.500],
-  ["M9", 220.000, 265.500],
-  ["M9", 270.000, 265.500],
-  ["M9", 320.000, 265.500],
-  ["M9", 370.000, 265.500],
-  ["M9", 420.000, 265.500],
-  ["M9", 470.000, 265.500],
-  ["M9", 45.000, 290.500],
-  ["M9", 95.000, 290.500],
-  ["M9", 145.000, 290.500],
-  ["M9", 195.000, 290.500],
-  ["M9", 245.000, 290.500],
-  ["M9", 295.000, 290.500],
-  ["M9", 345.000, 290.500],
-  ["M9", 395.000, 290.500],
-  ["M9", 445.000, 290.500],
+  ["M9", 6.980, 8.080], ["M9", 6.980, 13.080], ["M9", 6.980, 18.080],
+  ["M9", 56.980, 8.080], ["M9", 56.980, 13.080], ["M9", 56.980, 18.080],
+  ["M9", 106.980, 8.080], ["M9", 106.980, 13.080], ["M9", 106.980, 18.080],
+  ["M9", 156.980, 8.080], ["M9", 156.980, 13.080], ["M9", 156.980, 18.080],
+  ["M9", 206.980, 8.080], ["M9", 206.980, 13.080], ["M9", 206.980, 18.080],
+  ["M9", 256.980, 8.080], ["M9", 256.980, 13.080], ["M9", 256.980, 18.080],
+  ["M9", 306.980, 8.080], ["M9", 306.980, 13.080], ["M9", 306.980, 18.080],
+  ["M9", 356.980, 8.080], ["M9", 356.980, 13.080], ["M9", 356.980, 18.080],
+  ["M9", 406.980, 8.080], ["M9", 406.980, 13.080], ["M9", 406.980, 18.080],
+  ["M9", 456.980, 8.080], ["M9", 456.980, 13.080], ["M9", 456.980, 18.080],
+  ["M9", 506.980, 8.080], ["M9", 506.980, 13.080], ["M9", 506.980, 18.080],
+  ["M9", 31.980, 33.080], ["M9", 31.980, 38.080], ["M9", 31.980, 43.080],
+  ["M9", 81.980, 33.080], ["M9", 81.980, 38.080], ["M9", 81.980, 43.080],
+  ["M9", 131.980, 33.080], ["M9", 131.980, 38.080], ["M9", 131.980, 43.080],
+  ["M9", 181.980, 33.080], ["M9", 181.980, 38.080], ["M9", 181.980, 43.080],
+  ["M9", 231.980, 33.080], ["M9", 231.980, 38.080], ["M9", 231.980, 43.080],
+  ["M9", 281.980, 33.080], ["M9", 281.980, 38.080], ["M9", 281.980, 43.080],
+  ["M9", 331.980, 33.080], ["M9", 331.980, 38.080], ["M9", 331.980, 43.080],
+  ["M9", 381.980, 33.080], ["M9", 381.980, 38.080], ["M9", 381.980, 43.080],
+  ["M9", 431.980, 33.080], ["M9", 431.980, 38.080], ["M9", 431.980, 43.080],
+  ["M9", 481.980, 33.080], ["M9", 481.980, 38.080], ["M9", 481.980, 43.080],
+  ["M9", 6.980, 58.080], ["M9", 6.980, 63.080], ["M9", 6.980, 68.080],
+  ["M9", 56.980, 58.080], ["M9", 56.980, 63.080], ["M9", 56.980, 68.080],
+  ["M9", 106.980, 58.080], ["M9", 106.980, 63.080], ["M9", 106.980, 68.080],
+  ["M9", 156.980, 58.080], ["M9", 156.980, 63.080], ["M9", 156.980, 68.080],
+  ["M9", 206.980, 58.080], ["M9", 206.980, 63.080], ["M9", 206.980, 68.080],
+  ["M9", 256.980, 58.080], ["M9", 256.980, 63.080], ["M9", 256.980, 68.080],
+  ["M9", 306.980, 58.080], ["M9", 306.980, 63.080], ["M9", 306.980, 68.080],
+  ["M9", 356.980, 58.080], ["M9", 356.980, 63.080], ["M9", 356.980, 68.080],
+  ["M9", 406.980, 58.080], ["M9", 406.980, 63.080], ["M9", 406.980, 68.080],
+  ["M9", 456.980, 58.080], ["M9", 456.980, 63.080], ["M9", 456.980, 68.080],
+  ["M9", 506.980, 58.080], ["M9", 506.980, 63.080], ["M9", 506.980, 68.080],
+  ["M9", 31.980, 83.080], ["M9", 31.980, 88.080], ["M9", 31.980, 93.080],
+  ["M9", 81.980, 83.080], ["M9", 81.980, 88.080], ["M9", 81.980, 93.080],
+  ["M9", 131.980, 83.080], ["M9", 131.980, 88.080], ["M9", 131.980, 93.080],
+  ["M9", 181.980, 83.080], ["M9", 181.980, 88.080], ["M9", 181.980, 93.080],
+  ["M9", 231.980, 83.080], ["M9", 231.980, 88.080], ["M9", 231.980, 93.080],
+  ["M9", 281.980, 83.080], ["M9", 281.980, 88.080], ["M9", 281.980, 93.080],
+  ["M9", 331.980, 83.080], ["M9", 331.980, 88.080], ["M9", 331.980, 93.080],
+  ["M9", 381.980, 83.080], ["M9", 381.980, 88.080], ["M9", 381.980, 93.080],
+  ["M9", 431.980, 83.080], ["M9", 431.980, 88.080], ["M9", 431.980, 93.080],
+  ["M9", 481.980, 83.080], ["M9", 481.980, 88.080], ["M9", 481.980, 93.080],
+  ["M9", 6.980, 108.080], ["M9", 6.980, 113.080], ["M9", 6.980, 118.080],
+  ["M9", 56.980, 108.080], ["M9", 56.980, 113.080], ["M9", 56.980, 118.080],
+  ["M9", 106.980, 108.080], ["M9", 106.980, 113.080], ["M9", 106.980, 118.080],
+  ["M9", 156.980, 108.080], ["M9", 156.980, 113.080], ["M9", 156.980, 118.080],
+  ["M9", 206.980, 108.080], ["M9", 206.980, 113.080], ["M9", 206.980, 118.080],
+  ["M9", 256.980, 108.080], ["M9", 256.980, 113.080], ["M9", 256.980, 118.080],
+  ["M9", 306.980, 108.080], ["M9", 306.980, 113.080], ["M9", 306.980, 118.080],
+  ["M9", 356.980, 108.080], ["M9", 356.980, 113.080], ["M9", 356.980, 118.080],
+  ["M9", 406.980, 108.080], ["M9", 406.980, 113.080], ["M9", 406.980, 118.080],
+  ["M9", 456.980, 108.080], ["M9", 456.980, 113.080], ["M9", 456.980, 118.080],
+  ["M9", 506.980, 108.080], ["M9", 506.980, 113.080], ["M9", 506.980, 118.080],
+  ["M9", 31.980, 133.080], ["M9", 31.980, 138.080], ["M9", 31.980, 143.080],
+  ["M9", 81.980, 133.080], ["M9", 81.980, 138.080], ["M9", 81.980, 143.080],
+  ["M9", 131.980, 133.080], ["M9", 131.980, 138.080], ["M9", 131.980, 143.080],
+  ["M9", 181.980, 133.080], ["M9", 181.980, 138.080], ["M9", 181.980, 143.080],
+  ["M9", 231.980, 133.080], ["M9", 231.980, 138.080], ["M9", 231.980, 143.080],
+  ["M9", 281.980, 133.080], ["M9", 281.980, 138.080], ["M9", 281.980, 143.080],
+  ["M9", 331.980, 133.080], ["M9", 331.980, 138.080], ["M9", 331.980, 143.080],
+  ["M9", 381.980, 133.080], ["M9", 381.980, 138.080], ["M9", 381.980, 143.080],
+  ["M9", 431.980, 133.080], ["M9", 431.980, 138.080], ["M9", 431.980, 143.080],
+  ["M9", 481.980, 133.080], ["M9", 481.980, 138.080], ["M9", 481.980, 143.080],
+  ["M9", 6.980, 158.080], ["M9", 6.980, 163.080], ["M9", 6.980, 168.080],
+  ["M9", 56.980, 158.080], ["M9", 56.980, 163.080], ["M9", 56.980, 168.080],
+  ["M9", 106.980, 158.080], ["M9", 106.980, 163.080], ["M9", 106.980, 168.080],
+  ["M9", 156.980, 158.080], ["M9", 156.980, 163.080], ["M9", 156.980, 168.080],
+  ["M9", 206.980, 158.080], ["M9", 206.980, 163.080], ["M9", 206.980, 168.080],
+  ["M9", 256.980, 158.080], ["M9", 256.980, 163.080], ["M9", 256.980, 168.080],
+  ["M9", 306.980, 158.080], ["M9", 306.980, 163.080], ["M9", 306.980, 168.080],
+  ["M9", 356.980, 158.080], ["M9", 356.980, 163.080], ["M9", 356.980, 168.080],
+  ["M9", 406.980, 158.080], ["M9", 406.980, 163.080], ["M9", 406.980, 168.080],
+  ["M9", 456.980, 158.080], ["M9", 456.980, 163.080], ["M9", 456.980, 168.080],
+  ["M9", 506.980, 158.080], ["M9", 506.980, 163.080], ["M9", 506.980, 168.080],
+  ["M9", 31.980, 183.080], ["M9", 31.980, 188.080], ["M9", 31.980, 193.080],
+  ["M9", 81.980, 183.080], ["M9", 81.980, 188.080], ["M9", 81.980, 193.080],
+  ["M9", 131.980, 183.080], ["M9", 131.980, 188.080], ["M9", 131.980, 193.080],
+  ["M9", 181.980, 183.080], ["M9", 181.980, 188.080], ["M9", 181.980, 193.080],
+  ["M9", 231.980, 183.080], ["M9", 231.980, 188.080], ["M9", 231.980, 193.080],
+  ["M9", 281.980, 183.080], ["M9", 281.980, 188.080], ["M9", 281.980, 193.080],
+  ["M9", 331.980, 183.080], ["M9", 331.980, 188.080], ["M9", 331.980, 193.080],
+  ["M9", 381.980, 183.080], ["M9", 381.980, 188.080], ["M9", 381.980, 193.080],
+  ["M9", 431.980, 183.080], ["M9", 431.980, 188.080], ["M9", 431.980, 193.080],
+  ["M9", 481.980, 183.080], ["M9", 481.980, 188.080], ["M9", 481.980, 193.080],
+  ["M9", 6.980, 208.080], ["M9", 6.980, 213.080], ["M9", 6.980, 218.080],
+  ["M9", 56.980, 208.080], ["M9", 56.980, 213.080], ["M9", 56.980, 218.080],
+  ["M9", 106.980, 208.080], ["M9", 106.980, 213.080], ["M9", 106.980, 218.080],
+  ["M9", 156.980, 208.080], ["M9", 156.980, 213.080], ["M9", 156.980, 218.080],
+  ["M9", 206.980, 208.080], ["M9", 206.980, 213.080], ["M9", 206.980, 218.080],
+  ["M9", 256.980, 208.080], ["M9", 256.980, 213.080], ["M9", 256.980, 218.080],
+  ["M9", 306.980, 208.080], ["M9", 306.980, 213.080], ["M9", 306.980, 218.080],
+  ["M9", 356.980, 208.080], ["M9", 356.980, 213.080], ["M9", 356.980, 218.080],
+  ["M9", 406.980, 208.080], ["M9", 406.980, 213.080], ["M9", 406.980, 218.080],
+  ["M9", 456.980, 208.080], ["M9", 456.980, 213.080], ["M9", 456.980, 218.080],
+  ["M9", 506.980, 208.080], ["M9", 506.980, 213.080], ["M9", 506.980, 218.080],
+  ["M9", 31.980, 233.080], ["M9", 31.980, 238.080], ["M9", 31.980, 243.080],
+  ["M9", 81.980, 233.080], ["M9", 81.980, 238.080], ["M9", 81.980, 243.080],
+  ["M9", 131.980, 233.080], ["M9", 131.980, 238.080], ["M9", 131.980, 243.080],
+  ["M9", 181.980, 233.080], ["M9", 181.980, 238.080], ["M9", 181.980, 243.080],
+  ["M9", 231.980, 233.080], ["M9", 231.980, 238.080], ["M9", 231.980, 243.080],
+  ["M9", 281.980, 233.080], ["M9", 281.980, 238.080], ["M9", 281.980, 243.080],
+  ["M9", 331.980, 233.080], ["M9", 331.980, 238.080], ["M9", 331.980, 243.080],
+  ["M9", 381.980, 233.080], ["M9", 381.980, 238.080], ["M9", 381.980, 243.080],
+  ["M9", 431.980, 233.080], ["M9", 431.980, 238.080], ["M9", 431.980, 243.080],
+  ["M9", 481.980, 233.080], ["M9", 481.980, 238.080], ["M9", 481.980, 243.080],
+  ["M9", 6.980, 258.080], ["M9", 6.980, 263.080], ["M9", 6.980, 268.080],
+  ["M9", 56.980, 258.080], ["M9", 56.980, 263.080], ["M9", 56.980, 268.080],
+  ["M9", 106.980, 258.080], ["M9", 106.980, 263.080], ["M9", 106.980, 268.080],
+  ["M9", 156.980, 258.080], ["M9", 156.980, 263.080], ["M9", 156.980, 268.080],
+  ["M9", 206.980, 258.080], ["M9", 206.980, 263.080], ["M9", 206.980, 268.080],
+  ["M9", 256.980, 258.080], ["M9", 256.980, 263.080], ["M9", 256.980, 268.080],
+  ["M9", 306.980, 258.080], ["M9", 306.980, 263.080], ["M9", 306.980, 268.080],
+  ["M9", 356.980, 258.080], ["M9", 356.980, 263.080], ["M9", 356.980, 268.080],
+  ["M9", 406.980, 258.080], ["M9", 406.980, 263.080], ["M9", 406.980, 268.080],
+  ["M9", 456.980, 258.080], ["M9", 456.980, 263.080], ["M9", 456.980, 268.080],
+  ["M9", 506.980, 258.080], ["M9", 506.980, 263.080], ["M9", 506.980, 268.080],
+  ["M9", 31.980, 283.080], ["M9", 31.980, 288.080], ["M9", 31.980, 293.080],
+  ["M9", 81.980, 283.080], ["M9", 81.980, 288.080], ["M9", 81.980, 293.080],
+  ["M9", 131.980, 283.080], ["M9", 131.980, 288.080], ["M9", 131.980, 293.080],
+  ["M9", 181.980, 283.080], ["M9", 181.980, 288.080], ["M9", 181.980, 293.080],
+  ["M9", 231.980, 283.080], ["M9", 231.980, 288.080], ["M9", 231.980, 293.080],
+  ["M9", 281.980, 283.080], ["M9", 281.980, 288.080], ["M9", 281.980, 293.080],
+  ["M9", 331.980, 283.080], ["M9", 331.980, 288.080], ["M9", 331.980, 293.080],
+  ["M9", 381.980, 283.080], ["M9", 381.980, 288.080], ["M9", 381.980, 293.080],
+  ["M9", 431.980, 283.080], ["M9", 431.980, 288.080], ["M9", 431.980, 293.080],
+  ["M9", 481.980, 283.080], ["M9", 481.980, 288.080], ["M9", 481.980, 293.080],
+  ["M9", 6.980, 308.080], ["M9", 6.980, 313.080], ["M9", 6.980, 318.080],
+  ["M9", 56.980, 308.080], ["M9", 56.980, 313.080], ["M9", 56.980, 318.080],
+  ["M9", 106.980, 308.080], ["M9", 106.980, 313.080], ["M9", 106.980, 318.080],
+  ["M9", 156.980, 308.080], ["M9", 156.980, 313.080], ["M9", 156.980, 318.080],
+  ["M9", 206.980, 308.080], ["M9", 206.980, 313.080], ["M9", 206.980, 318.080],
+  ["M9", 256.980, 308.080], ["M9", 256.980, 313.080], ["M9", 256.980, 318.080],
+  ["M9", 306.980, 308.080], ["M9", 306.980, 313.080], ["M9", 306.980, 318.080],
+  ["M9", 356.980, 308.080], ["M9", 356.980, 313.080], ["M9", 356.980, 318.080],
+  ["M9", 406.980, 308.080], ["M9", 406.980, 313.080], ["M9", 406.980, 318.080],
+  ["M9", 456.980, 308.080], ["M9", 456.980, 313.080], ["M9", 456.980, 318.080],
+  ["M9", 506.980, 308.080], ["M9", 506.980, 313.080], ["M9", 506.980, 318.080],
 ]
 sources.VSS = [
-  ["M9", 45.000, 15.500],
-  ["M9", 95.000, 15.500],
-  ["M9", 145.000, 15.500],
-  ["M9", 195.000, 15.500],
-  ["M9", 245.000, 15.500],
-  ["M9", 295.000, 15.500],
-  ["M9", 345.000, 15.500],
-  ["M9", 395.000, 15.500],
-  ["M9", 445.000, 15.500],
-  ["M9", 20.000, 40.500],
-  ["M9", 70.000, 40.500],
-  ["M9", 120.000, 40.500],
-  ["M9", 170.000, 40.500],
-  ["M9", 220.000, 40.500],
-  ["M9", 270.000, 40.500],
-  ["M9", 320.000, 40.500],
-  ["M9", 370.000, 40.500],
-  ["M9", 420.000, 40.500],
-  ["M9", 470.000, 40.500],
-  ["M9", 45.000, 65.500],
-  ["M9", 95.000, 65.500],
-  ["M9", 145.000, 65.500],
-  ["M9", 195.000, 65.500],
-  ["M9", 245.000, 65.500],
-  ["M9", 295.000, 65.500],
-  ["M9", 345.000, 65.500],
-  ["M9", 395.000, 65.500],
-  ["M9", 445.000, 65.500],
-  ["M9", 20.000, 90.500],
-  ["M9", 70.000, 90.500],
-  ["M9", 120.000, 90.500],
-  ["M9", 170.000, 90.500],
-  ["M9", 220.000, 90.500],
-  ["M9", 270.000, 90.500],
-  ["M9", 320.000, 90.500],
-  ["M9", 370.000, 90.500],
-  ["M9", 420.000, 90.500],
-  ["M9", 470.000, 90.500],
-  ["M9", 45.000, 115.500],
-  ["M9", 95.000, 115.500],
-  ["M9", 145.000, 115.500],
-  ["M9", 195.000, 115.500],
-  ["M9", 245.000, 115.500],
-  ["M9", 295.000, 115.500],
-  ["M9", 345.000, 115.500],
-  ["M9", 395.000, 115.500],
-  ["M9", 445.000, 115.500],
-  ["M9", 20.000, 140.500],
-  ["M9", 70.000, 140.500],
-  ["M9", 120.000, 140.500],
-  ["M9", 170.000, 140.500],
-  ["M9", 220.000, 140.500],
-  ["M9", 270.000, 140.500],
-  ["M9", 320.000, 140.500],
-  ["M9", 370.000, 140.500],
-  ["M9", 420.000, 140.500],
-  ["M9", 470.000, 140.500],
-  ["M9", 45.000, 165.500],
-  ["M9", 95.000, 165.500],
-  ["M9", 145.000, 165.500],
-  ["M9", 195.000, 165.500],
-  ["M9", 245.000, 165.500],
-  ["M9", 295.000, 165.500],
-  ["M9", 345.000, 165.500],
-  ["M9", 395.000, 165.500],
-  ["M9", 445.000, 165.500],
-  ["M9", 20.000, 190.500],
-  ["M9", 70.000, 190.500],
-  ["M9", 120.000, 190.500],
-  ["M9", 170.000, 190.500],
-  ["M9", 220.000, 190.500],
-  ["M9", 270.000, 190.500],
-  ["M9", 320.000, 190.500],
-  ["M9", 370.000, 190.500],
-  ["M9", 420.000, 190.500],
-  ["M9", 470.000, 190.500],
-  ["M9", 45.000, 215.500],
-  ["M9", 95.000, 215.500],
-  ["M9", 145.000, 215.500],
-  ["M9", 195.000, 215.500],
-  ["M9", 245.000, 215.500],
-  ["M9", 295.000, 215.500],
-  ["M9", 345.000, 215.500],
-  ["M9", 395.000, 215.500],
-  ["M9", 445.000, 215.500],
-  ["M9", 20.000, 240.500],
-  ["M9", 70.000, 240.500],
-  ["M9", 120.000, 240.500],
-  ["M9", 170.000, 240.500],
-  ["M9", 220.000, 240.500],
-  ["M9", 270.000, 240.500],
-  ["M9", 320.000, 240.500],
-  ["M9", 370.000, 240.500],
-  ["M9", 420.000, 240.500],
-  ["M9", 470.000, 240.500],
-  ["M9", 45.000, 265.500],
-  ["M9", 95.000, 265.500],
-  ["M9", 145.000, 265.500],
-  ["M9", 195.000, 265.500],
-  ["M9", 245.000, 265.500],
-  ["M9", 295.000, 265.500],
-  ["M9", 345.000, 265.500],
-  ["M9", 395.000, 265.500],
-  ["M9", 445.000, 265.500],
-  ["M9", 20.000, 290.500],
-  ["M9", 70.000, 290.500],
-  ["M9", 120.000, 290.500],
-  ["M9", 170.000, 290.500],
-  ["M9", 220.000, 290.500],
-  ["M9", 270.000, 290.500],
-  ["M9", 320.000, 290.500],
-  ["M9", 370.000, 290.500],
-  ["M9", 420.000, 290.500],
-  ["M9", 470.000, 290.500],
+  ["M9", 36.980, 8.080], ["M9", 36.980, 13.080], ["M9", 36.980, 18.080],
+  ["M9", 86.980, 8.080], ["M9", 86.980, 13.080], ["M9", 86.980, 18.080],
+  ["M9", 136.980, 8.080], ["M9", 136.980, 13.080], ["M9", 136.980, 18.080],
+  ["M9", 186.980, 8.080], ["M9", 186.980, 13.080], ["M9", 186.980, 18.080],
+  ["M9", 236.980, 8.080], ["M9", 236.980, 13.080], ["M9", 236.980, 18.080],
+  ["M9", 286.980, 8.080], ["M9", 286.980, 13.080], ["M9", 286.980, 18.080],
+  ["M9", 336.980, 8.080], ["M9", 336.980, 13.080], ["M9", 336.980, 18.080],
+  ["M9", 386.980, 8.080], ["M9", 386.980, 13.080], ["M9", 386.980, 18.080],
+  ["M9", 436.980, 8.080], ["M9", 436.980, 13.080], ["M9", 436.980, 18.080],
+  ["M9", 486.980, 8.080], ["M9", 486.980, 13.080], ["M9", 486.980, 18.080],
+  ["M9", 11.980, 33.080], ["M9", 11.980, 38.080], ["M9", 11.980, 43.080],
+  ["M9", 61.980, 33.080], ["M9", 61.980, 38.080], ["M9", 61.980, 43.080],
+  ["M9", 111.980, 33.080], ["M9", 111.980, 38.080], ["M9", 111.980, 43.080],
+  ["M9", 161.980, 33.080], ["M9", 161.980, 38.080], ["M9", 161.980, 43.080],
+  ["M9", 211.980, 33.080], ["M9", 211.980, 38.080], ["M9", 211.980, 43.080],
+  ["M9", 261.980, 33.080], ["M9", 261.980, 38.080], ["M9", 261.980, 43.080],
+  ["M9", 311.980, 33.080], ["M9", 311.980, 38.080], ["M9", 311.980, 43.080],
+  ["M9", 361.980, 33.080], ["M9", 361.980, 38.080], ["M9", 361.980, 43.080],
+  ["M9", 411.980, 33.080], ["M9", 411.980, 38.080], ["M9", 411.980, 43.080],
+  ["M9", 461.980, 33.080], ["M9", 461.980, 38.080], ["M9", 461.980, 43.080],
+  ["M9", 511.980, 33.080], ["M9", 511.980, 38.080], ["M9", 511.980, 43.080],
+  ["M9", 36.980, 58.080], ["M9", 36.980, 63.080], ["M9", 36.980, 68.080],
+  ["M9", 86.980, 58.080], ["M9", 86.980, 63.080], ["M9", 86.980, 68.080],
+  ["M9", 136.980, 58.080], ["M9", 136.980, 63.080], ["M9", 136.980, 68.080],
+  ["M9", 186.980, 58.080], ["M9", 186.980, 63.080], ["M9", 186.980, 68.080],
+  ["M9", 236.980, 58.080], ["M9", 236.980, 63.080], ["M9", 236.980, 68.080],
+  ["M9", 286.980, 58.080], ["M9", 286.980, 63.080], ["M9", 286.980, 68.080],
+  ["M9", 336.980, 58.080], ["M9", 336.980, 63.080], ["M9", 336.980, 68.080],
+  ["M9", 386.980, 58.080], ["M9", 386.980, 63.080], ["M9", 386.980, 68.080],
+  ["M9", 436.980, 58.080], ["M9", 436.980, 63.080], ["M9", 436.980, 68.080],
+  ["M9", 486.980, 58.080], ["M9", 486.980, 63.080], ["M9", 486.980, 68.080],
+  ["M9", 11.980, 83.080], ["M9", 11.980, 88.080], ["M9", 11.980, 93.080],
+  ["M9", 61.980, 83.080], ["M9", 61.980, 88.080], ["M9", 61.980, 93.080],
+  ["M9", 111.980, 83.080], ["M9", 111.980, 88.080], ["M9", 111.980, 93.080],
+  ["M9", 161.980, 83.080], ["M9", 161.980, 88.080], ["M9", 161.980, 93.080],
+  ["M9", 211.980, 83.080], ["M9", 211.980, 88.080], ["M9", 211.980, 93.080],
+  ["M9", 261.980, 83.080], ["M9", 261.980, 88.080], ["M9", 261.980, 93.080],
+  ["M9", 311.980, 83.080], ["M9", 311.980, 88.080], ["M9", 311.980, 93.080],
+  ["M9", 361.980, 83.080], ["M9", 361.980, 88.080], ["M9", 361.980, 93.080],
+  ["M9", 411.980, 83.080], ["M9", 411.980, 88.080], ["M9", 411.980, 93.080],
+  ["M9", 461.980, 83.080], ["M9", 461.980, 88.080], ["M9", 461.980, 93.080],
+  ["M9", 511.980, 83.080], ["M9", 511.980, 88.080], ["M9", 511.980, 93.080],
+  ["M9", 36.980, 108.080], ["M9", 36.980, 113.080], ["M9", 36.980, 118.080],
+  ["M9", 86.980, 108.080], ["M9", 86.980, 113.080], ["M9", 86.980, 118.080],
+  ["M9", 136.980, 108.080], ["M9", 136.980, 113.080], ["M9", 136.980, 118.080],
+  ["M9", 186.980, 108.080], ["M9", 186.980, 113.080], ["M9", 186.980, 118.080],
+  ["M9", 236.980, 108.080], ["M9", 236.980, 113.080], ["M9", 236.980, 118.080],
+  ["M9", 286.980, 108.080], ["M9", 286.980, 113.080], ["M9", 286.980, 118.080],
+  ["M9", 336.980, 108.080], ["M9", 336.980, 113.080], ["M9", 336.980, 118.080],
+  ["M9", 386.980, 108.080], ["M9", 386.980, 113.080], ["M9", 386.980, 118.080],
+  ["M9", 436.980, 108.080], ["M9", 436.980, 113.080], ["M9", 436.980, 118.080],
+  ["M9", 486.980, 108.080], ["M9", 486.980, 113.080], ["M9", 486.980, 118.080],
+  ["M9", 11.980, 133.080], ["M9", 11.980, 138.080], ["M9", 11.980, 143.080],
+  ["M9", 61.980, 133.080], ["M9", 61.980, 138.080], ["M9", 61.980, 143.080],
+  ["M9", 111.980, 133.080], ["M9", 111.980, 138.080], ["M9", 111.980, 143.080],
+  ["M9", 161.980, 133.080], ["M9", 161.980, 138.080], ["M9", 161.980, 143.080],
+  ["M9", 211.980, 133.080], ["M9", 211.980, 138.080], ["M9", 211.980, 143.080],
+  ["M9", 261.980, 133.080], ["M9", 261.980, 138.080], ["M9", 261.980, 143.080],
+  ["M9", 311.980, 133.080], ["M9", 311.980, 138.080], ["M9", 311.980, 143.080],
+  ["M9", 361.980, 133.080], ["M9", 361.980, 138.080], ["M9", 361.980, 143.080],
+  ["M9", 411.980, 133.080], ["M9", 411.980, 138.080], ["M9", 411.980, 143.080],
+  ["M9", 461.980, 133.080], ["M9", 461.980, 138.080], ["M9", 461.980, 143.080],
+  ["M9", 511.980, 133.080], ["M9", 511.980, 138.080], ["M9", 511.980, 143.080],
+  ["M9", 36.980, 158.080], ["M9", 36.980, 163.080], ["M9", 36.980, 168.080],
+  ["M9", 86.980, 158.080], ["M9", 86.980, 163.080], ["M9", 86.980, 168.080],
+  ["M9", 136.980, 158.080], ["M9", 136.980, 163.080], ["M9", 136.980, 168.080],
+  ["M9", 186.980, 158.080], ["M9", 186.980, 163.080], ["M9", 186.980, 168.080],
+  ["M9", 236.980, 158.080], ["M9", 236.980, 163.080], ["M9", 236.980, 168.080],
+  ["M9", 286.980, 158.080], ["M9", 286.980, 163.080], ["M9", 286.980, 168.080],
+  ["M9", 336.980, 158.080], ["M9", 336.980, 163.080], ["M9", 336.980, 168.080],
+  ["M9", 386.980, 158.080], ["M9", 386.980, 163.080], ["M9", 386.980, 168.080],
+  ["M9", 436.980, 158.080], ["M9", 436.980, 163.080], ["M9", 436.980, 168.080],
+  ["M9", 486.980, 158.080], ["M9", 486.980, 163.080], ["M9", 486.980, 168.080],
+  ["M9", 11.980, 183.080], ["M9", 11.980, 188.080], ["M9", 11.980, 193.080],
+  ["M9", 61.980, 183.080], ["M9", 61.980, 188.080], ["M9", 61.980, 193.080],
+  ["M9", 111.980, 183.080], ["M9", 111.980, 188.080], ["M9", 111.980, 193.080],
+  ["M9", 161.980, 183.080], ["M9", 161.980, 188.080], ["M9", 161.980, 193.080],
+  ["M9", 211.980, 183.080], ["M9", 211.980, 188.080], ["M9", 211.980, 193.080],
+  ["M9", 261.980, 183.080], ["M9", 261.980, 188.080], ["M9", 261.980, 193.080],
+  ["M9", 311.980, 183.080], ["M9", 311.980, 188.080], ["M9", 311.980, 193.080],
+  ["M9", 361.980, 183.080], ["M9", 361.980, 188.080], ["M9", 361.980, 193.080],
+  ["M9", 411.980, 183.080], ["M9", 411.980, 188.080], ["M9", 411.980, 193.080],
+  ["M9", 461.980, 183.080], ["M9", 461.980, 188.080], ["M9", 461.980, 193.080],
+  ["M9", 511.980, 183.080], ["M9", 511.980, 188.080], ["M9", 511.980, 193.080],
+  ["M9", 36.980, 208.080], ["M9", 36.980, 213.080], ["M9", 36.980, 218.080],
+  ["M9", 86.980, 208.080], ["M9", 86.980, 213.080], ["M9", 86.980, 218.080],
+  ["M9", 136.980, 208.080], ["M9", 136.980, 213.080], ["M9", 136.980, 218.080],
+  ["M9", 186.980, 208.080], ["M9", 186.980, 213.080], ["M9", 186.980, 218.080],
+  ["M9", 236.980, 208.080], ["M9", 236.980, 213.080], ["M9", 236.980, 218.080],
+  ["M9", 286.980, 208.080], ["M9", 286.980, 213.080], ["M9", 286.980, 218.080],
+  ["M9", 336.980, 208.080], ["M9", 336.980, 213.080], ["M9", 336.980, 218.080],
+  ["M9", 386.980, 208.080], ["M9", 386.980, 213.080], ["M9", 386.980, 218.080],
+  ["M9", 436.980, 208.080], ["M9", 436.980, 213.080], ["M9", 436.980, 218.080],
+  ["M9", 486.980, 208.080], ["M9", 486.980, 213.080], ["M9", 486.980, 218.080],
+  ["M9", 11.980, 233.080], ["M9", 11.980, 238.080], ["M9", 11.980, 243.080],
+  ["M9", 61.980, 233.080], ["M9", 61.980, 238.080], ["M9", 61.980, 243.080],
+  ["M9", 111.980, 233.080], ["M9", 111.980, 238.080], ["M9", 111.980, 243.080],
+  ["M9", 161.980, 233.080], ["M9", 161.980, 238.080], ["M9", 161.980, 243.080],
+  ["M9", 211.980, 233.080], ["M9", 211.980, 238.080], ["M9", 211.980, 243.080],
+  ["M9", 261.980, 233.080], ["M9", 261.980, 238.080], ["M9", 261.980, 243.080],
+  ["M9", 311.980, 233.080], ["M9", 311.980, 238.080], ["M9", 311.980, 243.080],
+  ["M9", 361.980, 233.080], ["M9", 361.980, 238.080], ["M9", 361.980, 243.080],
+  ["M9", 411.980, 233.080], ["M9", 411.980, 238.080], ["M9", 411.980, 243.080],
+  ["M9", 461.980, 233.080], ["M9", 461.980, 238.080], ["M9", 461.980, 243.080],
+  ["M9", 511.980, 233.080], ["M9", 511.980, 238.080], ["M9", 511.980, 243.080],
+  ["M9", 36.980, 258.080], ["M9", 36.980, 263.080], ["M9", 36.980, 268.080],
+  ["M9", 86.980, 258.080], ["M9", 86.980, 263.080], ["M9", 86.980, 268.080],
+  ["M9", 136.980, 258.080], ["M9", 136.980, 263.080], ["M9", 136.980, 268.080],
+  ["M9", 186.980, 258.080], ["M9", 186.980, 263.080], ["M9", 186.980, 268.080],
+  ["M9", 236.980, 258.080], ["M9", 236.980, 263.080], ["M9", 236.980, 268.080],
+  ["M9", 286.980, 258.080], ["M9", 286.980, 263.080], ["M9", 286.980, 268.080],
+  ["M9", 336.980, 258.080], ["M9", 336.980, 263.080], ["M9", 336.980, 268.080],
+  ["M9", 386.980, 258.080], ["M9", 386.980, 263.080], ["M9", 386.980, 268.080],
+  ["M9", 436.980, 258.080], ["M9", 436.980, 263.080], ["M9", 436.980, 268.080],
+  ["M9", 486.980, 258.080], ["M9", 486.980, 263.080], ["M9", 486.980, 268.080],
+  ["M9", 11.980, 283.080], ["M9", 11.980, 288.080], ["M9", 11.980, 293.080],
+  ["M9", 61.980, 283.080], ["M9", 61.980, 288.080], ["M9", 61.980, 293.080],
+  ["M9", 111.980, 283.080], ["M9", 111.980, 288.080], ["M9", 111.980, 293.080],
+  ["M9", 161.980, 283.080], ["M9", 161.980, 288.080], ["M9", 161.980, 293.080],
+  ["M9", 211.980, 283.080], ["M9", 211.980, 288.080], ["M9", 211.980, 293.080],
+  ["M9", 261.980, 283.080], ["M9", 261.980, 288.080], ["M9", 261.980, 293.080],
+  ["M9", 311.980, 283.080], ["M9", 311.980, 288.080], ["M9", 311.980, 293.080],
+  ["M9", 361.980, 283.080], ["M9", 361.980, 288.080], ["M9", 361.980, 293.080],
+  ["M9", 411.980, 283.080], ["M9", 411.980, 288.080], ["M9", 411.980, 293.080],
+  ["M9", 461.980, 283.080], ["M9", 461.980, 288.080], ["M9", 461.980, 293.080],
+  ["M9", 511.980, 283.080], ["M9", 511.980, 288.080], ["M9", 511.980, 293.080],
+  ["M9", 36.980, 308.080], ["M9", 36.980, 313.080], ["M9", 36.980, 318.080],
+  ["M9", 86.980, 308.080], ["M9", 86.980, 313.080], ["M9", 86.980, 318.080],
+  ["M9", 136.980, 308.080], ["M9", 136.980, 313.080], ["M9", 136.980, 318.080],
+  ["M9", 186.980, 308.080], ["M9", 186.980, 313.080], ["M9", 186.980, 318.080],
+  ["M9", 236.980, 308.080], ["M9", 236.980, 313.080], ["M9", 236.980, 318.080],
+  ["M9", 286.980, 308.080], ["M9", 286.980, 313.080], ["M9", 286.980, 318.080],
+  ["M9", 336.980, 308.080], ["M9", 336.980, 313.080], ["M9", 336.980, 318.080],
+  ["M9", 386.980, 308.080], ["M9", 386.980, 313.080], ["M9", 386.980, 318.080],
+  ["M9", 436.980, 308.080], ["M9", 436.980, 313.080], ["M9", 436.980, 318.080],
+  ["M9", 486.980, 308.080], ["M9", 486.980, 313.080], ["M9", 486.980, 318.080],
 ]
 # ---- generated bump list: end

@@ -27,7 +27,7 @@ the sign-off mutant bars, the constraints of both levels and modes, and the
 lane tile's layout to routed GDS and timing views at 1.042 GHz.
 
 Open:
-- The top does not route: its two row channels carry about 650 nets each
+- The top does not route: its two row channels carry up to 622 and 671 nets
   against about 540 usable tracks (design review DR-3, integration notes
   section 3.3). Its layout stops after the clock tree, so it has no GDS,
   no hand-off views and no full sign-off run.
@@ -56,8 +56,8 @@ uncertainty.
 | Top's own size (estimate) | 16,000 cells | 23,809 cells (12 pair units about 11,100) | trial synthesis, top-2 |
 | SLVT share | at most 32% at each level | tile 6.3%, top 12.6% | `scripts/vt_share.py` |
 | Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh` |
-| Channels between tiles | at most 12 um | 11.688 um widest | top-2 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 517.104 x 324.000 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-2 |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-2 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-2 |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.19%; top not run | tile-1 |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | early runs |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, mutants |
