@@ -117,6 +117,9 @@ TILE_FINAL_CMD   = mkdir -p $(TILE_FINAL) && \
                    $(TILE_ORFS_MAKE) do-finish do-gds && \
                    cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/tmc_tile.def && \
                    cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/tmc_tile.gds && \
+                   cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/tmc_tile.v && \
+                   cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/tmc_tile.spef && \
+                   cp $(TILE_RESULTS)/6_final.sdc $(TILE_FINAL)/tmc_tile.sdc && \
                    $(foreach corner,$(VIEW_CORNERS), \
                      CORNER_NAME=$(corner) LIBS='$(strip $(VIEW_LIBS_$(corner)))' \
                      WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
