@@ -8,11 +8,13 @@ SHELL            := /bin/bash
 include flow/tmc_tile/flow.mk
 include flow/common/synth.mk
 include flow/tmc_top/flow.mk
+include tools/sim.mk
 
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 
-.PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean
+.PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean \
+        scan-shift-tile scan-shift-top reset-x
 
 all: views
 
