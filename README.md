@@ -16,26 +16,28 @@ The picture is the routed lane tile (85.70 x 92.38 um), drawn by
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-`7b346c4` (RTL of `a169342`, latency 43) unless a row names another run;
-each run is recorded in `runs/`.
+The lane tile is signed off: a full sign-off run on its routed layout gives
+SIGNOFF PASS (`runs/signoff_tile.rst`). The top, and so the design, is
+**not signed off**. The figures below come from commit `42def56` (RTL of
+`a169342`, latency 43) unless a row names another run; each run is recorded
+in `runs/`.
 
 Closed: the specification and interface (`doc/`), the bit-exact model and
 its vectors, the full RTL of both levels at `STUBS_PER_STATION` = 3, the
 self-checking testbench (12 runs, bit-exact, latency 43 on every crossing),
-the sign-off mutant bars, the constraints of both levels and modes, and the
-lane tile's layout to routed GDS and timing views at 1.042 GHz.
+the sign-off mutant bars, the constraints of both levels and modes, the
+lane tile to GDS and hand-off views with its sign-off, the scan shift
+through every chain, and the four-state reset check.
 
 Open:
-- The top does not route: its two row channels carry up to 622 and 671 nets
-  against about 540 usable tracks (design review DR-3, integration notes
-  section 3.3). Its layout stops after the clock tree, so it has no GDS,
-  no hand-off views and no full sign-off run.
+- The top does not route: its two row channels carry up to 622 and 671
+  nets against about 540 usable tracks (design review DR-3, integration
+  notes section 3.3). Its layout stops after the clock tree, so it has no
+  GDS, no hand-off views and no full sign-off run.
 - The top's own clock tree has 240 ps of skew at its registers, above the
   sign-off bound at port registers.
-- Not yet run: the scan shift simulation through every chain, the
-  four-state reset simulation, flat timing across the hierarchy, the top's
-  IR drop and the sum of the two levels' drops.
+- Not yet run: flat timing across the hierarchy, the top's IR drop and the
+  sum of the two levels' drops.
 - RTL freeze is not declared.
 
 ## Targets and results
@@ -47,8 +49,8 @@ uncertainty.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.042 GHz (0.9596 ns) | tile routed and met; top met after its clock tree, not routed | tile-2, top-2 |
-| Setup at SS | slack at least 0 | tile +16.1 ps routed; top +24.3 ps after the tree (estimated wires) | tile-2, top-2 |
-| Hold at SS and FF | slack at least 0 | tile +12.7 ps (FF); top +15.0 ps after repair | tile-2, top-2 |
+| Setup at SS | slack at least 0 | tile +14.9 ps (sign-off); top +24.3 ps after the tree (estimated wires) | tile sign-off, top-2 |
+| Hold at SS and FF | slack at least 0 | tile +12.0 ps at FF (sign-off); top +15.0 ps after repair | tile sign-off, top-2 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs | `tb/run_bench.sh` |
@@ -58,10 +60,12 @@ uncertainty.
 | Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh` |
 | Channels between tiles | at most 12 um | 11.928 um widest | top-2 |
 | Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-2 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.19%; top not run | tile-1 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top not run | tile sign-off |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | early runs |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, mutants |
-| Sign-off | SIGNOFF PASS at every level | not signed off | |
+| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `runs/scan_and_reset.rst` |
+| Control outputs after reset | none unknown | none unknown, top and tile | `runs/scan_and_reset.rst` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not run | tile sign-off |
 
 ## Repository
 
@@ -92,6 +96,8 @@ versions and the step each one runs are listed in `tools/README.rst`.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench and mutants, the tile's layout through global placement, its equivalence with the RTL, early sign-off of both levels and the target check |
 | `tb/run_bench.sh` | the twelve testbench runs on the RTL |
+| `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush through every chain of a placed level |
+| `make reset-x` | the four-state reset check of the top and the tile |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make views` | both levels to GDS, LEF, Liberty, netlist and SPEF |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off |
