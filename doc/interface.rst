@@ -268,6 +268,8 @@ The core and its registers are not affected, and the muon stream goes on.
 ``clk`` runs at 1.042 GHz (period 0.9596 ns), 26 times the bunch-crossing
 rate of 40.079 MHz. ``cfg_clk`` runs at 100 MHz. In scan shift mode
 (``scan_en`` = 1) both clocks run at 100 MHz and every register except the
-first stages of the synchronizers shifts on its chain. ASAP7 scan
-flip-flops hold the complement of their scan input, so a chain inverts
-each bit at every second stage; the chain order is given with the netlist.
+first stages of the synchronizers and the two flops of each reset
+synchronizer shifts on its chain. An ASAP7 scan flip-flop drives only its
+inverted output, which feeds the next scan input, so every stage inverts
+and a chain of odd length delivers the complement of the bits shifted in.
+The chain lengths and orders are written with each placed netlist.
