@@ -53,7 +53,7 @@ ci-layout: ci-flow ci-early ci-targets
 
 ci-signoff:
 	$(SIGNOFF) run signoff/tmc_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile
-	$(SIGNOFF) run signoff/tmc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) run signoff/tmc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 ci-flow: equiv-tile
 

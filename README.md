@@ -94,7 +94,7 @@ versions and the step each one runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: sign-off of lock, design, bench and mutants, the tile's layout through global placement, its equivalence with the RTL, early sign-off of both levels and the target check |
+| `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the tile's layout through global placement, its equivalence with the RTL, early sign-off of both levels and the target check |
 | `tb/run_bench.sh` | the twelve testbench runs on the RTL |
 | `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush through every chain of a placed level |
 | `make reset-x` | the four-state reset check of the top and the tile |
