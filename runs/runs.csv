@@ -9,3 +9,5 @@ top-1,33eca57,tmc_top,placement,-542.9,-68238.4,,,,165031.6,top_1.rst
 top-2,de2f05b,tmc_top,placement,-373.4,-29923.3,,,,167259.0,top_2.rst
 top-2,de2f05b,tmc_top,clock tree,+24.3,0,+15.0,overflow,,167259.0,top_2.rst
 tile-2,a169342,tmc_tile,sign-off,+14.9,0,+12.0,0,0,7533.5,signoff_tile.rst
+top-congestion,78b0a45,tmc_top,placement,,,,184180,,165031.6,top_congestion.rst
+top-congestion,78b0a45,tmc_top,clock tree,+24.8,0,+15.0,185907,,165031.6,top_congestion.rst

@@ -302,7 +302,7 @@ foreach where [concat [dict keys $areas] over_macros elsewhere] {
 # Wires through the channels: nets whose guides on layers of the channel's
 # direction cross a cut line through it.
 proc crossings {cut low high direction} {
-  set nets 0
+  set nets {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -318,12 +318,98 @@ proc crossings {cut low high direction} {
         set hit [expr {$y1 < $cut && $cut < $y2 && $x1 < $high && $low < $x2}]
       }
       if {$hit} {
-        incr nets
+        lappend nets $net
         break
       }
     }
   }
   return $nets
+}
+
+# Interface of a net, through the buffers and inverters of repair: the
+# tile pin that drives or loads it, else the unit of its driver
+proc repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc unit_of {inst} {
+  set name [string trimleft [$inst getName] "\\"]
+  if {[regexp {^(u_[a-z_]+[0-9]*)} $name -> unit]} {
+    return $unit
+  }
+  return other
+}
+
+proc tile_loads {net depth} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [regsub {\[.*} [[$iterm getMTerm] getName] {}]
+    } elseif {[repeater $inst] && $depth < 40} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend names {*}[tile_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc interface {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        return "port [regsub {\[.*} [$bterm getName] {}]"
+      }
+      return other
+    }
+    set inst [$driver getInst]
+    if {![repeater $inst]} {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [regsub {\[.*} [[$driver getMTerm] getName] {}]
+  }
+  set loads [lsort -unique [tile_loads $net 0]]
+  if {[llength $loads]} {
+    return [join $loads ,]
+  }
+  return [unit_of $inst]
+}
+
+proc note_crossing {name axis cut low high direction} {
+  set nets [crossings $cut $low $high $direction]
+  note [format "crossing        %-14s %s %7.1f %6d %7d" $name $axis $cut \
+    [llength $nets] [tracks $low $high $direction]]
+  set counts [dict create]
+  foreach net $nets {
+    dict incr counts [interface $net]
+  }
+  # Interfaces of eight nets or more
+  set parts {}
+  foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    if {$count >= 8} {
+      lappend parts "$kind $count"
+    }
+  }
+  lappend ::interfaces [format "interface       %-14s %s %7.1f  %s" $name $axis $cut [join $parts ", "]]
 }
 
 proc tracks {low high direction} {
@@ -338,6 +424,7 @@ proc tracks {low high direction} {
 }
 
 note "crossing        channel        cut at     nets  tracks"
+set ::interfaces {}
 foreach name {north_channel south_channel} {
   lassign [dict get $areas $name] x1 y1 x2 y2
   set cuts {}
@@ -346,15 +433,15 @@ foreach name {north_channel south_channel} {
   }
   lappend cuts [expr {$strip_x - 1.0}]
   foreach cut $cuts {
-    note [format "crossing        %-14s x %7.1f %6d %7d" $name $cut \
-      [crossings $cut $y1 $y2 HORIZONTAL] [tracks $y1 $y2 HORIZONTAL]]
+    note_crossing $name x $cut $y1 $y2 HORIZONTAL
   }
 }
 for {set row 0} {$row < 3} {incr row} {
   lassign [dict get $areas pair_channel_$row] x1 y1 x2 y2
-  set cut [expr {($y1 + $y2) / 2}]
-  note [format "crossing        %-14s y %7.1f %6d %7d" pair_channel_$row $cut \
-    [crossings $cut $x1 $x2 VERTICAL] [tracks $x1 $x2 VERTICAL]]
+  note_crossing pair_channel_$row y [expr {($y1 + $y2) / 2}] $x1 $x2 VERTICAL
+}
+foreach line $::interfaces {
+  note $line
 }
 
 if {[llength $::failures]} {

@@ -94,6 +94,7 @@ namespace eval ::floorplan {
     }
   }
   variable units [dict create]
+  variable unit_boxes {}
   dict for {inst fed} $feeds {
     lassign [lsort -integer -unique $fed] low high
     if {[llength $fed] == 2 && $high == $low + 1} {
@@ -142,6 +143,30 @@ namespace eval ::floorplan {
     return [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]]
   }
 
+  # A box that meets another moves past it, west or east
+  proc clear_of {box boxes direction} {
+    variable row_halo
+    lassign $box x1 y1 x2 y2
+    set length [expr {$x2 - $x1}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach other $boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+          if {$direction eq "west"} {
+            set x1 [expr {$ox1 - $row_halo - $length}]
+          } else {
+            set x1 [expr {$ox2 + $row_halo}]
+          }
+          set x2 [expr {$x1 + $length}]
+          set moved 1
+        }
+      }
+    }
+    return [list $x1 $y1 $x2 $y2]
+  }
+
   # ==========================================================================
   # Regions
   # ==========================================================================
@@ -154,19 +179,100 @@ namespace eval ::floorplan {
   # Each unit lies by the dup pins of its two tiles, which face the space
   # above their row: in that space for tiles of one row, and in the channel
   # between them for tiles of two rows. The region is sized for half density.
+  # A unit of two rows stands straight below the upper tile's pins, whose
+  # 192 wires then drop over that tile on M7. Only the lower tile's bus runs
+  # along the channel, so that no two dup buses share a stretch of it. Such
+  # a unit is sized for quarter density, because M7 alone crosses the tile
+  # and the drop needs about twice the width of the pins.
+  set pairs {}
   for {set lane 0} {$lane < 12} {incr lane} {
     set next [expr {($lane + 1) % 12}]
     if {![dict exists $units $lane]} {
       error "floorplan: no cells found between the dup pins of lanes $lane and $next"
     }
+    lassign [slot $lane] row_a
+    lassign [slot $next] row_b
+    lappend pairs [list [expr {$row_a == $row_b}] $lane]
+  }
+
+  # Units of two rows first, then those of one row, which give way.
+  foreach pair [lsort -index 0 -integer $pairs] {
+    set lane [lindex $pair 1]
+    set next [expr {($lane + 1) % 12}]
     set insts [dict get $units $lane]
     lassign [dup_centre $lane] ax ay
     lassign [dup_centre $next] bx by
     lassign [slot $lane] row_a
     lassign [slot $next] row_b
     lassign [above_row [expr {max($row_a, $row_b)}]] y1 y2
-    set length [expr {max(10.0, 2.0 * [cell_area $insts] / ($y2 - $y1))}]
-    set cx [expr {min(max(($ax + $bx) / 2, $edge_x + $length / 2), $die_w - $edge_x - $length / 2)}]
-    make_region dedup_$lane [list [expr {$cx - $length / 2}] $y1 [expr {$cx + $length / 2}] $y2] $insts
+    set spread [expr {$row_a == $row_b ? 2.0 : 4.0}]
+    set length [expr {max(10.0, $spread * [cell_area $insts] / ($y2 - $y1))}]
+    if {$row_a == $row_b} {
+      set x [expr {($ax + $bx) / 2}]
+    } elseif {$row_a < $row_b} {
+      set x $ax
+    } else {
+      set x $bx
+    }
+    set cx [expr {min(max($x, $edge_x + $length / 2), $die_w - $edge_x - $length / 2)}]
+    set box [clear_of [list [expr {$cx - $length / 2}] $y1 [expr {$cx + $length / 2}] $y2] \
+      $unit_boxes west]
+    make_region dedup_$lane $box $insts
+    lappend unit_boxes $box
   }
+
+  # ==========================================================================
+  # Muon OR stages
+  # ==========================================================================
+
+  # Each row's OR stands in the space above the row at its middle, where
+  # the pair channel meets it, east of any pair unit there. The tiles of a
+  # half row then bring their muon words only half the row's length.
+  for {set row 0} {$row < 3} {incr row} {
+    set insts [unit_insts "^\\\\?u_mu_row_$row\[./\]"]
+    lassign [above_row $row] y1 y2
+    set length [expr {max(10.0, 2.0 * [cell_area $insts] / ($y2 - $y1))}]
+    set middle [expr {[lindex $row_x $row] + ([lindex $tile_dx 1] + $tile_w + [lindex $tile_dx 2]) / 2}]
+    set box [clear_of [list [expr {$middle - $length / 2}] $y1 [expr {$middle + $length / 2}] $y2] \
+      $unit_boxes east]
+    make_region mu_row_$row $box $insts
+    lappend unit_boxes $box
+  }
+
+  # ==========================================================================
+  # Stub stages and strip logic
+  # ==========================================================================
+
+  # A row's stub stage stands at the east end of the space above the row,
+  # so that only its own 256-bit output runs along that channel and the
+  # input from the stub router stays in the strip. The stages of the upper
+  # rows stand at the west edge of the strip, east of any pair unit there.
+  # The south row reaches past the strip, and its stage goes to the east end
+  # of its channel, west of any pair unit there.
+  variable stage_reach $strip_x
+  for {set row 0} {$row < 3} {incr row} {
+    set insts [unit_insts "^\\\\?u_stub_row_$row\[./\]"]
+    lassign [above_row $row] y1 y2
+    set length [expr {max(10.0, 2.0 * [cell_area $insts] / ($y2 - $y1))}]
+    if {$row < 2} {
+      set x1 [expr {$strip_x + $row_halo}]
+      set box [clear_of [list $x1 $y1 [expr {$x1 + $length}] $y2] $unit_boxes east]
+      set stage_reach [expr {max($stage_reach, [lindex $box 2])}]
+    } else {
+      set x2 [expr {$die_w - $edge_x}]
+      set box [clear_of [list [expr {$x2 - $length}] $y1 $x2 $y2] $unit_boxes west]
+    }
+    make_region stub_row_$row $box $insts
+    lappend unit_boxes $box
+  }
+
+  # Stub receiver, stub router, register port and muon output keep to the
+  # strip east of the stub stages, so that their own wiring stays out of
+  # the row channels.
+  set strip_insts {}
+  foreach unit {u_stub_rx u_stub_route u_cfg_port u_mu_out} {
+    lappend strip_insts {*}[unit_insts "^\\\\?${unit}\[./\]"]
+  }
+  make_region strip [list [expr {$stage_reach + $row_halo}] [lindex $row_y 1] \
+    [expr {$die_w - $edge_x}] [expr {$rows_h + 2 * $row_halo + $unit_h}]] $strip_insts
 }
