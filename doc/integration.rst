@@ -227,14 +227,15 @@ The top's horizontal wires can run only in the row channels, the north
 band and the east strip, because the tiles use M1 to M6 and M7 is
 vertical. Each 11.3 um row channel offers about 725 horizontal tracks on
 M2, M4 and M6, and about 540 after the router's adjustment. The nets that
-cross each channel after placement are given below, counted by the flow's
-placement checks at five cuts along the channel.
+cross each channel after placement (run top-3 of the run records) are
+given below, counted by the flow's placement checks at five cuts along
+the channel.
 
 =============  =====  =====  =====  =====  =====
 Channel        42.9   170.7  268.4  396.2  438.5
 =============  =====  =====  =====  =====  =====
-north          429    393    586    561    622
-south          187    483    671    493    637
+north          391    378    510    512    669
+south          310    452    659    473    684
 =============  =====  =====  =====  =====  =====
 
 The congestion map below, from the same script, marks the gcell edges on
@@ -243,15 +244,19 @@ which the global route overflows, over the macro outlines.
 .. image:: images/tmc_top_congestion.png
    :width: 100%
 
-The design review planned about 330 nets a channel. The counts are about
-twice that, because every tile pin but those of the SRAM is on the tile's
-north edge: each row's whole stub broadcast (256 data bits and eight valid
-bits a tile), its four muon words and its parameter bus run along the one
-channel that the row faces, together with the buffer trees that repair
-adds. Global routing overflows in both channels and in the channel between
-the pairs of the middle row. This is design review row DR-3 and stays open
-until the tile's pins and the row stages are placed so that each row's
-traffic splits between the band, the channels and M7.
+The design review planned about 330 nets a channel. The counts are
+higher, because every tile pin but those of the SRAM is on the tile's north
+edge: each row's whole stub broadcast (256 data bits and eight valid bits a
+tile), one 192-bit duplicate export bus over most of the channel, its muon
+words and its parameter bus run along the one channel that the row faces.
+The top's own units are placed by region (strip logic in the east strip,
+pair units of two rows under the upper tile's pins, row stages at the ends
+and middle of the channels), which keeps their wiring out of the channels
+and cut the overflow by 41%, but global routing still overflows, most in
+the south channel. This is design review row DR-3 and stays open. The
+remaining steps need the tile's pins on both edges, so that a row's traffic
+splits between the two spaces next to it, or a broadcast stage that two
+rows share.
 
 4. Clone record
 ===============

@@ -20,6 +20,7 @@ a record below, named in the table's last column.
 * ``tile_2.rst``: the lane tile with the added pipeline stages.
 * ``top_1.rst``: first placement of the top, and the stages it called for.
 * ``top_2.rst``: the top with the added stages, placed and clock tree built.
+* ``top_3.rst``: the top with the region changes and the second tile's views.
 * ``top_congestion.rst``: the top's channel congestion, its cause, and the region changes that cut it by 41%.
 * ``signoff_tile.rst``: the lane tile's first full sign-off run (SIGNOFF PASS).
 * ``target_check.rst``: the floorplan and scan target check on bad inputs.

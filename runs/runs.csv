@@ -11,3 +11,5 @@ top-2,de2f05b,tmc_top,clock tree,+24.3,0,+15.0,overflow,,167259.0,top_2.rst
 tile-2,a169342,tmc_tile,sign-off,+14.9,0,+12.0,0,0,7533.5,signoff_tile.rst
 top-congestion,78b0a45,tmc_top,placement,,,,184180,,165031.6,top_congestion.rst
 top-congestion,78b0a45,tmc_top,clock tree,+24.8,0,+15.0,185907,,165031.6,top_congestion.rst
+top-3,83db2c8,tmc_top,placement,-221.6,-14464.7,,164846,,167259.0,top_3.rst
+top-3,83db2c8,tmc_top,clock tree,+22.3,0,+15.0,164846,,167259.0,top_3.rst

@@ -30,12 +30,12 @@ lane tile to GDS and hand-off views with its sign-off, the scan shift
 through every chain, and the four-state reset check.
 
 Open:
-- The top does not route: its two row channels carry up to 622 and 671
-  nets against about 540 usable tracks (design review DR-3, integration
+- The top does not route: its two row channels carry up to 669 and 684
+  nets against about 544 usable tracks (design review DR-3, integration
   notes section 3.3). Its layout stops after the clock tree, so it has no
   GDS, no hand-off views and no full sign-off run.
-- The top's own clock tree has 240 ps of skew at its registers, above the
-  sign-off bound at port registers.
+- The top's own clock tree has about 250 ps of skew at its registers, above
+  the sign-off bound at port registers.
 - Not yet run: flat timing across the hierarchy, the top's IR drop and the
   sum of the two levels' drops.
 - RTL freeze is not declared.
@@ -48,9 +48,9 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.042 GHz (0.9596 ns) | tile routed and met; top met after its clock tree, not routed | tile-2, top-2 |
-| Setup at SS | slack at least 0 | tile +14.9 ps (sign-off); top +24.3 ps after the tree (estimated wires) | tile sign-off, top-2 |
-| Hold at SS and FF | slack at least 0 | tile +12.0 ps at FF (sign-off); top +15.0 ps after repair | tile sign-off, top-2 |
+| Core clock | 1.042 GHz (0.9596 ns) | tile routed and met; top met after its clock tree, not routed | tile-2, top-3 |
+| Setup at SS | slack at least 0 | tile +14.9 ps (sign-off); top +22.3 ps after the tree (estimated wires), -221.6 ps before it | tile sign-off, top-3 |
+| Hold at SS and FF | slack at least 0 | tile +12.0 ps at FF (sign-off); top +15.0 ps after repair | tile sign-off, top-3 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs | `tb/run_bench.sh` |
@@ -58,8 +58,8 @@ uncertainty.
 | Top's own size (estimate) | 16,000 cells | 23,809 cells (12 pair units about 11,100) | trial synthesis, top-2 |
 | SLVT share | at most 32% at each level | tile 6.3%, top 12.6% | `scripts/vt_share.py` |
 | Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh` |
-| Channels between tiles | at most 12 um | 11.928 um widest | top-2 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-2 |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-3 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-3 |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top not run | tile sign-off |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | early runs |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, mutants |
