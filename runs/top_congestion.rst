@@ -173,3 +173,16 @@ changes, none of which was tried:
 The cancel paths of the pair units of lanes 10 and 11 reached -47.7 ps in
 one placement and need watching. Detailed routing, the final timing and
 sign-off were not run.
+
+6. Trial with the stub stages in the band
+=========================================
+
+A further trial (not kept) placed all three row stub stages in the north
+band, centred over their rows, so that each row's broadcast would run in the
+band and drop onto its tiles on M7. The placement checks' global route
+started at 1,100,685 tracks of overflow (against 303,575 with the committed
+regions) and still held 955,704 after five of its iterations, when the run
+was stopped: the band and the M7 columns over the north row then carry all
+three rows' broadcasts. A first version that put the row OR stages in the
+band as well failed detailed placement (1,764 sites short in the band's
+regions).
