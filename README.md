@@ -17,7 +17,7 @@ The picture is the routed lane tile (85.70 x 92.38 um), drawn by
 ## Status
 
 The lane tile is signed off: a full sign-off run on its routed layout gives
-SIGNOFF PASS (`runs/signoff_tile.rst`). The top, and so the design, is
+SIGNOFF PASS (run record "Lane tile sign-off"). The top, and so the design, is
 **not signed off**. The figures below come from commit `42def56` (RTL of
 `a169342`, latency 43) unless a row names another run; each run is recorded
 in `runs/`.
@@ -63,8 +63,8 @@ uncertainty.
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top not run | tile sign-off |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | early runs |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, mutants |
-| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `runs/scan_and_reset.rst` |
-| Control outputs after reset | none unknown | none unknown, top and tile | `runs/scan_and_reset.rst` |
+| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | run record "Scan shift and reset simulations" |
+| Control outputs after reset | none unknown | none unknown, top and tile | run record "Scan shift and reset simulations" |
 | Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not run | tile sign-off |
 
 ## Repository
