@@ -18,9 +18,9 @@ The picture is the routed lane tile (85.70 x 92.38 um), drawn by
 
 The lane tile is signed off: a full sign-off run on its routed layout gives
 SIGNOFF PASS (run record "Lane tile sign-off"). The top, and so the design, is
-**not signed off**. The figures below come from commit `42def56` (RTL of
-`a169342`, latency 43) unless a row names another run; each run is recorded
-in `runs/`.
+**not signed off**. Every figure below names the run that made it; the run
+table in `runs/` gives each run's commit. All runs are of the RTL of commit
+`a169342` (latency 43); the newest is top-3, at commit `83db2c8`.
 
 Closed: the specification and interface (`doc/`), the bit-exact model and
 its vectors, the full RTL of both levels at `STUBS_PER_STATION` = 3, the
@@ -55,7 +55,7 @@ uncertainty.
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs | `tb/run_bench.sh` |
 | Tile size (estimate) | 24,000 cells | 22,420 cells at `STUBS_PER_STATION` = 3 | trial synthesis, tile-2 |
-| Top's own size (estimate) | 16,000 cells | 23,809 cells (12 pair units about 11,100) | trial synthesis, top-2 |
+| Top's own size (estimate) | 16,000 cells | 23,809 cells (12 pair units about 11,100) | trial synthesis, top-3 |
 | SLVT share | at most 32% at each level | tile 6.3%, top 12.6% | `scripts/vt_share.py` |
 | Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh` |
 | Channels between tiles | at most 12 um | 11.928 um widest | top-3 |
@@ -63,6 +63,7 @@ uncertainty.
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.26%; top not run | tile sign-off |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | early runs |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.9% and 98.9% at the top, 100% and 100% in the tile | sign-off, coverage |
 | Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | run record "Scan shift and reset simulations" |
 | Control outputs after reset | none unknown | none unknown, top and tile | run record "Scan shift and reset simulations" |
 | Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not run | tile sign-off |
