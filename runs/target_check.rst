@@ -32,7 +32,8 @@ The target for utilization is the floorplan's, so the check counts the
 synthesized cells over the core and reports the placed figure beside it.
 The chain walk followed the last buffer on a scan output's net, which led
 into functional logic; it now searches every buffer and inverter, up to
-four deep, for the next scan input. It also stopped at any output port on
+sixteen deep (the top's long chain links carry up to 13), for the next scan
+input. It also stopped at any output port on
 the way, and a scan output that also drives ``win_wdata[100]`` ended the
 chain there; only a ``scan_out`` port now ends a chain.
 
@@ -51,3 +52,16 @@ routed tile                                  27,959 cells: RVT 78.2%, LVT 15.5%,
 placed top (tiles as macros)                 47,855 cells: RVT 71.2%, LVT 16.2%, SLVT 12.6%    0
 tile copy with RVT renamed to SLVT           SLVT 84.5%, above 32%                             1
 ===========================================  ================================================  ====
+
+4. Top
+======
+
+On the placed top of run top-3 the check first failed all twelve lane
+rows, because it looked for the SRAMs under their wrapper names
+(``u_ram_k``) where the layout names the macro ``u_ram_k.u_ram``, and
+chain 24 after 280 flops, where a link from the register port to a pair
+unit runs through more than four repair buffers. With both fixed, all 30
+items pass: pin sides, outline 520.56 x 326.16 um (1.596), the keep-out
+empty and blocked on M1 to M7, every lane's tile and SRAM in its ring slot
+and orientation with a 4.04 or 4.23 um gap, the widest channel 11.93 um,
+and the top's own chains of 4,653 flops on ``clk`` and 84 on ``cfg_clk``.

@@ -225,7 +225,8 @@ if { $level eq "tmc_top" } {
   set tile_y {}
   for { set lane 0 } { $lane < 12 } { incr lane } {
     set tile [$block findInst u_tile_$lane]
-    set ram  [$block findInst u_ram_$lane]
+    set ram  [$block findInst u_ram_$lane.u_ram]
+    if { $ram eq "NULL" } { set ram [$block findInst u_ram_$lane/u_ram] }
     if { $tile eq "NULL" || $ram eq "NULL" } {
       report 0 "lane $lane macros" "u_tile_$lane or u_ram_$lane missing"
       continue
@@ -314,7 +315,7 @@ proc next_link { net depth } {
       return [list port [$bterm getName]]
     }
   }
-  if { $depth >= 4 } { return {} }
+  if { $depth >= 16 } { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
