@@ -39,7 +39,7 @@
       "rtl/tmc_lane_in.sv",
       "rtl/tmc_stub_rx.sv",
       "rtl/tmc_stub_route.sv",
-      "rtl/tmc_stub_row.sv",
+      "rtl/tmc_stub_half.sv",
       "rtl/tmc_dedup.sv",
       "rtl/tmc_mu_row.sv",
       "rtl/tmc_mu_out.sv",

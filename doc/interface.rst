@@ -198,7 +198,7 @@ Bit  Name         Access  Meaning
 Counters saturate at 65535 and are cleared by any write to their address.
 ``DROP_COUNT`` adds one for each lane whose track word is dropped.
 ``TABLE_WRITE`` writes all 12 window SRAMs. ``TABLE_READ`` reads the SRAM
-of lane 0, and its acknowledge comes after ``TABLE_RDATA`` is loaded.
+of lane 3 (all 12 hold the same table), and its acknowledge comes after ``TABLE_RDATA`` is loaded.
 Coefficient registers are two's complement and read back as written.
 
 3.3 Run control

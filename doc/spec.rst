@@ -220,10 +220,22 @@ the tile's track-0 cycle.
 ``stub_rx`` registers the stub links. ``stub_route`` computes the accept
 bits of every word for every lane and broadcasts each word in a 32-bit form
 (``phi`` 14 bits, ``eta`` 12 bits, cycle 5 bits, word 1 bit) over two
-pipeline stages, stations 0 and 1 in the north channel and stations 2 and 3
-in the south channel. A third stage ``stub_row``, one copy placed at each
-row of tiles, drives the four tiles of its row. Each tile gets the shared
-words and its own eight valid bits.
+pipeline stages, one for stations 0 and 1 and one for stations 2 and 3. A
+third stage ``stub_half`` drives the tiles from each horizontal space of
+the floorplan, with one station pair's half of the words. The tile takes
+stations 0 and 1 on its north edge and stations 2 and 3 on its south edge,
+and the middle row of tiles is mirrored north to south, so each row channel
+serves the two rows beside it with one half. The four copies are listed
+below. Each tile gets the shared words and its own eight valid bits.
+
+=====================  ===============  ===================================
+Stage                  Words            Tiles
+=====================  ===============  ===================================
+``u_stub_band_n``      stations 0, 1    north row, from the north band
+``u_stub_channel_n``   stations 2, 3    north and middle rows
+``u_stub_channel_s``   stations 0, 1    middle and south rows
+``u_stub_band_s``      stations 2, 3    south row, from the south band
+=====================  ===============  ===================================
 
 ``dedup`` is one unit for each pair of adjacent lanes, placed between the
 two tiles. Each tile exports, for every slot, whether a survivor owns it,
@@ -330,9 +342,9 @@ register alone is cleared by the synchronizer directly, so that
 =======================  ==========================================================
 Reset register           Loads
 =======================  ==========================================================
-``u_reset_row_0``        tiles of row 0, ``stub_row`` and ``mu_row`` of row 0
-``u_reset_row_1``        tiles of row 1, ``stub_row`` and ``mu_row`` of row 1
-``u_reset_row_2``        tiles of row 2, ``stub_row`` and ``mu_row`` of row 2
+``u_reset_row_0``        tiles of row 0, ``u_stub_band_n``, ``mu_row`` of row 0
+``u_reset_row_1``        tiles of row 1, ``u_stub_channel_n`` and ``_s``, ``mu_row`` of row 1
+``u_reset_row_2``        tiles of row 2, ``u_stub_band_s``, ``mu_row`` of row 2
 ``u_reset_lane_in``      ``lane_in``
 ``u_reset_stub_north``   north channel of ``stub_route`` (stations 0 and 1)
 ``u_reset_stub_south``   south channel of ``stub_route`` (stations 2 and 3)

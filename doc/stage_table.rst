@@ -74,7 +74,7 @@ a         a         top    link port register (``u_stub_rx``)
 a + 1     a + 1     top    accept bits (``u_stub_route``)
 a + 2     a + 2     top    first broadcast stage
 a + 3     a + 3     top    second broadcast stage
-a + 4     --        top    row broadcast stage (``stub_row``)                2
+a + 4     --        top    space broadcast stage (``stub_half``)             2
 a + 5     a + 4     tile   fill bank
 5         4         tile   active bank takes the fill bank
 ========  ========  =====  ================================================  =====
@@ -140,8 +140,11 @@ Instances                                 Region
 ``u_reset_stub_south``                    at the south channel of ``u_stub_route``
 ``u_reset_mu_out``                        at ``u_mu_out``
 ``u_reset_cfg_port``                      at the core side of ``u_cfg_port``
-``u_stub_row_0``, ``u_mu_row_0``          north tile row
-``u_stub_row_1``, ``u_mu_row_1``          middle tile row
-``u_stub_row_2``, ``u_mu_row_2``          south tile row
+``u_stub_band_n``                         north band
+``u_stub_channel_n``                      north channel
+``u_stub_channel_s``                      south channel
+``u_stub_band_s``                         south band
+``u_mu_row_0``, ``u_mu_row_1``            north channel
+``u_mu_row_2``                            south band
 ``u_dedup_0`` to ``u_dedup_11``           between the two tiles of the pair
 ========================================  =============================================

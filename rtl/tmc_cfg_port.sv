@@ -4,7 +4,10 @@
 
 module tmc_cfg_port
   import tmc_pkg::*;
-(
+#(
+  // Lane whose SRAM serves TABLE_READ; every lane holds the same table
+  parameter int READ_LANE = 0
+)(
   input  logic                                cfg_clk,
   input  logic                                cfg_rst_n,
   input  logic                                cfg_req,
@@ -444,7 +447,7 @@ module tmc_cfg_port
     end
   end
 
-  // Tile 0 holds the word on par_rdata from the last step on
+  // The read lane's tile holds the word on par_rdata from the last step on
   always_ff @(posedge read_back_clk) begin
     if (!rst_n) begin
       table_word <= '0;
@@ -480,7 +483,7 @@ module tmc_cfg_port
         par_wdata_next = table_data[stage_index[1:0]];
       end
     end else if (table_start) begin
-      par_wr_next[0] = 1'b1;
+      par_wr_next[READ_LANE] = 1'b1;
       par_addr_next  = PAR_READ;
     end else if (write && hit_common) begin
       par_wr_next = '1;

@@ -23,6 +23,7 @@ package tmc_pkg;
   localparam int TRACK_BITS        = 96;
   localparam int STUB_BITS         = 64;
   localparam int BROADCAST_BITS    = 32;
+  localparam int HALF_WORDS        = STATIONS;   // two stations of two words
   localparam int WINDOW_BITS       = 128;
   localparam int MUON_BITS         = 64;
   localparam int PHI_BITS          = 14;

@@ -211,7 +211,11 @@ module tmc_top
     .mu_data      (mu_data)
   );
 
-  tmc_cfg_port u_cfg_port (
+  // The table is read from lane 3, the tile next to the east strip, so that
+  // its 128-bit word stays out of the north band's length.
+  localparam int TABLE_READ_LANE = 3;
+
+  tmc_cfg_port #(.READ_LANE(TABLE_READ_LANE)) u_cfg_port (
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (port_rst_n),
     .cfg_req            (cfg_req),
@@ -235,7 +239,7 @@ module tmc_top
     .par_wr             (par_wr),
     .par_addr           (par_addr),
     .par_wdata          (par_wdata),
-    .table_rdata        (par_rdata[0])
+    .table_rdata        (par_rdata[TABLE_READ_LANE])
   );
 
   // ==========================================================================
@@ -248,6 +252,7 @@ module tmc_top
   logic [TILE_ROWS-1:0][ROW_TILES-1:0][2*STATIONS-1:0]    row_route_valid;
   logic [TILE_ROWS-1:0][ROW_TILES-1:0][2*STATIONS-1:0]    row_stb_valid;
   logic [TILE_ROWS-1:0][2*STATIONS*BROADCAST_BITS-1:0]    row_stb_data;
+  logic [1:0][HALF_WORDS*BROADCAST_BITS-1:0]              route_half;
   logic [TILE_ROWS-1:0][ROW_TILES-1:0]                    row_cand_valid;
   logic [TILE_ROWS-1:0][ROW_TILES-1:0][MUON_BITS-1:0]     row_cand_data;
 
@@ -270,17 +275,89 @@ module tmc_top
   endgenerate
 
   // --------------------------------------------------------------------------
-  // Row 0: lanes 0, 1, 2 and 3
+  // Broadcast stages, one for each half in each space between the rows
   // --------------------------------------------------------------------------
 
-  tmc_stub_row u_stub_row_0 (
+  // The middle row's tiles are mirrored north to south, so each row channel
+  // carries one station pair's half for the two rows beside it: stations 2
+  // and 3 (the tiles' south pins) between rows 0 and 1, stations 0 and 1
+  // (the tiles' north pins) between rows 1 and 2. The north band carries
+  // stations 0 and 1 for row 0, the south band stations 2 and 3 for row 2.
+  // Every stage is one register, so every tile sees each word in the same
+  // cycle as before.
+  localparam int HALF_BITS = HALF_WORDS * BROADCAST_BITS;
+
+  logic [ROW_TILES-1:0][HALF_WORDS-1:0]     band_n_valid;
+  logic [2*ROW_TILES-1:0][HALF_WORDS-1:0]   channel_n_valid;
+  logic [2*ROW_TILES-1:0][HALF_WORDS-1:0]   channel_s_valid;
+  logic [ROW_TILES-1:0][HALF_WORDS-1:0]     band_s_valid;
+  logic [ROW_TILES-1:0][HALF_WORDS-1:0]     band_n_out;
+  logic [2*ROW_TILES-1:0][HALF_WORDS-1:0]   channel_n_out;
+  logic [2*ROW_TILES-1:0][HALF_WORDS-1:0]   channel_s_out;
+  logic [ROW_TILES-1:0][HALF_WORDS-1:0]     band_s_out;
+  logic [1:0][HALF_BITS-1:0]                half_n;
+  logic [1:0][HALF_BITS-1:0]                half_s;
+
+  assign route_half = route_stb_data;
+
+  generate
+    for (c = 0; c < ROW_TILES; c++) begin : g_half_valid
+      assign band_n_valid[c]                = row_route_valid[0][c][HALF_WORDS-1:0];
+      assign channel_n_valid[c]             = row_route_valid[0][c][2*HALF_WORDS-1:HALF_WORDS];
+      assign channel_n_valid[ROW_TILES + c] = row_route_valid[1][c][2*HALF_WORDS-1:HALF_WORDS];
+      assign channel_s_valid[c]             = row_route_valid[1][c][HALF_WORDS-1:0];
+      assign channel_s_valid[ROW_TILES + c] = row_route_valid[2][c][HALF_WORDS-1:0];
+      assign band_s_valid[c]                = row_route_valid[2][c][2*HALF_WORDS-1:HALF_WORDS];
+
+      assign row_stb_valid[0][c] = {channel_n_out[c],             band_n_out[c]};
+      assign row_stb_valid[1][c] = {channel_n_out[ROW_TILES + c], channel_s_out[c]};
+      assign row_stb_valid[2][c] = {band_s_out[c],                channel_s_out[ROW_TILES + c]};
+    end
+  endgenerate
+
+  assign row_stb_data[0] = {half_n[1], half_n[0]};
+  assign row_stb_data[1] = {half_n[1], half_s[0]};
+  assign row_stb_data[2] = {half_s[1], half_s[0]};
+
+  tmc_stub_half #(.TILES(ROW_TILES)) u_stub_band_n (
     .clk            (clk),
     .rst_n          (row_rst_n[0]),
-    .in_valid       (row_route_valid[0]),
-    .in_data        (route_stb_data),
-    .tile_stb_valid (row_stb_valid[0]),
-    .tile_stb_data  (row_stb_data[0])
+    .in_valid       (band_n_valid),
+    .in_data        (route_half[0]),
+    .tile_stb_valid (band_n_out),
+    .tile_stb_data  (half_n[0])
   );
+
+  tmc_stub_half #(.TILES(2 * ROW_TILES)) u_stub_channel_n (
+    .clk            (clk),
+    .rst_n          (row_rst_n[1]),
+    .in_valid       (channel_n_valid),
+    .in_data        (route_half[1]),
+    .tile_stb_valid (channel_n_out),
+    .tile_stb_data  (half_n[1])
+  );
+
+  tmc_stub_half #(.TILES(2 * ROW_TILES)) u_stub_channel_s (
+    .clk            (clk),
+    .rst_n          (row_rst_n[1]),
+    .in_valid       (channel_s_valid),
+    .in_data        (route_half[0]),
+    .tile_stb_valid (channel_s_out),
+    .tile_stb_data  (half_s[0])
+  );
+
+  tmc_stub_half #(.TILES(ROW_TILES)) u_stub_band_s (
+    .clk            (clk),
+    .rst_n          (row_rst_n[2]),
+    .in_valid       (band_s_valid),
+    .in_data        (route_half[1]),
+    .tile_stb_valid (band_s_out),
+    .tile_stb_data  (half_s[1])
+  );
+
+  // --------------------------------------------------------------------------
+  // Row 0: lanes 0, 1, 2 and 3
+  // --------------------------------------------------------------------------
 
   tmc_mu_row #(.ROW(0)) u_mu_row_0 (
     .clk        (clk),
@@ -295,15 +372,6 @@ module tmc_top
   // Row 1: lanes 11, 8, 7 and 4
   // --------------------------------------------------------------------------
 
-  tmc_stub_row u_stub_row_1 (
-    .clk            (clk),
-    .rst_n          (row_rst_n[1]),
-    .in_valid       (row_route_valid[1]),
-    .in_data        (route_stb_data),
-    .tile_stb_valid (row_stb_valid[1]),
-    .tile_stb_data  (row_stb_data[1])
-  );
-
   tmc_mu_row #(.ROW(1)) u_mu_row_1 (
     .clk        (clk),
     .rst_n      (row_rst_n[1]),
@@ -316,15 +384,6 @@ module tmc_top
   // --------------------------------------------------------------------------
   // Row 2: lanes 10, 9, 6 and 5
   // --------------------------------------------------------------------------
-
-  tmc_stub_row u_stub_row_2 (
-    .clk            (clk),
-    .rst_n          (row_rst_n[2]),
-    .in_valid       (row_route_valid[2]),
-    .in_data        (route_stb_data),
-    .tile_stb_valid (row_stb_valid[2]),
-    .tile_stb_data  (row_stb_data[2])
-  );
 
   tmc_mu_row #(.ROW(2)) u_mu_row_2 (
     .clk        (clk),
