@@ -58,7 +58,7 @@ Port                Dir  Width    Function and pin cycle
 
 A stub word on the ports in cycle *a* is on the tile pins in cycle a + 5,
 after the port register, the accept bits and three broadcast stages, the
-last of which stands at the tile's row. The stubs of crossing *n* are
+last of which stands in the space that the tile's pins face. The stubs of crossing *n* are
 therefore on the tile pins in cycles -21 to 4 of crossing *n*, and the tile
 takes each into its fill bank at the end of its pin cycle. The 32-bit
 broadcast form holds ``phi`` in bits 13 to 0, ``eta`` in bits 25 to 14, the
@@ -75,6 +75,23 @@ at the end of cycle 37 and the first slots, from their prefix sum, at the
 end of cycle 38. ``cand_first`` is then on the tile pins from cycle 39
 until the next crossing's value in cycle 65, and the tile takes it at the
 end of cycle 39.
+
+The tile's pins are on three edges. The table below gives the side of
+each group in the tile's own orientation (R0). The top mirrors the middle
+row north to south, so there the north pins face south.
+
+=====  ===========================================================================
+Edge   Pins, west to east (R0)
+=====  ===========================================================================
+north  ``dup_*``, ``stb_*`` words 0 to 3, ``par_rdata``, ``xing_sof`` and ``trk_*``, ``par_wr``, ``par_addr``, ``par_wdata``
+south  ``cand_*``, then ``clk``, ``rst_n`` and ``scan_*`` at the middle, then ``stb_*`` words 4 to 7
+east   ``win_*``, each facing the SRAM pin it meets
+=====  ===========================================================================
+
+Each stub half thus meets one horizontal space of the top, and the
+duplicate export stands at the end away from the SRAM, where it meets the
+export of the tile across the channel between pairs, or of the tile above
+or below it in the middle and south rows.
 
 Slot *i* of a crossing's output is on the tile pins in cycle 41 + i. The OR
 stage of the tile's row combines the row's four words, adds the lane number
@@ -185,6 +202,13 @@ a 1.08 um margin on every side the die is 85.704 x 92.376 um. The SRAM's
 bottom edge stands 4.176 um above the tile's, so that each ``win_*`` pin
 faces the SRAM pin it meets and the top joins them with a straight M4
 wire.
+
+The tile keeps two horizontal corridors on M6 free of its own wiring and
+supply straps, from 19.232 to 31.120 um and from 58.112 to 70.000 um above
+its lower edge, and its abstract leaves them open. Each holds about 185
+M6 tracks, which the top uses for horizontal wiring across the tile rows.
+The tile's own M6 wiring keeps 0.1 um clear of them, and four of its 21 M6
+strap pairs are left out.
 
 3.2 Top
 -------

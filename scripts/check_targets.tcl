@@ -74,13 +74,14 @@ proc pin_side { bterm } {
 
 if { $level eq "tmc_tile" } {
   set side_rules {
-    win_*   east
-    trk_*   north
-    xing_*  north
-    par_*   north
-    stb_*   north
-    dup_*   north
-    cand_*  north
+    win_*         east
+    trk_*         north
+    xing_*        north
+    par_*         north
+    dup_*         north
+    cand_*        south
+    clk           south
+    scan_*        south
   }
 } else {
   set side_rules {
@@ -104,6 +105,23 @@ foreach { pattern side } $side_rules {
   }
   report [expr { $count > 0 && [llength $wrong] == 0 }] "pins $pattern" \
     "$count pins, target $side, [llength $wrong] elsewhere [lrange $wrong 0 2]"
+}
+
+# The tile's stub broadcast is split by word: words 0 to 3 (stations 0 and
+# 1) on the north edge, words 4 to 7 on the south edge.
+if { $level eq "tmc_tile" } {
+  set count 0
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    if { ![regexp {^stb_(data|valid)\[([0-9]+)\]$} [$bterm getName] -> bus bit] } { continue }
+    incr count
+    set word [expr { $bus eq "data" ? $bit / 32 : $bit }]
+    set side [expr { $word < 4 ? "north" : "south" }]
+    set found [pin_side $bterm]
+    if { $found ne $side } { lappend wrong "[$bterm getName]:$found" }
+  }
+  report [expr { $count == 264 && [llength $wrong] == 0 }] "pins stb_*" \
+    "$count pins, target north for words 0-3 and south for 4-7, [llength $wrong] elsewhere [lrange $wrong 0 2]"
 }
 
 set unplaced 0
@@ -219,7 +237,8 @@ if { $level eq "tmc_top" } {
   }
   report [expr { [llength $missing] == 0 }] "keep-out routing" "layers not blocked: $missing"
 
-  # Lane k sits at slot k of the ring; R0 in columns 0 and 2, MY in 1 and 3.
+  # Lane k sits at slot k of the ring; R0 in columns 0 and 2, MY in 1 and 3,
+  # and the middle row is mirrored north to south (MX and R180).
   set slots {{0 0} {0 1} {0 2} {0 3} {1 3} {2 3} {2 2} {1 2} {1 1} {2 1} {2 0} {1 0}}
   set tile_x {}
   set tile_y {}
@@ -233,7 +252,7 @@ if { $level eq "tmc_top" } {
     }
     lassign [lindex $slots $lane] row column
     set mirrored [expr { $column % 2 == 1 }]
-    set want [expr { $mirrored ? "MY" : "R0" }]
+    set want [lindex {R0 MY MX R180} [expr { 2 * ($row == 1) + $mirrored }]]
     set tile_box [$tile getBBox]
     set ram_box  [$ram getBBox]
     set gap [expr { $mirrored ? [um [expr { [$tile_box xMin] - [$ram_box xMax] }]] \

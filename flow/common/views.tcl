@@ -31,4 +31,33 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out/${des
 
 if { [info exists ::env(WRITE_LEF)] && $::env(WRITE_LEF) } {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+  # Corridors that the block keeps free on one layer are opened in the
+  # abstract, which otherwise blocks every layer the block uses whole.
+  if { [info exists ::env(OPEN_CORRIDORS)] && $::env(OPEN_CORRIDORS) ne "" } {
+    lassign $::env(OPEN_CORRIDORS) layer
+    set spans [lrange $::env(OPEN_CORRIDORS) 1 end]
+    set file [open $out/$design.lef]
+    set text [read $file]
+    close $file
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set w [expr {double([$die xMax]) / $dbu}]
+    set h [expr {double([$die yMax]) / $dbu}]
+    set whole [format "    LAYER %s ;\n     RECT  0 0 %g %g ;\n" $layer $w $h]
+    if { [string first $whole $text] < 0 } {
+      error "views: no whole-block $layer obstruction in $design.lef"
+    }
+    set rects [format "    LAYER %s ;\n" $layer]
+    set bottom 0.0
+    foreach {low high} $spans {
+      append rects [format "     RECT  0 %g %g %g ;\n" $bottom $w $low]
+      set bottom $high
+    }
+    append rects [format "     RECT  0 %g %g %g ;\n" $bottom $w $h]
+    set text [string map [list $whole $rects] $text]
+    set file [open $out/$design.lef w]
+    puts -nonewline $file $text
+    close $file
+  }
 }

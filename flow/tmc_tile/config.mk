@@ -22,6 +22,11 @@ export FOOTPRINT_TCL         = $(FLOW_TILE_DIR)/pins.tcl
 export PDN_TCL               = $(FLOW_TILE_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER     = M6
 
+# Two horizontal M6 corridors (lower and upper edges, um) are left free of
+# the tile's own wiring and supply straps, for the top's buses across the
+# tile rows. The tile's abstract opens them.
+export TILE_M6_CORRIDORS     = 19.232 31.120 58.112 70.000
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -27,6 +27,9 @@ TILE_SDC_CMD     = mkdir -p $(TILE_BUILD)/sdc && \
                    sed '/^ *set_case_analysis .*scan_en/d' $(TILE_SDC) > $(TILE_FLOW_SDC) && \
                    sed '/^ *set_driving_cell .*get_ports  *clk\]/d' $(TILE_FLOW_SDC) > $(TILE_VIEW_SDC)
 
+# M6 corridors of the abstract, as the layout settings give them
+TILE_M6_CORRIDORS := $(shell sed -n 's/^export TILE_M6_CORRIDORS *= *//p' $(FLOW_TILE)/config.mk)
+
 TILE_FLOW_FILES  := $(FLOW_TILE)/config.mk $(FLOW_COMMON)/orfs.mk $(FLOW_COMMON)/parasitics.tcl \
                     $(PROJECT_ROOT)/tools/tools.mk
 
@@ -122,7 +125,7 @@ TILE_FINAL_CMD   = mkdir -p $(TILE_FINAL) && \
                    cp $(TILE_RESULTS)/6_final.sdc $(TILE_FINAL)/tmc_tile.sdc && \
                    $(foreach corner,$(VIEW_CORNERS), \
                      CORNER_NAME=$(corner) LIBS='$(strip $(VIEW_LIBS_$(corner)))' \
-                     WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
+                     WRITE_LEF=$(if $(filter slow,$(corner)),1,0) OPEN_CORRIDORS='M6 $(TILE_M6_CORRIDORS)' \
                      $(TILE_VIEW) > $(TILE_FINAL)/views_$(corner).log 2>&1 &&) true
 
 final-tile: route-tile

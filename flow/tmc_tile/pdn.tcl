@@ -18,7 +18,25 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+# M6 straps in three groups, leaving the two corridors of TILE_M6_CORRIDORS
+# between them
+foreach {first count} {0 5 7 7 16 5} {
+  add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 \
+    -offset [expr {1.08 + 4.32 * $first}] -number_of_straps $count
+}
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Corridors for the top
+# ----------------------------------------------------------------------------
+# The tile's own M6 wires keep 0.1 um clear of each corridor, so that the
+# top's wires inside it keep their spacing.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set width [[$block getDieArea] xMax]
+foreach {low high} $::env(TILE_M6_CORRIDORS) {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+    0 [expr {round(($low - 0.1) * $dbu)}] $width [expr {round(($high + 0.1) * $dbu)}]
+}

@@ -43,46 +43,115 @@ foreach { tile_bus sram_bus } $sram_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Data interfaces (north, M5)
+# Data interfaces (north and south, M5)
 # ----------------------------------------------------------------------------
-# West to east: results, duplicates, stubs, tracks, parameters. The tracks
-# and the parameter bus end nearest the SRAM, which they address and load.
+# The top's row channels are the only horizontal routing between the tile
+# rows, so the tile's data pins are shared between its two long edges. The
+# stub broadcast is split by station pair: stations 0 and 1 (words 0 to 3)
+# on the north edge, stations 2 and 3 (words 4 to 7) on the south edge. The
+# middle row of the top is mirrored north to south, so each row channel
+# carries one half of the broadcast for the two rows beside it.
+#
+# North, west to east: the duplicate export, stations 0 and 1, table read
+# word, tracks and parameter writes. The export stands at the end away from
+# the SRAM, so that the two tiles facing each other across the channel
+# between pairs meet at once, and a tile's export lines up with that of the
+# tile above or below it in the top's middle and south rows.
 set north_groups {
-  cand   {cand_count* cand_first* cand_valid cand_data*}
   dup    {dup_owned* dup_id* dup_quality* dup_cancel*}
-  stb    {stb_valid* stb_data*}
+  stb_a  {stb_valid_a* stb_data_a*}
+  table  {par_rdata*}
   trk    {xing_sof trk_valid trk_data*}
-  par    {par_wr par_addr* par_wdata* par_rdata*}
+  par    {par_wr par_addr* par_wdata*}
+}
+# South, west to east: muon results and counts, then stations 2 and 3,
+# with the clock, reset and scan pins between them in the middle.
+set south_groups {
+  cand   {cand_count* cand_first* cand_valid cand_data*}
+  stb_b  {stb_valid_b* stb_data_b*}
 }
 
-set north_total 0
-foreach { group patterns } $north_groups {
-  set members($group) {}
-  foreach pattern $patterns { lappend members($group) {*}[port_names $pattern] }
-  incr north_total [llength $members($group)]
+# The broadcast ports are single buses; their bits go to the edges by word.
+proc bus_bits { bus low high } {
+  set names {}
+  for { set bit $low } { $bit <= $high } { incr bit } { lappend names "$bus\[$bit\]" }
+  return $names
 }
 
-set keepout 2.0
-set usable  [expr { $die_width - 2 * $keepout }]
-set begin   $keepout
-foreach { group patterns } $north_groups {
-  set end [expr { $begin + $usable * [llength $members($group)] / $north_total }]
-  set_io_pin_constraint -pin_names $members($group) -region [format "top:%.3f-%.3f" $begin $end]
+proc group_members { patterns } {
+  set names {}
   foreach pattern $patterns {
-    set bus [port_names $pattern]
-    if { [llength $bus] > 1 } { set_io_pin_constraint -pin_names $bus -group -order }
+    switch -- $pattern {
+      stb_valid_a* { lappend names {*}[bus_bits stb_valid 0 3] }
+      stb_valid_b* { lappend names {*}[bus_bits stb_valid 4 7] }
+      stb_data_a*  { lappend names {*}[bus_bits stb_data 0 127] }
+      stb_data_b*  { lappend names {*}[bus_bits stb_data 128 255] }
+      default     { lappend names {*}[port_names $pattern] }
+    }
   }
-  set begin $end
+  return $names
 }
+
+# Each group takes a share of its edge in proportion to its pins, the
+# edges' ends kept free; the centre of the south edge is kept for the
+# clock, reset and scan pins. The track pins take a wider share: the track
+# words of the top's middle and south rows cross the north row's tiles on
+# M7 alone, side by side, and need the width of about 400 M7 tracks.
+set ::pin_weights {trk 2.5}
+set keepout 2.0
+set centre  [expr { $die_width / 2 }]
+set gap     4.0
+proc place_groups { groups edge spans } {
+  set total 0.0
+  foreach { group patterns } $groups {
+    set members($group) [group_members $patterns]
+    set share($group) [expr { [llength $members($group)] * ([dict exists $::pin_weights $group] ? [dict get $::pin_weights $group] : 1.0) }]
+    set total [expr { $total + $share($group) }]
+  }
+  set length 0.0
+  foreach { low high } $spans { set length [expr { $length + $high - $low }] }
+  set placed 0.0
+  foreach { group patterns } $groups {
+    # Position along the edge's spans, the gaps between spans skipped
+    set from [expr { $length * $placed / $total }]
+    set placed [expr { $placed + $share($group) }]
+    set to [expr { $length * $placed / $total }]
+    set range {}
+    foreach at [list $from $to] {
+      set offset $at
+      foreach { low high } $spans {
+        if { $offset <= $high - $low + 1e-6 } { lappend range [expr { $low + $offset }]; break }
+        set offset [expr { $offset - ($high - $low) }]
+      }
+    }
+    lassign $range begin end
+    set_io_pin_constraint -pin_names $members($group) -region [format "%s:%.3f-%.3f" $edge $begin $end]
+    foreach pattern $patterns {
+      if { [regexp {^stb_(data|valid)_[ab]\*$} $pattern] } {
+        set bus [group_members [list $pattern]]
+      } else {
+        set bus [port_names $pattern]
+      }
+      if { [llength $bus] > 1 } { set_io_pin_constraint -pin_names $bus -group -order }
+    }
+    puts [format "pins: %-6s %3d pins on the %s edge, %.3f to %.3f um" \
+      $group [llength $members($group)] $edge $begin $end]
+  }
+}
+
+place_groups $north_groups top [list $keepout [expr { $die_width - $keepout }]]
+
+# South: muon results west of the centre, stations 2 and 3 east of it
+place_groups [list cand [dict get $south_groups cand]] bottom [list $keepout [expr { $centre - $gap }]]
+place_groups [list stb_b [dict get $south_groups stb_b]] bottom [list [expr { $centre + $gap }] [expr { $die_width - $keepout }]]
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan (south, M5)
 # ----------------------------------------------------------------------------
 # The clock enters mid-edge, where the tree's root is shortest to every
 # register; reset and scan sit beside it for the top's trunk.
-set centre [expr { $die_width / 2 }]
 set_io_pin_constraint -pin_names [concat clk rst_n scan_en [port_names scan_in*] [port_names scan_out*]] \
-  -region [format "bottom:%.3f-%.3f" [expr { $centre - 4 }] [expr { $centre + 4 }]]
+  -region [format "bottom:%.3f-%.3f" [expr { $centre - $gap }] [expr { $centre + $gap }]]
 
 # The regions and groups stay in the database, and the placement stage
 # places these pins once more inside them, by the placed cells. The SRAM
