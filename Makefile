@@ -14,7 +14,7 @@ SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 
 .PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean \
-        scan-shift-tile scan-shift-top reset-x
+        scan-shift-tile scan-shift-top reset-x flat-timing ir-sum
 
 all: views
 
@@ -41,6 +41,18 @@ views: final-tile final-top
 signoff: views
 	$(SIGNOFF) run signoff/tmc_tile.toml --out $(SIGNOFF_OUT)/tmc_tile
 	$(SIGNOFF) run signoff/tmc_top.toml --out $(SIGNOFF_OUT)/tmc_top
+
+# ----------------------------------------------------------------------------
+# Checks across the levels, outside CI
+# ----------------------------------------------------------------------------
+# Flat timing reads both levels' final netlists, with each tile copy's
+# parasitics, in every mode at SS and FF; the IR sum adds the two levels'
+# sign-off drops for each rail.
+flat-timing: final-tile final-top
+	STA_EXE=$(PNR_EXE) OUT=$(BUILD)/flat_timing taskset -c $(TOP_CPUS) scripts/flat_timing.sh
+
+ir-sum:
+	scripts/ir_sum.py $(SIGNOFF_OUT)/tmc_tile/report.json $(SIGNOFF_OUT)/tmc_top/report.json
 
 # ----------------------------------------------------------------------------
 # Continuous integration

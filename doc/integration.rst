@@ -207,7 +207,7 @@ The tile keeps two horizontal corridors on M6 free of its own wiring and
 supply straps, from 19.232 to 31.120 um and from 58.112 to 70.000 um above
 its lower edge, and its abstract leaves them open. Each holds about 185
 M6 tracks, which the top uses for horizontal wiring across the tile rows.
-The tile's own M6 wiring keeps 0.1 um clear of them, and four of its 21 M6
+The tile's own M6 wiring keeps 0.1 um clear of them, and six of its 21 M6
 strap pairs are left out.
 
 3.2 Top
@@ -215,23 +215,31 @@ strap pairs are left out.
 
 The top's outline follows from the tile and SRAM sizes, the channels and
 the keep-out. Each row holds two mirrored pairs of tile, SRAM, SRAM, tile
-with a channel between the pairs. The sizes that result are given below
-(placed top of the committed RTL and tile).
+with a channel between the pairs. The middle row is also mirrored north to
+south, so that its tiles' south pins face the north row's across the north
+channel and its north pins face the south row's across the south channel.
+The middle and south rows clear the keep-out and stand column over column,
+and the north row starts at the west edge and leaves the east strip for
+the top's own logic. The sizes that result are given below (placed top of
+the committed RTL and tile).
 
-=============================  ====================================
+=============================  =========================================
 Item                           Value
-=============================  ====================================
+=============================  =========================================
 die                            520.560 x 326.160 um, aspect 1.596
-row channels                   11.304 um
-channel between pairs          11.928 um (widest gap between macros)
-tile to SRAM gap               4.044 um
+row lower edges                10.800, 115.104 and 219.408 um
+row channels                   11.928 um
+channel between pairs          11.928 um
+tile to SRAM gap               4.044 um, SRAM pins level with tile pins
 SRAMs back to back             0.452 um
-row lower edges                2.16, 105.84 and 209.52 um
-south row                      x = 70.416 to 509.496 um
-east strip                     81.048 um wide
-north band                     22.104 um
+north row                      x = 0.432 to 439.512 um, R0 and MY
+middle and south rows          x = 70.416 to 509.496 um, middle row MX
+                               and R180, south row R0 and MY
+east strip                     81.048 um wide, beside the north row
+north band                     12.216 um
+south band                     8.640 um
 keep-out                       0 to 70 um in x and y
-=============================  ====================================
+=============================  =========================================
 
 The placed top is shown below, drawn by the flow's picture script
 (``flow/tmc_top/picture.tcl``) and scaled down.
@@ -239,10 +247,12 @@ The placed top is shown below, drawn by the flow's picture script
 .. image:: images/tmc_top_floorplan.png
    :width: 100%
 
-The north band is wider than the 6 um that the lane port registers need
-because the outline must keep the 1.6:1 aspect. The south row ends 11.064 um
-short of the east edge to leave room for the ``mu_*`` pins east of the
-keep-out.
+The height left by the 1.6:1 outline goes to the two bands, the north
+band for the lane port registers and the north row's pair units, the
+south band for the south row's stub half, pair units and muon OR. The
+middle and south rows end 11.064 um short of the east edge. That gap is
+kept free of cells, for the ``mu_*`` pins and the strip's feeds to the
+south spaces.
 
 3.3 Channel wiring
 ------------------

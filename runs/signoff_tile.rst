@@ -1,60 +1,65 @@
 .. ===========================================================================
-.. signoff_tile.rst : first full sign-off run of the lane tile
+.. signoff_tile.rst : full sign-off runs of the lane tile
 .. ===========================================================================
 
 =============================================
 Lane tile sign-off
 =============================================
 
-1. Run
-======
+1. Runs
+=======
 
-``signoff run signoff/tmc_tile.toml --record`` at commit 8d2270a, on the
-layout of run tile-2 (RTL of a169342, latency 43). It took 26 minutes 34
-seconds and wrote ``runs/signoff.csv``. The verdict was SIGNOFF PASS.
+``signoff run signoff/tmc_tile.toml -j 8 --record`` at commit 2c25869, on
+the layout of run tile-3 (RTL of bd3eead, latency 43): the tile with pins
+on both long edges and two M6 corridors left open for the top. It took 32
+minutes 29 seconds on eight cores, beside the top's layout runs, and wrote
+``runs/signoff.csv``. The verdict was SIGNOFF PASS.
 
-An earlier full run on the layout of run tile-1 failed the structure check
-(four constant lane bits and eighteen unread input bits, now listed with
-their reasons), and its equivalence, gate-level, power and IR-drop checks
-failed because the RTL had moved to latency 43 during the run.
+The first full run, at commit 8d2270a on the layout of run tile-2 (all
+data pins on the north edge), also gave SIGNOFF PASS in 26 minutes 34
+seconds. Its figures are given beside the new ones below. An earlier run on
+the layout of run tile-1 failed the structure check (four constant lane
+bits and eighteen unread input bits, now listed with their reasons), and
+its equivalence, gate-level, power and IR-drop checks failed because the
+RTL had moved to latency 43 during the run.
 
 2. Report excerpt
 =================
 
-The verdict lines of the run, as printed:
+The verdict lines of the run at 2c25869, as printed:
 
 ::
 
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 30 s
-    PASS  grid         7 of 7 items passed, 49 s
-    PASS  size         2 of 2 items passed, 58 s
-    PASS  structure    7 of 7 items passed, 66 s
-    PASS  design       14 of 14 items passed, 78 s
-    PASS  crossings    2 of 2 items passed, 184 s
-    PASS  lvs          7 of 7 items passed, 326 s
-    PASS  electrical   13 of 13 items passed, 358 s
-    PASS  parasitics   3 of 3 items passed, 360 s
-    PASS  corners      11 of 11 items passed, 362 s
-    PASS  slack        30 of 30 items passed, 364 s
-    PASS  routing      6 of 6 items passed, 446 s
-    PASS  equiv        5 of 5 items passed, 453 s
-    PASS  bench        15 of 15 items passed, 489 s
-    PASS  coverage     3 of 3 items passed, 689 s
-    PASS  drc          3 of 3 items passed, 880 s
-    PASS  rtl          6 of 6 items passed, 950 s
-    PASS  gatesim      24 of 24 items passed, 1068 s
-    PASS  mutants      2 of 2 items passed, 1260 s
-    PASS  exceptions   3 of 3 items passed, 1321 s
-    PASS  constrained  19 of 19 items passed, 1322 s
-    PASS  clocks       10 of 10 items passed, 1322 s
-    PASS  sdc          20 of 20 items passed, 1324 s
-    PASS  power        3 of 3 items passed, 1531 s
-    PASS  ir           2 of 2 items passed, 1587 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  grid         7 of 7 items passed, 52 s
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  lvs          7 of 7 items passed, 212 s
+    PASS  equiv        5 of 5 items passed, 235 s
+    PASS  parasitics   3 of 3 items passed, 240 s
+    PASS  electrical   13 of 13 items passed, 240 s
+    PASS  corners      11 of 11 items passed, 242 s
+    PASS  slack        30 of 30 items passed, 243 s
+    PASS  routing      6 of 6 items passed, 424 s
+    PASS  crossings    2 of 2 items passed, 538 s
+    PASS  coverage     3 of 3 items passed, 675 s
+    PASS  exceptions   3 of 3 items passed, 1170 s
+    PASS  constrained  19 of 19 items passed, 1171 s
+    PASS  clocks       10 of 10 items passed, 1171 s
+    PASS  sdc          20 of 20 items passed, 1174 s
+    PASS  bench        15 of 15 items passed, 1390 s
+    PASS  drc          3 of 3 items passed, 1469 s
+    PASS  rtl          6 of 6 items passed, 1596 s
+    PASS  power        3 of 3 items passed, 1678 s
+    PASS  gatesim      24 of 24 items passed, 1703 s
+    PASS  ir           2 of 2 items passed, 1750 s
+    PASS  mutants      2 of 2 items passed, 1942 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
@@ -64,23 +69,27 @@ The verdict lines of the run, as printed:
 3. Main figures
 ===============
 
-The main figures of the run are given below.
+The main figures of the two passing runs are given below.
 
-=================================  =====================================
-Figure                             Value
-=================================  =====================================
-setup slack, func, SS              +14.9 ps
-hold slack, func, FF               +12.0 ps
-clock latency, skew, slew          236.8 ps, 28.1 ps, 31.4 ps
-port skew                          15.7 ps
-synthesized cells, registers       22,420, 7,884
-placed cells, cell area            27,959, 5,002.0 um2
-die, core                          85.704 x 92.376 um, 83.538 x 90.18 um
-utilization (sign-off's count)     66.9%
-wire length, vias                  173.7 mm, 292,918
-power (workload, TT)               3.80 mW
-static IR drop                     0.26% (1.83 mV), limit 1%
-coverage, lines and branches       100%, 100%
-mutants caught                     86.7% of all, 85.0% in control
-DRC, router violations             0, 0
-=================================  =====================================
+=================================  ===========================  ===========================
+Figure                             tile-2 (8d2270a)             tile-3 (2c25869)
+=================================  ===========================  ===========================
+setup slack, func, SS              +14.9 ps                     +19.0 ps
+hold slack, func, FF               +12.0 ps                     +12.5 ps
+clock latency, skew, slew          236.8 ps, 28.1 ps, 31.4 ps   261.3 ps, 24.9 ps, 27.3 ps
+port skew                          15.7 ps                      12.0 ps
+synthesized cells, registers       22,420, 7,884                22,420, 7,884
+placed cells, cell area            27,959, 5,002.0 um2          28,041, 5,019.5 um2
+die, core                          85.704 x 92.376 um           85.704 x 92.376 um
+utilization (sign-off's count)     66.9%                        67.1%
+wire length, vias                  173.7 mm, 292,918            171.6 mm, 289,518
+power (workload, TT)               3.80 mW                      3.74 mW
+static IR drop                     0.26%, limit 1%              0.24%, limit 1%
+coverage, lines and branches       100%, 100%                   100%, 100%
+mutants caught                     86.7% of all, 85.0% control  86.7% of all, 85.0% control
+DRC, router violations             0, 0                         0, 0
+=================================  ===========================  ===========================
+
+The IR drop of tile-3 is fed over 15 M6 pin shapes for each rail, against
+21 before, since six strap pairs give way to the corridors; it stays well
+inside the tile's 1% share.

@@ -86,10 +86,9 @@ if {[catch {check_placement -verbose -report_file_name $::reports/check_placemen
   note "check_placement clean"
 }
 
-# Macros inside the die and apart, on the manufacturing and placement grids
+# Macros inside the die and apart, on the manufacturing and site grids
 set grid [expr {round([$tech getManufacturingGrid])}]
 set site_dbu [$::floorplan::site getWidth]
-set row_dbu  [$::floorplan::site getHeight]
 for {set i 0} {$i < [llength $macros]} {incr i} {
   set a [lindex $macros $i]
   set box_a [box_um [$a getBBox]]
@@ -101,9 +100,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   if {$grid > 0 && ($ox % $grid || $oy % $grid)} {
     fail "[$a getName] is off the manufacturing grid"
   }
+  # Across, macros keep to the sites; up, an SRAM stands level with the tile
+  # pins it faces, which need not fall on a row edge.
   set corner [$a getBBox]
-  if {[$corner xMin] % $site_dbu || [$corner yMin] % $row_dbu} {
-    fail "[$a getName] is off the placement grid"
+  if {[$corner xMin] % $site_dbu} {
+    fail "[$a getName] is off the site grid"
   }
   if {[overlap $box_a [list 0 0 $keepout $keepout]]} {
     fail "[$a getName] enters the keep-out"
@@ -236,11 +237,13 @@ set tile_h  $::floorplan::tile_h
 set tile_w  $::floorplan::tile_w
 set tile_dx $::floorplan::tile_dx
 set strip_x $::floorplan::strip_x
+set row_top [lmap y $row_y {expr {$y + $tile_h}}]
 set areas [list \
-  band          [list 0 $::floorplan::rows_h $die_w $die_h] \
-  north_channel [list 0 [expr {[lindex $row_y 1] + $tile_h}] $strip_x [lindex $row_y 0]] \
-  south_channel [list 0 [expr {[lindex $row_y 2] + $tile_h}] $strip_x [lindex $row_y 1]] \
-  strip         [list $strip_x [expr {[lindex $row_y 2] + $tile_h}] $die_w $::floorplan::rows_h]]
+  north_band    [list 0 $::floorplan::rows_h $die_w $die_h] \
+  north_channel [list 0 [lindex $row_top 1] $die_w [lindex $row_y 0]] \
+  south_channel [list 0 [lindex $row_top 2] $die_w [lindex $row_y 1]] \
+  south_band    [list $keepout 0 $die_w [lindex $row_y 2]] \
+  strip         [list $strip_x [lindex $row_y 0] $die_w $::floorplan::rows_h]]
 for {set row 0} {$row < 3} {incr row} {
   set x1 [expr {[lindex $row_x $row] + [lindex $tile_dx 1] + $tile_w}]
   set x2 [expr {[lindex $row_x $row] + [lindex $tile_dx 2]}]
@@ -423,17 +426,14 @@ proc tracks {low high direction} {
   return $count
 }
 
-note "crossing        channel        cut at     nets  tracks"
+note "crossing        space          cut at     nets  tracks"
 set ::interfaces {}
-foreach name {north_channel south_channel} {
+foreach name {north_band north_channel south_channel south_band} {
   lassign [dict get $areas $name] x1 y1 x2 y2
-  set cuts {}
-  for {set column 0} {$column < 4} {incr column} {
-    lappend cuts [expr {[lindex $tile_dx $column] + $tile_w / 2}]
-  }
-  lappend cuts [expr {$strip_x - 1.0}]
-  foreach cut $cuts {
-    note_crossing $name x $cut $y1 $y2 HORIZONTAL
+  for {set cut 40.0} {$cut < $strip_x + 40.0} {set cut [expr {$cut + 40.0}]} {
+    if {$cut > $x1} {
+      note_crossing $name x $cut $y1 $y2 HORIZONTAL
+    }
   }
 }
 for {set row 0} {$row < 3} {incr row} {

@@ -40,6 +40,7 @@ export MACRO_PLACE_HALO      = 0 0
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(FLOW_TOP_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -51,6 +52,20 @@ export SCAN_CHAINS           = {clk scan_in[24] scan_out[24]} {cfg_clk scan_in[2
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
+
+# The port registers' hold against the mean clock arrival takes a few
+# thousand delay cells at the fast corner; the constraints' 10 ps hold
+# uncertainty is margin enough. The platform's weak cells stay barred,
+# except the hold buffers, which give several buffers' delay in one cell.
+export HOLD_SLACK_MARGIN     = 5
+WEAK_CELLS                   = $(shell zcat -f $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib* | \
+                                 grep -o '[A-Z][A-Za-z0-9]*xp[0-9]*_ASAP7_75t_R' | sed 's/_ASAP7_75t_R//' | \
+                                 grep -v '^HB' | sort -u)
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_CELLS)) DFFHQx4* DFFLQ* SDFL* ICG*
+
+# Global routing may end with overflow, so that detailed routing shows
+# where the channels still fall short.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Clock tree

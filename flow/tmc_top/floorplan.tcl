@@ -16,6 +16,7 @@ namespace eval ::floorplan {
   variable pin_gap     4.0   ;# tile to SRAM, across the SRAM pins
   variable back_gap    0.4   ;# SRAM to SRAM, back to back
   variable band_min    6.0   ;# lane port registers along the north edge
+  variable band_south  8.0   ;# south band: the south row's south pins face it
   variable keepout    70.0   ;# PLL, square at the southwest corner
   variable aspect      1.6   ;# die width over height
   variable strip_min  40.0   ;# east strip of the upper rows, least width
@@ -24,6 +25,12 @@ namespace eval ::floorplan {
 
   # Lanes over the grid slots (row, column), row 0 north
   variable slots {{0 0} {0 1} {0 2} {0 3} {1 3} {2 3} {2 2} {1 2} {1 1} {2 1} {2 0} {1 0}}
+
+  # Rows mirrored north to south. The tile has pins on both long edges, one
+  # station pair of the stub broadcast on each; with the middle row mirrored,
+  # the two rows beside each row channel face it with the same half, so
+  # that one half-bus in each channel serves both.
+  variable flipped_rows {1}
 
   # ==========================================================================
   # Queries
@@ -75,29 +82,14 @@ namespace eval ::floorplan {
     error "floorplan: no $direction routing layer above M3"
   }
 
-  # Centre height of a master's signal pins on one edge (west or east, in R0)
-  proc pin_centre {master edge} {
-    set width [$master getWidth]
-    set low  1e12
-    set high -1e12
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          set on_edge [expr {$edge eq "west" ? [$box xMin] == 0 : [$box xMax] == $width}]
-          if {$on_edge} {
-            set low  [expr {min($low, [$box yMin])}]
-            set high [expr {max($high, [$box yMax])}]
-          }
-        }
-      }
+  # Centre height of one pin of a master, in R0
+  proc pin_height {master name} {
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} {
+      error "floorplan: [$master getName] has no pin $name"
     }
-    if {$low > $high} {
-      error "floorplan: [$master getName] has no signal pins on its $edge edge"
-    }
-    return [um [expr {($low + $high) / 2.0}]]
+    set box [$mterm getBBox]
+    return [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   }
 
   proc lcm {a b} {
@@ -183,21 +175,25 @@ namespace eval ::floorplan {
   }
   variable row_w [expr {[lindex $tile_dx end] + $tile_w}]
 
-  # Rows from the south edge of the core up
-  variable row_y [list $edge_y]
-  set y [snap_down [expr {$edge_y + $tile_h + $channel - $track_h}] $step_y]
+  # Rows from the south band up. The upper rows keep only to the horizontal
+  # pin tracks, not to the cell rows, so the row channels come within a
+  # track of their width.
+  variable band_s [snap_up $band_south $step_y]
+  variable row_y [list [expr {$edge_y + $band_s}]]
+  set y [snap_down [expr {[lindex $row_y 0] + $tile_h + $channel - $track_h}] $track_h]
   set row_y [linsert $row_y 0 $y]
-  set y [snap_down [expr {$y + $tile_h + $channel - $track_h}] $step_y]
+  set y [snap_down [expr {$y + $tile_h + $channel - $track_h}] $track_h]
   set row_y [linsert $row_y 0 $y]
   variable rows_h [expr {[lindex $row_y 0] + $tile_h}]
 
-  # North and middle rows start at the west edge, the south row clears the
-  # keep-out.
-  variable row_x [list $edge_x $edge_x [snap_up $keepout $step_x]]
+  # The north row starts at the west edge and leaves the east strip. The
+  # middle and south rows clear the keep-out and stand column over column,
+  # so that each tile of the middle row meets the duplicate pins of the
+  # south tile below it across the south channel without a jog.
+  variable row_x [list $edge_x [snap_up $keepout $step_x] [snap_up $keepout $step_x]]
 
-  # The SRAM pins face the middle of the tile's SRAM pins.
-  variable sram_dy [expr {[pin_centre $tile_master east] - [pin_centre $sram_master west]}]
-  variable sram_dy [expr {round(min(max($sram_dy, 0.0), $tile_h - $sram_h) / $step_y) * $step_y}]
+  # Each SRAM pin faces the tile pin that it meets, on the same track.
+  variable sram_dy [expr {[pin_height $tile_master win_ce] - [pin_height $sram_master ce_in]}]
 
   # ==========================================================================
   # Die
@@ -232,7 +228,19 @@ namespace eval ::floorplan {
     variable tile_dx
     lassign [slot $lane] row column
     set x [expr {[lindex $row_x $row] + [lindex $tile_dx $column]}]
-    return [list $x [lindex $row_y $row] [expr {$column % 2 ? "MY" : "R0"}]]
+    return [list $x [lindex $row_y $row] [orient $row $column]]
+  }
+
+  # Odd columns are mirrored east to west, flipped rows north to south.
+  proc orient {row column} {
+    variable flipped_rows
+    set flip [expr {$row in $flipped_rows}]
+    return [lindex {R0 MY MX R180} [expr {2 * $flip + $column % 2}]]
+  }
+
+  proc flipped {row} {
+    variable flipped_rows
+    return [expr {$row in $flipped_rows}]
   }
 
   proc sram_place {lane} {
@@ -241,9 +249,15 @@ namespace eval ::floorplan {
     variable sram_dx
     variable sram_dy
     lassign [slot $lane] row column
+    variable tile_h
+    variable sram_h
     set x [expr {[lindex $row_x $row] + [lindex $sram_dx $column]}]
-    set y [expr {[lindex $row_y $row] + $sram_dy}]
-    return [list $x $y [expr {$column % 2 ? "MY" : "R0"}]]
+    if {[flipped $row]} {
+      set y [expr {[lindex $row_y $row] + $tile_h - $sram_dy - $sram_h}]
+    } else {
+      set y [expr {[lindex $row_y $row] + $sram_dy}]
+    }
+    return [list $x $y [orient $row $column]]
   }
 
   # ==========================================================================
@@ -255,7 +269,7 @@ namespace eval ::floorplan {
 
   puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f, SRAM %.3f x %.3f" \
     $die_w $die_h $tile_w $tile_h $sram_w $sram_h]
-  puts [format "floorplan: rows at y %s, row width %.3f, strip %.3f, band %.3f, east of south row %.3f" \
-    [lmap y $row_y {format %.3f $y}] $row_w [expr {$die_w - $strip_x}] $band \
+  puts [format "floorplan: rows at y %s, row width %.3f, strip %.3f, bands %.3f north and %.3f south, east of south row %.3f" \
+    [lmap y $row_y {format %.3f $y}] $row_w [expr {$die_w - $strip_x}] $band $band_s \
     [expr {$die_w - $south_end}]]
 }

@@ -34,7 +34,7 @@ TOP_FLOW_SDC     := $(TOP_BUILD)/sdc/tmc_top_flow.sdc
 TOP_SDC_CMD      = mkdir -p $(TOP_BUILD)/sdc && \
                    sed '/^ *set_case_analysis .*scan_en/d' $(TOP_SDC) > $(TOP_FLOW_SDC)
 
-TOP_FLOW_FILES   := $(FLOW_TOP)/config.mk $(FLOW_TOP)/floorplan.tcl $(FLOW_COMMON)/orfs.mk \
+TOP_FLOW_FILES   := $(FLOW_TOP)/config.mk $(FLOW_TOP)/floorplan.tcl $(FLOW_TOP)/fastroute.tcl $(FLOW_COMMON)/orfs.mk \
                     $(FLOW_COMMON)/parasitics.tcl $(PROJECT_ROOT)/tools/tools.mk
 
 # Four threads on four fixed cores.
@@ -112,14 +112,29 @@ route-top: cts-top
 	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) do-route" \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES)
 
-# Sign-off reads the DEF and the merged GDS.
+# Sign-off reads the DEF and the merged GDS. The hand-off views come from
+# the final database, one run a corner, from an SDC without the clock
+# port's driver.
+TOP_VIEW_SDC     := $(TOP_BUILD)/sdc/tmc_top_views.sdc
+TOP_VIEW         = $(TOP_RUN) env DESIGN=tmc_top OUT=$(TOP_FINAL) SDC=$(TOP_VIEW_SDC) \
+                     ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+                     $(PNR_RUN) -threads $(THREADS) $(FLOW_COMMON)/views.tcl
+
 TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
+                   sed '/^ *set_driving_cell .*get_ports  *{*clk[ }]/d' $(TOP_FLOW_SDC) > $(TOP_VIEW_SDC) && \
                    $(TOP_ORFS_MAKE) do-finish do-gds && \
                    cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/tmc_top.def && \
                    cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tmc_top.gds && \
-                   cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tmc_top.v
+                   cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tmc_top.v && \
+                   cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/tmc_top.spef && \
+                   cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/tmc_top.sdc && \
+                   $(foreach corner,$(VIEW_CORNERS), \
+                     CORNER_NAME=$(corner) \
+                     LIBS='$(strip $(VIEW_LIBS_$(corner)) $(SRAM_LIB) $(TILE_VIEWS)/tmc_tile_$(corner).lib)' \
+                     WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
+                     $(TOP_VIEW) > $(TOP_FINAL)/views_$(corner).log 2>&1 &&) true
 
 final-top: route-top
 	@$(STAGE) $(TOP_STAMPS)/final.stamp "$(TOP_FINAL_CMD)" \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl \
-	  $(TILE_VIEWS)/tmc_tile.gds
+	  $(TILE_VIEWS)/tmc_tile.gds $(TILE_VIEWS)/tmc_tile_slow.lib $(FLOW_COMMON)/views.tcl

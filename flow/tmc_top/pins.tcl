@@ -41,12 +41,14 @@ namespace eval ::floorplan {
   # East edge: stub links, register port, scan and resets
   # ==========================================================================
 
-  # Links 0 and 1 feed the north channel and links 2 and 3 the south
-  # channel, so each pair of links enters level with its channel.
+  # The stub router stands in the east strip, beside the north row. Links 2
+  # and 3 (stations 2 and 3) feed the north channel and the south band, and
+  # enter level with the north channel; links 0 and 1 feed the north band
+  # and the south channel, and enter above them, beside the north row.
   set north_channel [expr {[lindex $row_y 0] - $channel / 2}]
-  set south_channel [expr {[lindex $row_y 1] - $channel / 2}]
-  set reach 30.0
-  foreach {links centre} [list {0 1} $north_channel {2 3} $south_channel] {
+  set link_span 40.0
+  foreach {links low} [list {2 3} [expr {$north_channel - 5.0}] \
+                             {0 1} [expr {$north_channel - 5.0 + $link_span}]] {
     set names {}
     foreach link $links {
       for {set word [expr {2 * $link}]} {$word < 2 * $link + 2} {incr word} {
@@ -56,13 +58,14 @@ namespace eval ::floorplan {
         }
       }
     }
-    pin_region $names right:[span [expr {$centre - $reach}] [expr {$centre + $reach}]]
+    pin_region $names right:[span $low [expr {$low + $link_span}]]
   }
 
-  # Register port above the links, test and resets below them
-  pin_region [port_names cfg_*] right:[span [expr {$north_channel + $reach}] $die_h]
+  # Register port above the links, test and resets just below them
+  set links_top [expr {$north_channel - 5.0 + 2 * $link_span}]
+  pin_region [port_names cfg_*] right:[span $links_top $die_h]
   pin_region [concat [port_names scan_*] [port_names rst_n]] \
-    right:[span $row_halo [expr {$south_channel - $reach}]]
+    right:[span [expr {$north_channel - 25.0}] [expr {$north_channel - 5.0}]]
 
   # ==========================================================================
   # South and west edges: muon stream and clock

@@ -94,7 +94,6 @@ namespace eval ::floorplan {
     }
   }
   variable units [dict create]
-  variable unit_boxes {}
   dict for {inst fed} $feeds {
     lassign [lsort -integer -unique $fed] low high
     if {[llength $fed] == 2 && $high == $low + 1} {
@@ -105,42 +104,49 @@ namespace eval ::floorplan {
   }
 
   # ==========================================================================
-  # Boxes
+  # Spaces
   # ==========================================================================
 
-  # The band above the north row holds the units of that row low down and
-  # the lane port registers above them.
-  variable unit_h [expr {max(2.0, min($channel, $band / 2) - 2 * $row_halo)}]
+  # Cells stand in four horizontal spaces: the north band, the two row
+  # channels and the south band. The tile's north pins face the north band
+  # and the south channel (middle row mirrored), its south pins the north
+  # channel and the south band.
+  variable north_low  [expr {$rows_h + $row_halo}]
+  variable lane_h     3.0
+  variable unit_h     [expr {$die_h - $edge_y - $lane_h - $row_halo - $north_low}]
+  variable spaces [dict create \
+    north_band    [list $north_low [expr {$north_low + $unit_h}]] \
+    north_channel [list [expr {[lindex $row_y 1] + $tile_h + $row_halo}] [expr {[lindex $row_y 0] - $row_halo}]] \
+    south_channel [list [expr {[lindex $row_y 2] + $tile_h + $row_halo}] [expr {[lindex $row_y 1] - $row_halo}]] \
+    south_band    [list $edge_y [expr {[lindex $row_y 2] - $row_halo}]]]
 
-  # Space above a row: the band, or the channel between it and the row above
-  proc above_row {row} {
-    variable row_y
-    variable tile_h
-    variable row_halo
-    variable rows_h
-    variable unit_h
-    if {$row == 0} {
-      return [list [expr {$rows_h + $row_halo}] [expr {$rows_h + $row_halo + $unit_h}]]
+  # Space that a row's north or south tile pins face
+  proc facing {row side} {
+    if {[flipped $row]} {
+      set side [expr {$side eq "north" ? "south" : "north"}]
     }
-    return [list [expr {[lindex $row_y $row] + $tile_h + $row_halo}] \
-                 [expr {[lindex $row_y [expr {$row - 1}]] - $row_halo}]]
+    return [lindex [list \
+      [list north_band north_channel] \
+      [list north_channel south_channel] \
+      [list south_channel south_band]] $row [expr {$side eq "north" ? 0 : 1}]]
   }
 
-  # Centre of a tile's dup pins
-  proc dup_centre {lane} {
+  # Centre of a tile's pins of one group
+  proc pin_centre_of {lane pattern} {
     variable lanes
     set x 0.0
-    set y 0.0
     set count 0
     foreach iterm [[dict get $lanes $lane tile] getITerms] {
-      if {[regexp {^dup_} [[$iterm getMTerm] getName]]} {
+      if {[regexp $pattern [[$iterm getMTerm] getName]]} {
         set box [$iterm getBBox]
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
         incr count
       }
     }
-    return [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]]
+    if {$count == 0} {
+      error "floorplan: lane $lane has no pins matching $pattern"
+    }
+    return [um [expr {$x / $count}]]
   }
 
   # A box that meets another moves past it, west or east
@@ -167,23 +173,61 @@ namespace eval ::floorplan {
     return [list $x1 $y1 $x2 $y2]
   }
 
+  # A box in the channel between the two pairs of a row, at the end that
+  # the row's north pins face, sized for half density
+  proc pair_channel_box {row insts} {
+    variable row_x
+    variable row_y
+    variable tile_dx
+    variable tile_w
+    variable tile_h
+    variable row_halo
+    set x1 [expr {[lindex $row_x $row] + [lindex $tile_dx 1] + $tile_w + $row_halo}]
+    set x2 [expr {[lindex $row_x $row] + [lindex $tile_dx 2] - $row_halo}]
+    set length [expr {2.0 * [cell_area $insts] / ($x2 - $x1)}]
+    if {[flipped $row]} {
+      set y1 [expr {[lindex $row_y $row] + $row_halo}]
+      return [list $x1 $y1 $x2 [expr {$y1 + $length}]]
+    }
+    set y2 [expr {[lindex $row_y $row] + $tile_h - $row_halo}]
+    return [list $x1 [expr {$y2 - $length}] $x2 $y2]
+  }
+
+  # A box of a space, centred at x and sized for a share of its cells' area
+  proc space_box {space x insts spread} {
+    variable spaces
+    variable edge_x
+    variable die_w
+    lassign [dict get $spaces $space] y1 y2
+    set length [expr {max(10.0, $spread * [cell_area $insts] / ($y2 - $y1))}]
+    set cx [expr {min(max($x, $edge_x + $length / 2), $die_w - $edge_x - $length / 2)}]
+    return [list [expr {$cx - $length / 2}] $y1 [expr {$cx + $length / 2}] $y2]
+  }
+
   # ==========================================================================
   # Regions
   # ==========================================================================
 
   # Lane port registers along the north edge
-  make_region lane_in [list $edge_x [expr {$rows_h + 2 * $row_halo + $unit_h}] \
+  make_region lane_in [list $edge_x [expr {$die_h - $edge_y - $lane_h}] \
     [expr {$die_w - $edge_x}] [expr {$die_h - $edge_y}]] \
     [unit_insts {^\\?u_lane_in[./]}]
 
-  # Each unit lies by the dup pins of its two tiles, which face the space
-  # above their row: in that space for tiles of one row, and in the channel
-  # between them for tiles of two rows. The region is sized for half density.
-  # A unit of two rows stands straight below the upper tile's pins, whose
-  # 192 wires then drop over that tile on M7. Only the lower tile's bus runs
-  # along the channel, so that no two dup buses share a stretch of it. Such
-  # a unit is sized for quarter density, because M7 alone crosses the tile
-  # and the drop needs about twice the width of the pins.
+  # Each unit lies between the dup pins of its two tiles, which are on the
+  # tiles' north edges, at the ends facing the channel between the pairs.
+  # The two units whose tiles face each other across that channel stand in
+  # it, at the end their pins face. Other units of the north row lie in the
+  # north band, those of the south row in the south band, where their buses
+  # drop over their own tiles on M7, and those of the middle row and of the
+  # middle and south rows, whose tiles stand column over column, in the
+  # south channel. Of the two units of the north and middle rows, the east
+  # one lies in the north band straight above the middle tile's pins, which
+  # stand east of the north row: that tile's bus climbs over its own tile
+  # and the strip, and only the north tile's bus runs along the band. The
+  # west one lies in the north channel, midway, where both buses cross
+  # their own tiles. Units of two rows are placed
+  # first and the others give way. Units are sized for half density.
+  variable unit_boxes {}
   set pairs {}
   for {set lane 0} {$lane < 12} {incr lane} {
     set next [expr {($lane + 1) % 12}]
@@ -194,29 +238,37 @@ namespace eval ::floorplan {
     lassign [slot $next] row_b
     lappend pairs [list [expr {$row_a == $row_b}] $lane]
   }
-
-  # Units of two rows first, then those of one row, which give way.
   foreach pair [lsort -index 0 -integer $pairs] {
     set lane [lindex $pair 1]
     set next [expr {($lane + 1) % 12}]
     set insts [dict get $units $lane]
-    lassign [dup_centre $lane] ax ay
-    lassign [dup_centre $next] bx by
+    set ax [pin_centre_of $lane {^dup_}]
+    set bx [pin_centre_of $next {^dup_}]
     lassign [slot $lane] row_a
     lassign [slot $next] row_b
-    lassign [above_row [expr {max($row_a, $row_b)}]] y1 y2
-    set spread [expr {$row_a == $row_b ? 2.0 : 4.0}]
-    set length [expr {max(10.0, $spread * [cell_area $insts] / ($y2 - $y1))}]
-    if {$row_a == $row_b} {
-      set x [expr {($ax + $bx) / 2}]
-    } elseif {$row_a < $row_b} {
-      set x $ax
-    } else {
-      set x $bx
+    set x [expr {($ax + $bx) / 2}]
+    lassign [slot $lane] - column_a
+    lassign [slot $next] - column_b
+    if {$row_a == $row_b && min($column_a, $column_b) == 1 && max($column_a, $column_b) == 2} {
+      set box [pair_channel_box $row_a $insts]
+      make_region dedup_$lane $box $insts
+      lappend unit_boxes $box
+      continue
     }
-    set cx [expr {min(max($x, $edge_x + $length / 2), $die_w - $edge_x - $length / 2)}]
-    set box [clear_of [list [expr {$cx - $length / 2}] $y1 [expr {$cx + $length / 2}] $y2] \
-      $unit_boxes west]
+    set spread 2.0
+    if {$row_a == 2 && $row_b == 2} {
+      set space south_band
+    } elseif {min($row_a, $row_b) == 0 && max($row_a, $row_b) == 1 && max($ax, $bx) > $strip_x - $tile_w / 2} {
+      set space north_band
+      set x [expr {$row_a == 1 ? $ax : $bx}]
+    } elseif {min($row_a, $row_b) == 0 && max($row_a, $row_b) == 1} {
+      set space north_channel
+    } elseif {min($row_a, $row_b) == 0} {
+      set space north_band
+    } else {
+      set space south_channel
+    }
+    set box [clear_of [space_box $space $x $insts $spread] $unit_boxes west]
     make_region dedup_$lane $box $insts
     lappend unit_boxes $box
   }
@@ -225,16 +277,13 @@ namespace eval ::floorplan {
   # Muon OR stages
   # ==========================================================================
 
-  # Each row's OR stands in the space above the row at its middle, where
-  # the pair channel meets it, east of any pair unit there. The tiles of a
-  # half row then bring their muon words only half the row's length.
+  # Each row's OR stands at the middle of its row, in the space that the
+  # tiles' south pins face. The tiles of a half row then bring their muon
+  # words only half the row's length.
   for {set row 0} {$row < 3} {incr row} {
     set insts [unit_insts "^\\\\?u_mu_row_$row\[./\]"]
-    lassign [above_row $row] y1 y2
-    set length [expr {max(10.0, 2.0 * [cell_area $insts] / ($y2 - $y1))}]
     set middle [expr {[lindex $row_x $row] + ([lindex $tile_dx 1] + $tile_w + [lindex $tile_dx 2]) / 2}]
-    set box [clear_of [list [expr {$middle - $length / 2}] $y1 [expr {$middle + $length / 2}] $y2] \
-      $unit_boxes east]
+    set box [clear_of [space_box [facing $row south] $middle $insts 2.0] $unit_boxes east]
     make_region mu_row_$row $box $insts
     lappend unit_boxes $box
   }
@@ -243,27 +292,58 @@ namespace eval ::floorplan {
   # Stub stages and strip logic
   # ==========================================================================
 
-  # A row's stub stage stands at the east end of the space above the row,
-  # so that only its own 256-bit output runs along that channel and the
-  # input from the stub router stays in the strip. The stages of the upper
-  # rows stand at the west edge of the strip, east of any pair unit there.
-  # The south row reaches past the strip, and its stage goes to the east end
-  # of its channel, west of any pair unit there.
+  # Each broadcast stage stands at the east end of its space, next to the
+  # stub router in the strip, so that only its own output runs along the
+  # space. The north band's and north channel's stages take the strip's
+  # west edge. The south spaces reach past the strip, beside the middle and
+  # south rows; their stages stand under the strip but west of the gap at
+  # the east edge, so that their inputs drop over the east tiles on M7 and
+  # leave that gap to the muon stream and the test ports.
+  variable south_stage_x [expr {[lindex $row_x 1] + $row_w - $tile_w / 2}]
   variable stage_reach $strip_x
-  for {set row 0} {$row < 3} {incr row} {
-    set insts [unit_insts "^\\\\?u_stub_row_$row\[./\]"]
-    lassign [above_row $row] y1 y2
-    set length [expr {max(10.0, 2.0 * [cell_area $insts] / ($y2 - $y1))}]
-    if {$row < 2} {
-      set x1 [expr {$strip_x + $row_halo}]
-      set box [clear_of [list $x1 $y1 [expr {$x1 + $length}] $y2] $unit_boxes east]
-      set stage_reach [expr {max($stage_reach, [lindex $box 2])}]
+  lassign [dict get $spaces north_channel] strip_low
+  foreach {unit space} {u_stub_band_n north_band u_stub_channel_n north_channel
+                        u_stub_channel_s south_channel u_stub_band_s south_band} {
+    set insts [unit_insts "^\\\\?${unit}\[./\]"]
+    if {$space in {north_band north_channel}} {
+      set box [space_box $space $strip_x $insts 2.0]
+      set length [expr {[lindex $box 2] - [lindex $box 0]}]
+      set box [list [expr {$strip_x + $row_halo}] [lindex $box 1] \
+        [expr {$strip_x + $row_halo + $length}] [lindex $box 3]]
+      set box [clear_of $box $unit_boxes east]
+      if {[lindex $box 1] < $rows_h} {
+        set stage_reach [expr {max($stage_reach, [lindex $box 2])}]
+      }
     } else {
-      set x2 [expr {$die_w - $edge_x}]
-      set box [clear_of [list [expr {$x2 - $length}] $y1 $x2 $y2] $unit_boxes west]
+      set box [space_box $space $south_stage_x $insts 2.0]
+      set box [clear_of $box $unit_boxes west]
     }
-    make_region stub_row_$row $box $insts
+    make_region [string range $unit 2 end] $box $insts
     lappend unit_boxes $box
+  }
+
+  # The gap east of the middle and south rows is left to wires: the muon
+  # stream, the test ports and the strip's feeds to the south spaces run
+  # through it, and repair buffers there would crowd them. Its rows end at
+  # the rows' east end.
+  set gap_x   [expr {round(($south_end + $row_halo / 2) * $dbu)}]
+  set gap_top [expr {round(([lindex $row_y 1] + $tile_h) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $gap_top || [$box xMax] <= $gap_x} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set spacing [$row getSpacing]
+    set count [expr {int(floor(double($gap_x - $x) / $spacing))}]
+    set name [$row getName]
+    set site_of_row [$row getSite]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$count > 0} {
+      odb::dbRow_create $block $name $site_of_row $x $y $orient $direction $count $spacing
+    }
   }
 
   # Stub receiver, stub router, register port and muon output keep to the
@@ -273,6 +353,6 @@ namespace eval ::floorplan {
   foreach unit {u_stub_rx u_stub_route u_cfg_port u_mu_out} {
     lappend strip_insts {*}[unit_insts "^\\\\?${unit}\[./\]"]
   }
-  make_region strip [list [expr {$stage_reach + $row_halo}] [lindex $row_y 1] \
-    [expr {$die_w - $edge_x}] [expr {$rows_h + 2 * $row_halo + $unit_h}]] $strip_insts
+  make_region strip [list [expr {$stage_reach + $row_halo}] $strip_low \
+    [expr {$die_w - $edge_x}] $rows_h] $strip_insts
 }
