@@ -57,7 +57,7 @@ TOP_REPORT       = $(TOP_RUN) env DESIGN=tmc_top SDC=$(TOP_FLOW_SDC) \
                      FLOW_COMMON=$(FLOW_COMMON) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 WRITE=1 \
                      $(PNR_RUN) -threads $(THREADS) $(FLOW_COMMON)/place_report.tcl
 
-.PHONY: floorplan-top place-top cts-top route-top final-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top final-top
 
 # ----------------------------------------------------------------------------
 # Floorplan: die, macros, keep-out, regions, pins, scan swap, taps, grid
@@ -108,9 +108,20 @@ cts-top: place-top
 	  $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_SDC) $(TOP_FLOW_FILES) \
 	  $(FLOW_TOP)/pre_cts.tcl $(FLOW_TOP)/post_cts.tcl $(FLOW_COMMON)/post_cts.tcl
 
+# Timing is repaired after the tree; the global route's parasitics, taken
+# with overflow, would have repair buffer thousands of nets again.
 route-top: cts-top
-	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) do-route" \
+	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-route" \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES)
+
+# The routed top's last fixes: SRAM clocks onto the register tree and
+# timing repair on extracted wires, rerouted in rounds. The repair is the
+# layout tool's own, so its script stands with the tools.
+TOP_ECO_SCRIPT   := $(PROJECT_ROOT)/tools/eco_top.tcl
+
+eco-top: route-top
+	@$(STAGE) $(TOP_STAMPS)/eco.stamp "$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl" \
+	  $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPT) $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl
 
 # Sign-off reads the DEF and the merged GDS. The hand-off views come from
 # the final database, one run a corner, from an SDC without the clock
@@ -134,7 +145,7 @@ TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
                      WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
                      $(TOP_VIEW) > $(TOP_FINAL)/views_$(corner).log 2>&1 &&) true
 
-final-top: route-top
+final-top: eco-top
 	@$(STAGE) $(TOP_STAMPS)/final.stamp "$(TOP_FINAL_CMD)" \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl \
 	  $(TILE_VIEWS)/tmc_tile.gds $(TILE_VIEWS)/tmc_tile_slow.lib $(FLOW_COMMON)/views.tcl
