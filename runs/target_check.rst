@@ -65,3 +65,21 @@ items pass: pin sides, outline 520.56 x 326.16 um (1.596), the keep-out
 empty and blocked on M1 to M7, every lane's tile and SRAM in its ring slot
 and orientation with a 4.04 or 4.23 um gap, the widest channel 11.93 um,
 and the top's own chains of 4,653 flops on ``clk`` and 84 on ``cfg_clk``.
+
+5. Both-edge pins and the mirrored middle row
+=============================================
+
+With the tile's pins on both long edges, the check holds each pin group to
+its edge, the stub words by word (words 0 to 3 north, 4 to 7 south), and
+the middle row's tiles and SRAMs to MX and R180. On a copy of the placed
+tile's DEF with ``stb_data[5]`` moved to the south edge it failed that item
+(``1 elsewhere {stb_data[5]:south}``, 18 checks, 1 failed); on the placed
+tile of commit 2c25869 all 18 items pass.
+
+On the placed top of run top-4 the chain items first failed (one chain of
+26 flops found, 4,455 flops off any chain), because the placement's repair,
+which may now use the platform's hold buffer cells, had put one on a chain
+link and the check followed only BUF and INV cells. With hold buffers
+followed too, all 30 items pass, with chains of 4,397 flops on ``clk`` and
+84 on ``cfg_clk``. The SLVT share of the final layouts is 6.3% in the tile
+(28,041 cells, tile-3) and 12.1% at the top (52,144 cells, top-4).

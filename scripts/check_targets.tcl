@@ -321,7 +321,7 @@ proc clock_root { iterm } {
 }
 
 # The next link of a chain: an SI pin on this net, or behind at most a few
-# buffers and inverters that the placement's repair put on it.
+# buffers, hold buffers and inverters that the placement's repair put on it.
 proc next_link { net depth } {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -339,7 +339,7 @@ proc next_link { net depth } {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] ne "A" } { continue }
-    if { ![string match "BUF*" $master] && ![string match "INV*" $master] } { continue }
+    if { ![string match "BUF*" $master] && ![string match "INV*" $master] && ![string match "HB*" $master] } { continue }
     set found [next_link [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
     if { [llength $found] } { return $found }
   }
