@@ -29,9 +29,13 @@ DR-1   With two candidate and pT-map banks, crossing n+2 writes a      high     
 DR-2   Cancelling duplicates by track index needs 576 comparisons per  high      Duplicates are survivors in adjacent lanes that own the     ``dr2_dedup``, ``random``; ``tmc_dedup`` cell
        lane pair at full load (about 83,000 cells); a short summary              same stub. Each pair unit compares stub slots station by    count in the trial synthesis record
        lets the fifth duplicate through.                                         station (S x S per station), complete at any load.
-DR-3   The horizontal channels had to carry about 711 wires at their   high      The broadcast carries at most 32 bits a stub word and is    top placement checks and global route
-       east end against about 505 routable tracks.                               split by station pair between the two channels; 12 um       (integration notes, section 3.3): about 650
-                                                                                 channels, about 330 wires each.                             nets a channel, overflow; open
+DR-3   The horizontal channels had to carry about 711 wires at their   high      The broadcast carries at most 32 bits a stub word and is    runs top-3 and top-4 (run records "Top level,
+       east end against about 505 routable tracks.                               split by station pair between the two channels; 12 um       channel congestion" and "Top level, channels
+                                                                                 channels, about 330 wires each. As built, each row          split by station pair"): widest cut 684 nets
+                                                                                 channel and band has its own half-bus stage, the tile has   before, 558 after; global-route overflow
+                                                                                 pins on both long edges, the middle row is mirrored north   164,846 tracks before, routed with 0 router
+                                                                                 to south, and the tile keeps two M6 corridors open for the  violations after
+                                                                                 top.
 DR-4   The stub swap has no spare cycle. Two stages added before the   medium    A stage added on the track path before the comparison       ``dr4_swap``; stage table
        comparison make track 23 compare with the next crossing's                 needs a matching stage on the stub path, and the stage
        stubs, with no error raised.                                              table records both.
@@ -42,9 +46,10 @@ DR-6   A valid track word in cycle 24 or 25 has no candidate entry     medium   
        and is compared with the next crossing's stubs.                           are dropped and counted in ``DROP_COUNT``.
 DR-7   After a core reset in mid-traffic the stub stream has no        medium    The crossing of the first ``trk_sof`` after a core reset    ``reset_core``
        frame, so the first crossing is scored against unframed stubs.            is processed but sends no muon.
-DR-8   A per-cycle output grant crossed the die (about 800 um there    medium    The top returns each tile's first output slot once per      stage table, stage 4; placed top timing after
-       and back with a 12-lane prefix) in one cycle.                             crossing, and tiles send their survivors in their own       the clock tree; output order in every run
-                                                                                 slots.
+DR-8   A per-cycle output grant crossed the die (about 800 um there    medium    The top returns each tile's first output slot once per      stage table, stage 4; routed top, run top-4,
+       and back with a 12-lane prefix) in one cycle.                             crossing, and tiles send their survivors in their own       slow corner: survivor counts to ``mu_out``
+                                                                                 slots.                                                      -9.9 ps, first slots to the tiles +85.7 ps;
+                                                                                                                                             output order in every run
 DR-9   The cell setting's comment called twice the estimate a          low       The comment now says that the setting is twice the          trial synthesis record; tile utilization in
        ceiling, while sign-off allows synthesis 1.5 times the                    estimate; area is held by 60% tile utilization and the die  the target check
        setting.                                                                  area at RTL freeze.

@@ -257,40 +257,39 @@ south spaces.
 3.3 Channel wiring
 ------------------
 
-The top's horizontal wires can run only in the row channels, the north
-band and the east strip, because the tiles use M1 to M6 and M7 is
-vertical. Each 11.3 um row channel offers about 725 horizontal tracks on
-M2, M4 and M6, and about 540 after the router's adjustment. The nets that
-cross each channel after placement (run top-3 of the run records) are
-given below, counted by the flow's placement checks at five cuts along
-the channel.
+The top's horizontal wires run in the four spaces between and beside the
+tile rows, and in the tiles' two M6 corridors, because the tiles use M1 to
+M6 elsewhere and M7 is vertical. Each 11.928 um row channel offers 765
+horizontal tracks on M2, M4 and M6, and about 600 after the router's margin
+(25% on M2, 15% on M4 and M6). Each corridor adds about 185 M6 tracks over
+every tile row, and the SRAMs leave M5 to M7 free.
 
-=============  =====  =====  =====  =====  =====
-Channel        42.9   170.7  268.4  396.2  438.5
-=============  =====  =====  =====  =====  =====
-north          391    378    510    512    669
-south          310    452    659    473    684
-=============  =====  =====  =====  =====  =====
+Each space carries one half of the stub broadcast, which two rows share in
+the row channels, the duplicate buses of the pair units that stand in it,
+and the muon words of the rows whose south pins face it. The nets that
+cross each space at cuts every 40 um after placement (run top-4 of the run
+records) are given below, counted by the flow's placement checks.
 
-The congestion map below, from the same script, marks the gcell edges on
-which the global route overflows, over the macro outlines.
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Space          40    80    120   160   200   240   280   320   360   400   440
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+north band     368   477   507   571   591   535   547   408   551   644   686
+north channel  145   389   257   309   354   393   467   370   558   363   639
+south channel  0     389   431   233   369   332   533   479   371   178   480
+south band     --    104   173   247   332   329   294   260   271   277   297
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The north band offers 922 tracks and the south band 693. The largest
+counts stand where the north channel and the north band meet the strip,
+which every row's muon words, counts and first slots and the stub and
+register logic reach. The global route after the clock tree still ends
+with overflow there (about 12,700 tracks, mostly single tracks on short
+gcell edges), and detailed routing clears it with no violation left. The
+congestion map below, from the placement checks of the same run, marks the
+gcell edges on which the global route overflows, over the macro outlines.
 
 .. image:: images/tmc_top_congestion.png
    :width: 100%
-
-The design review planned about 330 nets a channel. The counts are
-higher, because every tile pin but those of the SRAM is on the tile's north
-edge: each row's whole stub broadcast (256 data bits and eight valid bits a
-tile), one 192-bit duplicate export bus over most of the channel, its muon
-words and its parameter bus run along the one channel that the row faces.
-The top's own units are placed by region (strip logic in the east strip,
-pair units of two rows under the upper tile's pins, row stages at the ends
-and middle of the channels), which keeps their wiring out of the channels
-and cut the overflow by 41%, but global routing still overflows, most in
-the south channel. This is design review row DR-3 and stays open. The
-remaining steps need the tile's pins on both edges, so that a row's traffic
-splits between the two spaces next to it, or a broadcast stage that two
-rows share.
 
 4. Clone record
 ===============
@@ -306,7 +305,8 @@ Cloned register                        Copies    Placed path that caused it     
 synchronized core reset                8         ``u_core_reset.sync_rst_n`` to ``u_tile_10/rst_n``  -542.9 ps
 (``u_reset_row_0..2``, ``u_reset_*``)
 second stub broadcast stage            3         ``u_stub_route.g_channel[0].drive_word[96]`` to     -361.8 ps
-(``u_stub_row_0..2``)                            ``u_tile_10/stb_data[114]``
+(``u_stub_row_0..2``, now the four                ``u_tile_10/stb_data[114]``
+``u_stub_half`` copies)
 =====================================  ========  ==================================================  =========
 
 The plan called for cloning the tile's prediction registers, one copy for

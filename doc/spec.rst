@@ -376,14 +376,15 @@ M1 to M6. The top routes to M7 and carries its power mesh on M8 and M9.
 The tiles stand in three rows of four, each with its window SRAM beside it,
 pins facing the tile. The tiles of a pair are mirrored so that their SRAMs
 stand back to back (tile, SRAM, SRAM, tile), and every gap between facing
-macros and every channel is at most 12 um. The north and middle rows start
-at the west edge and the south row east of the keep-out. The strip left at
-the east end of the upper rows holds the stub, register-port and output
+macros and every channel is at most 12 um. The north row starts at the
+west edge. The middle and south rows start east of the keep-out and stand
+column over column, and the middle row is mirrored north to south. The
+strip left east of the north row holds the stub, register-port and output
 logic. Lanes take grid slots (row, column) in the cycle (0,0) (0,1) (0,2)
 (0,3) (1,3) (2,3) (2,2) (1,2) (1,1) (2,1) (2,0) (1,0), so every pair of
-adjacent lanes stands in neighbouring slots. Each row's reset register,
-stub stage and muon OR stage stand beside that row, and each ``dedup``
-unit between its two tiles.
+adjacent lanes stands in neighbouring slots. Each row's reset register and
+muon OR stage stand beside that row, each ``stub_half`` stage in its space,
+and each ``dedup`` unit between its two tiles.
 
 Track lanes enter on the north edge, stub links, the register port and the
 scan ports on the east edge, and the muon stream leaves on the south edge
@@ -391,3 +392,21 @@ east of the keep-out. ``clk`` enters beside the keep-out.
 
 The sizes that follow from the first synthesis are derived in the
 floorplan section of the integration notes.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit bd3eead. The figures that the freeze fixes are
+given below. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+latency                        43 cycles on every crossing (the testbench
+                               checks each crossing against it)
+lane tile, die                 85.704 x 92.376 um, 7,917.0 um2
+lane tile, core                83.538 x 90.180 um, 7,533.5 um2
+top, die                       520.560 x 326.160 um, 169,786 um2
+=============================  ==============================================
+

@@ -13,3 +13,10 @@ top-congestion,78b0a45,tmc_top,placement,,,,184180,,165031.6,top_congestion.rst
 top-congestion,78b0a45,tmc_top,clock tree,+24.8,0,+15.0,185907,,165031.6,top_congestion.rst
 top-3,83db2c8,tmc_top,placement,-221.6,-14464.7,,164846,,167259.0,top_3.rst
 top-3,83db2c8,tmc_top,clock tree,+22.3,0,+15.0,164846,,167259.0,top_3.rst
+tile-3,2c25869,tmc_tile,routed,+18.5,0,+13.1,0,0,7533.5,signoff_tile.rst
+tile-3,2c25869,tmc_tile,sign-off,+19.0,0,+12.5,0,0,7533.5,signoff_tile.rst
+top-channels,f7a2ba9,tmc_top,placement,,,,8729,,167259.0,top_channels.rst
+top-4,4af3669,tmc_top,placement,-390.7,-15697.8,,30416,,167259.0,top_4.rst
+top-4,4af3669,tmc_top,clock tree,+9.2,0,,12657,,167259.0,top_4.rst
+top-4,4af3669,tmc_top,routed,-228.5,-7381.8,-60.3,0,0,167259.0,top_4.rst
+top-4,4af3669,tmc_top,routed repair,+1.2,0,-18.9,0,0,167259.0,top_4.rst
