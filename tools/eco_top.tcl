@@ -73,6 +73,11 @@ set_propagated_clock [all_clocks]
 repair_routed_timing -rounds 4 -all_gains -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# A second pass with margins on both sides, for the few port registers left
+# a few ps short of hold at the fast corner and the setup ends within a ps
+repair_routed_timing -rounds 2 -all_gains -hold_margin 10 -setup_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
 # ----------------------------------------------------------------------------
 # Fill and save
 # ----------------------------------------------------------------------------
