@@ -19,4 +19,5 @@ top-channels,f7a2ba9,tmc_top,placement,,,,8729,,167259.0,top_channels.rst
 top-4,4af3669,tmc_top,placement,-390.7,-15697.8,,30416,,167259.0,top_4.rst
 top-4,4af3669,tmc_top,clock tree,+9.2,0,,12657,,167259.0,top_4.rst
 top-4,4af3669,tmc_top,routed,-228.5,-7381.8,-60.3,0,0,167259.0,top_4.rst
-top-4,4af3669,tmc_top,routed repair,+1.2,0,-18.9,0,0,167259.0,top_4.rst
+top-4,4af3669,tmc_top,routed repair (one pass),+1.2,0,-18.9,0,0,167259.0,top_4.rst
+top-4,f9bf438,tmc_top,routed repair (two passes),+5.6,0,+1.1,0,0,167259.0,top_4.rst

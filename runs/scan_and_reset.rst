@@ -125,3 +125,15 @@ shift runs at zero delay, so hold on the scan paths is left to timing in
 shift mode. Later changes to the layout flow's commands mark the placement
 stages out of date, so ``make scan-shift-tile`` and ``make scan-shift-top``
 will redo the placement before their next run.
+
+6. Runs on the frozen RTL
+=========================
+
+The shift and reset runs were made again on the placed netlists of tile-3
+and top-4 (RTL of bd3eead), by the same scripts. Both passed: the tile's
+two chains of 3,942 flops each; at the top, the wiring of all 24 tile
+chains to their ports (24 passed, 0 failed) and the top's own chains of
+4,397 flops on ``clk`` (inverted) and 84 on ``cfg_clk``; and no control
+output of the top or the tile unknown after reset (RESET X PASS at both
+levels).
+

@@ -9,17 +9,23 @@ Top, first routed layout
 1. Run
 ======
 
-``make final-top`` at commit 4af3669, four threads, on the synthesized top
+``make final-top`` at commit f9bf438 (the layout stages as at 4af3669), four threads, on the synthesized top
 of the frozen RTL (bd3eead) and the views of tile-3. The layout is the one
 of the run record "Top level, channels split by station pair" (its last
 trial). The stages took 7 minutes to placement, 7 to the clock tree, 31 to
-route and 25 for the routed repair (stage ``eco-top``).
+route and 32 for the routed repair (stage ``eco-top``).
 
 The final views were first written straight from the routed database,
 and a full sign-off run was started on them. That run and the flat timing
 showed the misses of section 3, which the routed repair then addressed.
-The sign-off run on the repaired layout is recorded in the run record
-"Top sign-off".
+The repair was first made in one pass of four rounds (commit 4af3669); a
+sign-off run on that layout found setup short by 14.6 ps on ten stub ends,
+hold at the fast corner short by 9.5 ps on one stub port register, and the
+clock slew at 56 register clock pins up to 261 ps at the typical corner,
+where the repair had delayed the clocks of late pair-unit registers. It was
+stopped in its DRC when the second pass (commit f9bf438) was ready. The
+sign-off run on the final layout is recorded in the run record "Top
+sign-off".
 
 2. Results
 ==========
@@ -39,10 +45,13 @@ detailed route               0 violations after 11 iterations; 1,701.6 mm of wir
                              902,615 vias
 final, before the repair     setup -228.5 ps, hold -60.3 ps; fast corner hold
                              -1.9 ps
-routed repair                SRAM clocks moved to register leaves; four rounds;
-                             0 violations after rerouting
-final, after the repair      setup +1.2 ps, hold +11.9 ps; fast corner setup
-                             +152.8 ps, hold -18.9 ps
+routed repair, first pass   SRAM clocks moved to register leaves; four rounds;
+                             setup +1.2 ps, hold +11.9 ps; fast corner hold
+                             -18.9 ps (final views)
+routed repair, second pass   two rounds with 10 ps hold and 5 ps setup margin;
+                             0 router violations after rerouting
+final, after the repair      setup +5.6 ps, hold +11.9 ps; fast corner setup
+                             +152.7 ps, hold +1.1 ps (final views)
 ===========================  =====================================================
 
 3. Misses before the repair
