@@ -58,6 +58,8 @@ DR-10  An idle state inferred from traffic lets a table write meet a   low      
                                                                                  ``STATUS.REFUSED``.
 DR-11  Saturating azimuth sums clamp predictions that cross 180        low       Tiles work in lane-local azimuth; the only modular step is  ``dr11_wrap``
        degrees in lanes 11 and 0.                                                the conversion from the full-circle code.
-DR-12  One feed point for each 50 um bump may read over 2% at the      low       Bumps are given to sign-off as 16 um pads on M9; a script   tile IR drop 0.26% (tile sign-off); top and the
-       top, and the tile's drop is fed along whole pins.                         adds the two levels' worst drops for each rail.             sum open
+DR-12  One feed point for each 50 um bump may read over 2% at the      low       Bumps are given to sign-off as 16 um pads on M9; a script   tile sign-off (tile-3): VDD 0.21%, VSS 0.24%;
+       top, and the tile's drop is fed along whole pins.                         adds the two levels' worst drops for each rail.             top sign-off (top-4): VDD 1.11%, VSS 1.19%;
+                                                                                                                                             sum (``scripts/ir_sum.py``) VDD 1.32%, VSS
+                                                                                                                                             1.43%, limit 3%
 =====  ==============================================================  ========  ==========================================================  ==============================================

@@ -1,0 +1,120 @@
+.. ===========================================================================
+.. signoff_top.rst : full sign-off run of the routed top
+.. ===========================================================================
+
+=============================================
+Top sign-off
+=============================================
+
+1. Run
+======
+
+``signoff run signoff/tmc_top.toml -j 14 --record`` at commit f9bf438, on
+the final layout of run top-4 after the routed repair (both passes), with
+the tile views and GDS of tile-3, in both modes. The configuration lists
+the unread link and reserved input bits and the tile chains' scan inputs,
+and ``signoff/pending`` held the rows for slack and slew given below.
+It took 68 minutes 24 seconds on fourteen cores, most of it in the DRC
+(350 of the die's 1,749 windows), and wrote ``runs/signoff.csv``. The
+verdict was SIGNOFF FAIL: 26 checks passed, clocks failed, and slack and
+electrical stayed open under their pending rows.
+
+2. Report excerpt
+=================
+
+The verdict lines of the run, as printed (reasons of the open rows cut):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  placement    4 of 4 items passed, 99 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 203 s
+    PASS  bench        16 of 16 items passed, 222 s
+    PASS  crossings    9 of 9 items passed, 233 s
+    PASS  equiv        6 of 6 items passed, 236 s
+    PASS  macros       15 of 15 items passed, 272 s
+    PASS  rtl          6 of 6 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 328 s
+    PASS  parasitics   3 of 3 items passed, 658 s
+    OPEN  electrical   7 of 13 items passed, 659 s
+            fail slew/func/SS: 150 pins over; worst rebuffer6204/A 0.533 ns (at most 0.32), rebuffer14290/A 0.4768 ns (at most 0.32)
+            fail slew/func/TT: 9 pins over; worst remap31814/B 0.3924 ns (at most 0.32), rebuffer6204/A 0.391 ns (at most 0.32)
+            fail slew/func/FF: 2 pins over; worst remap31814/B 0.389 ns (at most 0.32), rebuffer6204/A 0.3267 ns (at most 0.32)
+            fail slew/shift/SS: 150 pins over; worst rebuffer6204/A 0.533 ns (at most 0.32), rebuffer14290/A 0.4768 ns (at most 0.32)
+            fail slew/shift/TT: 9 pins over; worst remap31814/B 0.3924 ns (at most 0.32), rebuffer6204/A 0.391 ns (at most 0.32)
+            fail slew/shift/FF: 2 pins over; worst remap31814/B 0.389 ns (at most 0.32), rebuffer6204/A 0.3267 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 667 s
+            fail setup/func/SS: -0.008179 ns (at least 0), u_stub_channel_s.tile_stb_data[77]$_DFF_P_/QN to u_tile_11/stb_data[77]; 3 of 16992 endpoints miss, by 0.01464 ns in all
+    PASS  corners      11 of 11 items passed, 686 s
+    PASS  gatesim      24 of 24 items passed, 796 s
+    PASS  power        4 of 4 items passed, 999 s
+    PASS  routing      6 of 6 items passed, 1359 s
+    PASS  ir           2 of 2 items passed, 1431 s
+    PASS  mutants      2 of 2 items passed, 1690 s
+    PASS  lvs          7 of 7 items passed, 1759 s
+    PASS  exceptions   3 of 3 items passed, 1911 s
+    FAIL  clocks       14 of 16 items passed, 1911 s
+            fail slew/func/TT: 260.88 ps (at most 60), u_dedup_4.cancel_a[6]$_DFF_P_/CLK; 56 of 4487 pins over
+            fail slew/shift/TT: 260.88 ps (at most 60), u_dedup_4.cancel_a[6]$_DFF_P_/CLK; 56 of 4487 pins over
+    PASS  constrained  19 of 19 items passed, 1912 s
+    PASS  sdc          21 of 21 items passed, 1914 s
+    PASS  drc          3 of 3 items passed, 4092 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tmc_top (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+3. Main figures
+===============
+
+The main figures of the run are given below.
+
+=================================  ===============================================
+Figure                             Value
+=================================  ===============================================
+setup slack, func, SS              -8.2 ps, three ends (``u_stub_channel_s`` to
+                                   ``u_tile_11/stb_data[77]``)
+hold slack                         met in every mode and corner
+slew over 320 ps                   150 pins at SS, 9 at TT, 2 at FF (worst
+                                   ``rebuffer6204/A``, 533 ps at SS)
+clock slew at the registers        56 of 4,487 clock pins over 60 ps at TT
+                                   (worst 260.9 ps, ``u_dedup_4`` cancel
+                                   registers)
+static IR drop                     VDD 1.11%, VSS 1.19% (the top's share is 2%)
+power (workload, TT)               124.9 mW (each tile counted with its own 3.74 mW)
+mutants caught                     96.7% of all, 95.0% in control
+coverage, lines and branches       99.9%, 98.9%
+routing, LVS                       no violation, every pin on its net
+DRC                                0 violations on 350 of 1,749 windows; 244,716 markers
+                                   in 16 rules that stock blocks break too,
+                                   not judged
+=================================  ===============================================
+
+4. Diagnosis
+============
+
+The setup miss is on the stub half of the south channel, whose stage
+stands at the channel's east end and drives the tiles at its far west end
+(about 440 um). The flat timing, timed by the layout tool on the same
+netlists and parasitics, reads +0.4 ps there; sign-off's timer reads 8.6 ps
+less.
+
+The slew misses are long repair-buffered nets where the channels are full,
+and the routed repair left them. The clock slew misses come from the routed
+repair itself: its first pass delayed the clocks of late pair-unit
+registers of ``u_dedup_4`` through a long weak branch.
+
+5. Open
+=======
+
+The three misses stand in ``signoff/pending`` with these figures. The next
+steps are a broadcast stage for the south channel nearer its middle, a
+routed repair that keeps the clock tree as built and sizes the drivers of
+the long nets, and a second full sign-off run.
