@@ -22,7 +22,16 @@ a record below, named in the table's last column.
 * ``top_2.rst``: the top with the added stages, placed and clock tree built.
 * ``top_3.rst``: the top with the region changes and the second tile's views.
 * ``top_congestion.rst``: the top's channel congestion, its cause, and the region changes that cut it by 41%.
-* ``signoff_tile.rst``: the lane tile's first full sign-off run (SIGNOFF PASS).
+* ``signoff_tile.rst``: the lane tile's full sign-off runs (SIGNOFF PASS,
+  tile-2 and tile-3).
+* ``top_channels.rst``: the channels split by station pair, the tile's pins
+  on both edges and its M6 corridors, trial by trial, down to 8,729 tracks
+  of overflow.
+* ``top_4.rst``: the first routed top, its misses and the routed repair.
+* ``flat_timing.rst``: both levels timed flat, met in every mode and corner
+  after the routed repair.
+* ``signoff_top.rst``: the top's full sign-off run (SIGNOFF FAIL, three
+  items left, with the IR sum).
 * ``target_check.rst``: the floorplan and scan target check on bad inputs.
 * ``scan_and_reset.rst``: scan shift through every chain and the reset
   check from X, with their bad inputs.
