@@ -45,7 +45,7 @@ detailed route               0 violations after 11 iterations; 1,701.6 mm of wir
                              902,615 vias
 final, before the repair     setup -228.5 ps, hold -60.3 ps; fast corner hold
                              -1.9 ps
-routed repair, first pass   SRAM clocks moved to register leaves; four rounds;
+routed repair, first pass    SRAM clocks moved to register leaves; four rounds;
                              setup +1.2 ps, hold +11.9 ps; fast corner hold
                              -18.9 ps (final views)
 routed repair, second pass   two rounds with 10 ps hold and 5 ps setup margin;
