@@ -73,7 +73,7 @@ uncertainty.
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs | `tb/run_bench.sh` |
 | Tile size (estimate) | 24,000 cells | 22,420 cells at `STUBS_PER_STATION` = 3 | trial synthesis, tile-3 |
-| Top's own size (estimate) | 16,000 cells | 23,328 cells (12 pair units about 11,100) | synthesis of bd3eead |
+| Top's own size (estimate) | 16,000 cells | 23,397 cells (12 pair units about 11,100) | top sign-off, size |
 | SLVT share | at most 32% at each level | tile 6.3%, top 12.1% | `scripts/vt_share.py`, tile-3, top-4 |
 | Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh`, tile-3 |
 | Channels between tiles | at most 12 um | 11.928 um widest | top-4 |
