@@ -57,6 +57,11 @@ Open (each stands in `signoff/pending` with its figure):
   at the typical corner (worst 260.9 ps), on a branch that the routed
   repair added to delay late registers' clocks.
 
+Also open: the five cases of a second review of the plan (table reads
+while running, stub identifiers kept until their cancels, reset assertion,
+start and stop in mid-crossing, parameters after a reset of one domain)
+have no directed tests yet.
+
 ## Targets and results
 
 Each measured figure names its run (records in `runs/`). SS is the slow
