@@ -127,8 +127,7 @@ module tmc_cfg_port
     end
   end
 
-  // The synchronized reset asserts without a clock, so it also clears the
-  // outputs at once
+  // Outputs held low while the configuration side is in reset
   assign cfg_ack   = ack_seen & cfg_rst_n;
   assign cfg_rdata = answer & {32{cfg_rst_n}};
 

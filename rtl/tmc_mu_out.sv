@@ -133,9 +133,9 @@ module tmc_mu_out
     end
   end
 
-  // Cleared straight from the reset synchronizer, without the region
-  // register that the rest of the unit waits for, so that mu_valid is low
-  // from the first cycle after rst_n falls.
+  // Cleared by the staged core reset directly, without the region register
+  // that the rest of the unit waits for, so that no word leaves once the
+  // reset has reached the core.
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       mu_valid <= 1'b0;

@@ -35,19 +35,35 @@ module tmc_top
   // Resets
   // ==========================================================================
 
+  logic core_sync_n;
+  logic port_sync_n;
   logic core_rst_n;
   logic port_rst_n;
 
   tmc_reset_sync u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_sync_n)
   );
 
   tmc_reset_sync u_cfg_reset (
     .clk         (cfg_clk),
     .async_rst_n (cfg_rst_n),
-    .sync_rst_n  (port_rst_n)
+    .sync_rst_n  (port_sync_n)
+  );
+
+  // Two plain flops after each synchronizer, so that every register behind
+  // it sees the reset assert on a clock edge as well as release on one
+  tmc_reset_stage u_core_reset_stage (
+    .clk       (clk),
+    .rst_in_n  (core_sync_n),
+    .rst_out_n (core_rst_n)
+  );
+
+  tmc_reset_stage u_cfg_reset_stage (
+    .clk       (cfg_clk),
+    .rst_in_n  (port_sync_n),
+    .rst_out_n (port_rst_n)
   );
 
   // --------------------------------------------------------------------------
@@ -56,8 +72,8 @@ module tmc_top
 
   // Each region takes the core reset through a register placed in it, so
   // that no reset net spans the die. Only the muon output register is
-  // cleared by the synchronizer directly, to drop mu_valid in the first
-  // cycle after rst_n falls.
+  // cleared by the staged reset directly, so that mu_valid drops before the
+  // rest of the pipeline is cleared.
   logic [TILE_ROWS-1:0] row_rst_n;
   logic                 lane_in_rst_n;
   logic [1:0]           stub_rst_n;
