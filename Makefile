@@ -14,7 +14,7 @@ SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 
 .PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean \
-        scan-shift-tile scan-shift-top reset-x flat-timing ir-sum
+        scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum
 
 all: views
 
@@ -38,9 +38,16 @@ views: final-tile final-top
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
+# The project's own checks run after the command, whatever its verdict, and
+# the target fails if any of them failed.
 signoff: views
-	$(SIGNOFF) run signoff/tmc_tile.toml --out $(SIGNOFF_OUT)/tmc_tile
-	$(SIGNOFF) run signoff/tmc_top.toml --out $(SIGNOFF_OUT)/tmc_top
+	@status=0; \
+	 $(SIGNOFF) run signoff/tmc_tile.toml --out $(SIGNOFF_OUT)/tmc_tile || status=1; \
+	 $(SIGNOFF) run signoff/tmc_top.toml --out $(SIGNOFF_OUT)/tmc_top || status=1; \
+	 $(MAKE) -k scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum || status=1; \
+	 scripts/check_targets.sh tmc_tile || status=1; \
+	 scripts/check_targets.sh tmc_top || status=1; \
+	 exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks across the levels, outside CI
@@ -53,6 +60,11 @@ flat-timing: final-tile final-top
 
 ir-sum:
 	scripts/ir_sum.py $(SIGNOFF_OUT)/tmc_tile/report.json $(SIGNOFF_OUT)/tmc_top/report.json
+
+# Every asynchronous reset flop feeds one plain flop, and that flop one more,
+# before any logic or port sees the reset assert.
+reset-assert:
+	scripts/check_reset_assert.py designs/tmc_top.json
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -73,7 +85,7 @@ ci-early: place-tile synth-top
 	$(SIGNOFF) run signoff/tmc_tile.toml --early $(TILE_PLACE)/tmc_tile.def --out $(SIGNOFF_OUT)/ci_tile_early
 	$(SIGNOFF) run signoff/tmc_top.toml --early $(TOP_SYNTH)/tmc_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci-targets: place-tile
+ci-targets: place-tile reset-assert
 	scripts/check_targets.sh tmc_tile
 
 clean:
