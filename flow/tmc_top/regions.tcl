@@ -295,11 +295,15 @@ namespace eval ::floorplan {
   # Each broadcast stage stands at the east end of its space, next to the
   # stub router in the strip, so that only its own output runs along the
   # space. The north band's and north channel's stages take the strip's
-  # west edge. The south spaces reach past the strip, beside the middle and
-  # south rows; their stages stand under the strip but west of the gap at
-  # the east edge, so that their inputs drop over the east tiles on M7 and
-  # leave that gap to the muon stream and the test ports.
+  # west edge. The south band's stage stands under the strip but west of
+  # the gap at the east edge, so that its inputs drop over the east tiles
+  # on M7 and leave that gap to the muon stream and the test ports. The
+  # south channel's stage serves eight tiles along the whole of the middle
+  # and south rows; from their east end its far pins missed setup by 8 ps
+  # (run top-4), so it stands at the middle of the rows and drives half
+  # their length each way.
   variable south_stage_x [expr {[lindex $row_x 1] + $row_w - $tile_w / 2}]
+  variable south_middle_x [expr {[lindex $row_x 1] + ([lindex $tile_dx 1] + $tile_w + [lindex $tile_dx 2]) / 2}]
   variable stage_reach $strip_x
   lassign [dict get $spaces north_channel] strip_low
   foreach {unit space} {u_stub_band_n north_band u_stub_channel_n north_channel
@@ -314,6 +318,9 @@ namespace eval ::floorplan {
       if {[lindex $box 1] < $rows_h} {
         set stage_reach [expr {max($stage_reach, [lindex $box 2])}]
       }
+    } elseif {$space eq "south_channel"} {
+      set box [space_box $space $south_middle_x $insts 2.0]
+      set box [clear_of $box $unit_boxes west]
     } else {
       set box [space_box $space $south_stage_x $insts 2.0]
       set box [clear_of $box $unit_boxes west]
