@@ -34,6 +34,7 @@
     "files": [
       "rtl/tmc_sync.sv",
       "rtl/tmc_reset_sync.sv",
+      "rtl/tmc_reset_stage.sv",
       "rtl/tmc_reset_pipe.sv",
       "rtl/tmc_window_ram.sv",
       "rtl/tmc_lane_in.sv",
