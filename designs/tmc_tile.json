@@ -65,7 +65,9 @@
       "+test=random",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=config"
+      "+test=config",
+      "+test=table_busy",
+      "+test=run_control"
     ],
     "instance": "dut.u_tile_0"
   },

@@ -77,7 +77,9 @@
       "+test=random +cfg_period_ns=3.1",
       "+test=reset_core +cfg_period_ns=3.1",
       "+test=reset_cfg",
-      "+test=config +cfg_period_ns=3.1"
+      "+test=config +cfg_period_ns=3.1",
+      "+test=table_busy +cfg_period_ns=3.1",
+      "+test=run_control +cfg_period_ns=3.1"
     ]
   },
   "spec": "doc/spec.rst",

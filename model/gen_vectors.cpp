@@ -2037,6 +2037,216 @@ CaseRun case_restart() {
   return run;
 }
 
+// ----------------------------------------------------------------------------
+// table_busy
+// ----------------------------------------------------------------------------
+
+// Lane 3 carries a track in every track cycle. Half of them survive on one
+// stub each, matched off centre so that the match costs something. Each of
+// the others misses every stub through its own word but meets one of them
+// exactly through an all-zero word, which would outscore the survivor.
+// Lanes 0 to 2 carry tracks without stubs, so lane 3's muons take the first
+// output slots.
+CaseRun case_table_busy() {
+  const int lane = 3;
+  CaseBuilder plan("table_busy", 16);
+  Random random(0x7AB1E5ull);
+  plan.config = regular_config(683, 900, 900);
+
+  // Track words far off centre in opposite directions, zero words at spare
+  // addresses. The highest address is read back before traffic and holds a
+  // third word, so that a read while running would change TABLE_RDATA.
+  const std::vector<unsigned> homes = {address_of(0, 0), address_of(0xF, 0)};
+  plan.set_window(homes[0], {Window{260, 48, 20, 24}, Window{-240, 56, 24, 28}, Window{280, 44, 18, 20},
+                             Window{-260, 52, 22, 32}});
+  plan.set_window(homes[1], {Window{-250, 50, 22, 26}, Window{270, 46, 20, 22}, Window{-270, 54, 24, 30},
+                             Window{250, 40, 18, 24}});
+  for (unsigned address : {address_of(1, 1), address_of(5, 0xA), address_of(0xA, 5), address_of(0xE, 0xE)})
+    plan.windows[address] = WindowWord{};
+  plan.set_window(address_of(0xF, 0xF), STANDARD_WINDOWS);
+
+  // Stubs met through a word
+  using Placed = std::pair<int, Stub>;
+  auto met = [&](const Track& track, int k, const WindowWord& word, const std::vector<Placed>& stubs) {
+    std::vector<int> found;
+    for (int i = 0; i < int(stubs.size()); ++i) {
+      const auto& [station, stub] = stubs[size_t(i)];
+      const Window window = decode_window(word, station);
+      const Prediction prediction = predict(plan.config, window, station, local_phi(plan.config, k, track.phi), track);
+      if (compare(window, prediction, local_phi(plan.config, k, stub.phi), stub.eta).in_window)
+        found.push_back(i);
+    }
+    return found;
+  };
+
+  // Predicted through the word at dphi and deta from the stub
+  auto toward = [&](int k, unsigned address, const WindowWord& word, int station, const Stub& stub, int dphi, int deta) {
+    const int curv = (address >> 4 ? -1 : 1) * random.range(200, 2000);
+    Track track = plan.make(k, 0, 0, curv, random.range(-30, 30), unsigned(random.range(0x400, 0xFFFF)),
+                            unsigned(random.range(100, 255)));
+    const Prediction base = predict(plan.config, decode_window(word, station), station, 0, track);
+    track.phi = phi_code(int64_t(plan.config.lane_center[k]) + local_phi(plan.config, k, stub.phi) - dphi - base.phi);
+    track.eta = stub.eta - deta - base.eta;
+    return track;
+  };
+
+  // One stub through its own word, none through any other
+  auto survivor = [&](int k, const std::vector<Placed>& stubs, int index) {
+    const auto& [station, stub] = stubs[size_t(index)];
+    for (int attempt = 0; attempt < 400; ++attempt) {
+      const unsigned address = random.pick(homes);
+      const WindowWord& word = plan.windows.at(address);
+      const Window window = decode_window(word, station);
+      const int dphi = (random.chance(50) ? 1 : -1) * random.range(3, int(window.hw_phi) / 2);
+      const int deta = random.range(-int(window.hw_eta) / 2, int(window.hw_eta) / 2);
+      const Track track = toward(k, address, word, station, stub, dphi, deta);
+      if (window_address(track) != address || met(track, k, word, stubs) != std::vector<int>{index})
+        continue;
+      bool lost = true;
+      for (const auto& [other, other_word] : plan.windows)
+        if (other != address && !met(track, k, other_word, stubs).empty())
+          lost = false;
+      if (lost)
+        return track;
+    }
+    fail("no survivor found for a stub");
+  };
+
+  // No stub through its own word, one exactly through a zero word
+  auto stealer = [&](int k, const std::vector<Placed>& stubs, int index) {
+    const auto& [station, stub] = stubs[size_t(index)];
+    for (int attempt = 0; attempt < 400; ++attempt) {
+      const unsigned address = random.pick(homes);
+      const Track track = toward(k, address, WindowWord{}, station, stub, 0, 0);
+      if (window_address(track) == address && met(track, k, plan.windows.at(address), stubs).empty() &&
+          met(track, k, WindowWord{}, stubs) == std::vector<int>{index})
+        return track;
+    }
+    fail("no zero-word track found for a stub");
+  };
+
+  const int pairs = std::min(SLOTS, TRACKS / 2);
+  for (int n = 0; n <= plan.crossings(); ++n) {
+    // Lane 3 stubs inside its own accept range. Within a station they lie
+    // at least 50 apart in eta, beyond the reach of any window, so that a
+    // track aimed at one stub never meets another there.
+    const int band = 205 / STUBS_PER_STATION;
+    std::vector<Placed> stubs;
+    for (int i = 0; i < pairs; ++i) {
+      Stub stub;
+      stub.phi = phi_code(int64_t(plan.config.lane_center[lane]) + random.range(-380, 380));
+      stub.eta = 25 + (i % STUBS_PER_STATION) * band + random.range(0, band - 50);
+      stubs.push_back({i / STUBS_PER_STATION, stub});
+    }
+
+    // Lane 3 tracks in shuffled cycles, any left over meeting nothing
+    std::vector<int> cycles;
+    for (int t = 0; t < TRACKS; ++t)
+      cycles.push_back(t);
+    random.shuffle(cycles);
+    for (int i = 0; i < pairs; ++i) {
+      plan.put_track(n, lane, cycles[size_t(2 * i)], survivor(lane, stubs, i), uint32_t(random.next()));
+      plan.put_track(n, lane, cycles[size_t(2 * i + 1)], stealer(lane, stubs, i), uint32_t(random.next()));
+    }
+    for (int i = 2 * pairs; i < TRACKS; ++i) {
+      Track track;
+      do track = plan.make(lane, random.range(-600, 600), random.range(0, 255), random.range(200, 2000));
+      while (!met(track, lane, plan.windows.at(homes[0]), stubs).empty());
+      plan.put_track(n, lane, cycles[size_t(i)], track, uint32_t(random.next()));
+    }
+    if (n >= 1)
+      for (const auto& [station, stub] : stubs)
+        require(plan.put_stub(n, station, stub, random.next()), "no room for a lane 3 stub");
+
+    // Other lanes
+    for (int k = 0; k < LANES; ++k) {
+      if (k < lane) {
+        for (int t = 0; t < TRACKS; t += 3)
+          plan.put_track(n, k, t + random.range(0, 2),
+                         plan.make(k, random.range(-600, 600), random.range(0, 255), random.range(200, 2000)));
+      } else if (k > lane) {
+        Stub stub;
+        stub.phi = phi_code(int64_t(plan.config.lane_center[k]) + random.range(-300, 300));
+        stub.eta = random.range(40, 215);
+        const std::vector<Placed> own = {{random.range(0, STATIONS - 1), stub}};
+        plan.put_track(n, k, random.range(0, TRACKS - 1), survivor(k, own, 0), uint32_t(random.next()));
+        if (n >= 1)
+          require(plan.put_stub(n, own[0].first, stub, random.next()), "no room for a stub");
+      }
+    }
+  }
+
+  CaseRun run = run_case(plan);
+
+  // Intent. Every lane 3 track decides a muon through its own word, since a
+  // survivor meets no stub through any other word and every other track
+  // meets a survivor's stub exactly through a zero word, at a higher quality.
+  std::string sent_counts;
+  int deciding = 0;
+  for (int n = 1; n <= plan.crossings(); ++n) {
+    const CrossingRecord& record = run.crossings[size_t(n)];
+    const CrossingResult& result = record.result;
+    const Bank& bank = record.input.bank[size_t(lane)];
+    const std::string where = "crossing " + std::to_string(n) + ": ";
+
+    auto hits = [&](int t, const WindowWord& word) {
+      std::vector<std::pair<int, int>> found;
+      const Track& track = record.input.track[lane][t];
+      for (int s = 0; s < STATIONS; ++s) {
+        const Window window = decode_window(word, s);
+        const Prediction prediction = predict(plan.config, window, s, result.track[lane][t].phi_local, track);
+        for (int j = 0; j < int(bank.station[s].size()); ++j)
+          if (compare(window, prediction, bank.station[s][size_t(j)].phi_local, bank.station[s][size_t(j)].eta).in_window)
+            found.push_back({s, j});
+      }
+      return found;
+    };
+
+    int sent = 0;
+    for (int t = 0; t < TRACKS; ++t) {
+      const TrackResult& entry = result.track[lane][t];
+      const unsigned address = window_address(record.input.track[lane][t]);
+      require(entry.taken, where + "no lane 3 track in cycle " + std::to_string(t));
+      require(plan.windows.at(address) != WindowWord{}, where + "lane 3 track at a zero-word address");
+      sent += entry.slot >= 0;
+      if (entry.survivor) {
+        for (const auto& [other, word] : plan.windows)
+          if (other != address)
+            require(hits(t, word).empty(), where + "lane 3 survivor keeps a match under another word");
+        ++deciding;
+        continue;
+      }
+      const auto zero = hits(t, WindowWord{});
+      const unsigned quality = unsigned(std::min<size_t>(511, 255 * zero.size()));
+      bool steals = false;
+      for (const auto& [s, j] : zero)
+        for (int u = 0; u < TRACKS; ++u) {
+          const TrackResult& owner = result.track[lane][u];
+          if (owner.survivor && owner.matched[s] && owner.best[s] == j && owner.quality < quality)
+            steals = true;
+        }
+      deciding += steals;
+    }
+    require(result.lane_survivors[0] + result.lane_survivors[1] + result.lane_survivors[2] == 0,
+            where + "survivors in lanes 0 to 2");
+    require(sent >= 10, where + "fewer than 10 lane 3 muons sent");
+    sent_counts += " " + std::to_string(sent);
+  }
+  require(deciding == plan.crossings() * 2 * pairs, "a lane 3 track that decides no muon");
+
+  // Read-back word
+  unsigned read_back = 0;
+  for (const Operation& op : run.pre)
+    if (op.op == OP_WRITE && op.address == REG_TABLE_READ)
+      read_back = op.data;
+  const WindowWord& kept = plan.windows.at(read_back);
+  require(kept != WindowWord{} && kept != plan.windows.at(homes[0]) && kept != plan.windows.at(homes[1]),
+          "word read back before traffic is zero or a track word");
+  std::printf("table_busy  lane 3 tracks deciding a muon %d of %d, lane 3 muons per crossing%s\n", deciding,
+              plan.crossings() * TRACKS, sent_counts.c_str());
+  return run;
+}
+
 }  // namespace
 
 // ----------------------------------------------------------------------------
@@ -2054,7 +2264,7 @@ int main(int argc, char** argv) {
       {"workload", case_workload}, {"dr1_banks", case_dr1}, {"dr2_dedup", case_dr2},
       {"dr4_swap", case_dr4},      {"dr5_ties", case_dr5},  {"dr6_late", case_dr6},
       {"dr11_wrap", case_dr11},    {"limits", case_limits}, {"random", case_random},
-      {"restart", case_restart}};
+      {"restart", case_restart},   {"table_busy", case_table_busy}};
 
   for (const auto& [name, make] : cases) {
     current_case = name;

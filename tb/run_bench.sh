@@ -2,7 +2,7 @@
 # ============================================================================
 # run_bench.sh : build the top-level testbench and run every case
 # ============================================================================
-# Usage: tb/run_bench.sh [RUN...]   (default: all twelve runs)
+# Usage: tb/run_bench.sh [RUN...]   (default: all fourteen runs)
 
 set -u
 
@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 period_ns=0.9596
 all_runs=(workload dr1_banks dr2_dedup dr4_swap dr5_ties dr6_late dr11_wrap limits random
-          reset_core reset_cfg config)
+          reset_core reset_cfg config table_busy run_control)
 runs=("$@")
 [ ${#runs[@]} -eq 0 ] && runs=("${all_runs[@]}")
 
@@ -21,10 +21,11 @@ runs=("$@")
 
 cases_of() {
   case "$1" in
-    reset_core) echo workload restart ;;
-    reset_cfg)  echo workload ;;
-    config)     echo restart ;;
-    *)          echo "$1" ;;
+    reset_core)  echo workload restart ;;
+    reset_cfg)   echo workload ;;
+    config)      echo restart ;;
+    run_control) echo workload ;;
+    *)           echo "$1" ;;
   esac
 }
 

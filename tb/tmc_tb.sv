@@ -33,6 +33,7 @@ module tmc_tb;
   localparam int CHECK_NONE   = 0;
   localparam int CHECK_VECTOR = 1;
   localparam int CHECK_ZERO   = 2;
+  localparam int CHECK_RECORD = 3;
 
   localparam logic [15:0] A_ID           = 16'h0000;
   localparam logic [15:0] A_CTRL         = 16'h0001;
@@ -168,6 +169,7 @@ module tmc_tb;
   logic [OP_BITS-1:0]     ops      [MAX_OPS];
   logic [STIM_BITS-1:0]   stim     [MAX_LINES];
   logic [EXPECT_BITS-1:0] expected [MAX_LINES];
+  logic [EXPECT_BITS-1:0] recorded [MAX_LINES];
 
   string case_name;
   int    pre_ops;
@@ -253,6 +255,46 @@ module tmc_tb;
     $display("%s: case %s, %0d + %0d register operations, %0d lines, %0d muons",
              test_name, name, pre_ops, post_ops, lines, case_muons);
   endtask
+
+  // Last value that the pre-operations write to, or read from, a register
+  function automatic logic [31:0] pre_value(input logic [3:0] kind, input logic [15:0] addr);
+    logic [3:0]  op;
+    logic [15:0] at;
+    logic [31:0] data;
+    for (int i = pre_ops - 1; i >= 0; i--) begin
+      {op, at, data} = ops[i];
+      if (op == kind && at == addr) return data;
+    end
+    fail($sformatf("%s pre-operations never use register %h with operation %0d", case_name, addr, kind));
+    return '0;
+  endfunction
+
+  // Window word that the pre-operations store at a table address
+  function automatic logic [127:0] pre_table_word(input logic [7:0] address);
+    logic [3:0]   op;
+    logic [15:0]  at;
+    logic [31:0]  data;
+    logic [127:0] word;
+    logic [3:0]   found;
+    int           write_at;
+
+    word     = '0;
+    found    = '0;
+    write_at = -1;
+    for (int i = pre_ops - 1; i >= 0; i--) begin
+      {op, at, data} = ops[i];
+      if (op != OP_WRITE) continue;
+      if (write_at < 0) begin
+        if (at == A_TABLE_WRITE && data[7:0] == address) write_at = i;
+      end else if (at[15:2] == A_TABLE_DATA[15:2] && !found[at[1:0]]) begin
+        word[32*at[1:0] +: 32] = data;
+        found[at[1:0]]         = 1'b1;
+      end
+    end
+    if (write_at < 0 || found != 4'hF)
+      fail($sformatf("%s pre-operations never write a whole word at table address %h", case_name, address));
+    return word;
+  endfunction
 
   // ==========================================================================
   // Output monitors
@@ -486,24 +528,31 @@ module tmc_tb;
     case (check)
       CHECK_VECTOR: compare_line(j);
       CHECK_ZERO:   compare_zero($sformatf("%s line %0d", case_name, j));
+      CHECK_RECORD: recorded[j] = {mu_valid, mu_data};
       default: ;
     endcase
     apply_line(stim[j]);
     stream_index = j;
   endtask
 
-  task automatic run_stream();
+  task automatic run_stream(input int check = CHECK_VECTOR);
     foreach (seen_valid[j]) seen_valid[j] = 1'b0;
     stream_index = -1;
     @(posedge clk);
     stream_active = 1'b1;
-    for (int j = 0; j < lines; j++) stream_line(j, CHECK_VECTOR);
+    for (int j = 0; j < lines; j++) stream_line(j, check);
     @(negedge clk);
     compare_zero($sformatf("%s after the last line", case_name));
     apply_idle();
     @(posedge clk);
     stream_active = 1'b0;
   endtask
+
+  function automatic int first_sof_line();
+    for (int j = 0; j < lines; j++)
+      if (stim[j][1684]) return j;
+    return -1;
+  endfunction
 
   // Crossing n starts at line first_sof + 26n. Its first muon is searched
   // from cycle L - 2 on, which is still within the gap after the previous
@@ -518,9 +567,7 @@ module tmc_tb;
     int got_first;
     int tracks;
 
-    first_sof = -1;
-    for (int j = 0; j < lines && first_sof < 0; j++)
-      if (stim[j][1684]) first_sof = j;
+    first_sof = first_sof_line();
     if (first_sof < 0) begin
       fail($sformatf("%s has no trk_sof", case_name));
       return;
@@ -643,6 +690,8 @@ module tmc_tb;
   task automatic test_reset_core();
     int cut;
     int count;
+    int first_sof;
+    int replay;
 
     load_case("workload");
     run_ops(0, pre_ops);
@@ -664,11 +713,13 @@ module tmc_tb;
     stream_active = 1'b1;
     for (int j = 0; j <= cut; j++) stream_line(j, CHECK_VECTOR);
 
-    // Traffic goes on while rst_n is low and stops when it rises
+    // Traffic goes on while rst_n is low and stops when it rises. The reset
+    // reaches the output register two core edges after its synchronizer, so
+    // the next three lines still carry the normal muons.
     @(posedge clk);
     #(0.2 * period_ns) rst_n = 1'b0;
-    stream_line(cut + 1, CHECK_NONE);
-    for (int j = cut + 2; j < cut + 8; j++) stream_line(j, CHECK_ZERO);
+    for (int j = cut + 1; j < cut + 4; j++) stream_line(j, CHECK_VECTOR);
+    for (int j = cut + 4; j < cut + 8; j++) stream_line(j, CHECK_ZERO);
     @(posedge clk);
     #(0.3 * period_ns) rst_n = 1'b1;
     apply_idle();
@@ -680,6 +731,36 @@ module tmc_tb;
     @(posedge cfg_clk);
     check_core_reset_values("after core reset");
 
+    // Traffic with no host write locks the frame and sends nothing
+    first_sof = first_sof_line();
+    replay    = first_sof + 6 * CROSSING + latency;
+    if (first_sof < 0 || replay > lines) begin
+      fail("workload too short to replay five crossings");
+      return;
+    end
+    fork
+      begin
+        @(posedge clk);
+        stream_active = 1'b1;
+        for (int j = 0; j < replay; j++) stream_line(j, CHECK_ZERO);
+        @(negedge clk);
+        apply_idle();
+        @(posedge clk);
+        stream_active = 1'b0;
+      end
+      begin
+        wait (stream_index > first_sof);
+        check_reg(A_CTRL, 32'h0, "stopped after core reset");
+        check_reg(A_KETA + 16'd1, 32'h0, "stopped after core reset");
+        check_reg(A_QMIN, 32'h0, "stopped after core reset");
+        check_reg(A_STATUS, ST_IDLE | ST_LOCKED, "stopped after core reset, frame locked");
+      end
+    join
+    $display("%s: workload lines 0 to %0d replayed after the reset, no muon sent", test_name, replay - 1);
+
+    // The frame stays locked to the replay, so the restart case needs
+    // another core reset to lock it at its own trk_sof
+    pulse_core_reset(6);
     load_case("restart");
     run_case(1'b0);
   endtask
@@ -718,15 +799,15 @@ module tmc_tb;
     cfg_rst_n   = 1'b0;
     cfg_req     = 1'b0;
     cfg_addr    = '0;
-    cfg_check   = 1'b0;
-    ack_allowed = 1'b0;
+    ack_allowed = after_ack;
     if (after_ack) $display("%s: cfg_rst_n low from line %0d of workload, after cfg_ack", test_name, stream_index);
     else           $display("%s: cfg_rst_n low from line %0d of workload, before cfg_ack", test_name, stream_index);
 
-    // cfg_ack and cfg_rdata are checked low from the next cfg cycle on
-    @(posedge cfg_clk);
-    cfg_check = 1'b1;
-    repeat (4) @(posedge cfg_clk);
+    // The staged reset reaches cfg_ack at the second cfg_clk edge, so
+    // cfg_ack may keep its level until then and must be low from then on
+    repeat (2) @(posedge cfg_clk);
+    ack_allowed = 1'b0;
+    repeat (3) @(posedge cfg_clk);
     #6.1 cfg_rst_n = 1'b1;
 
     @(posedge cfg_clk);
@@ -740,6 +821,8 @@ module tmc_tb;
     cfg_reset_during_read(1'b0);
     check_masked(A_STATUS, ST_IDLE | ST_LOCKED, ST_LOCKED, "running after cfg reset");
     check_masked(A_CTRL, 32'h1, 32'h1, "running after cfg reset");
+    check_reg(A_KPHI + 16'd2, pre_value(OP_WRITE, A_KPHI + 16'd2) & width_mask(10), "kept through cfg reset");
+    check_reg(A_QMIN, pre_value(OP_WRITE, A_QMIN) & width_mask(9), "kept through cfg reset");
   endtask
 
   task automatic test_reset_cfg();
@@ -751,6 +834,307 @@ module tmc_tb;
     join
     analyse_stream(1'b0);
     run_ops(pre_ops, post_ops);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Table commands while running
+  // ------------------------------------------------------------------------
+
+  logic [7:0] spare_address [$];
+  logic [7:0] write_address [$];
+
+  function automatic logic [7:0] track_address(input int j, input int lane);
+    logic [95:0] word;
+    word = stim[j][512 + 96*lane +: 96];
+    return {word[15:12], word[59:56]};
+  endfunction
+
+  // A spare address holds a word that no valid track uses, so a read that
+  // took a track's window lookup would give the track a wrong window. Spares
+  // holding the word read back before traffic are left out, so that a read
+  // accepted there would change TABLE_RDATA. An accepted TABLE_WRITE would
+  // store the staged word, so its targets are a track address and a spare
+  // address that hold another word.
+  task automatic pick_table_addresses();
+    bit           used    [256];
+    bit           written [256];
+    logic [127:0] word    [256];
+    logic [127:0] staged;
+    logic [31:0]  read_back;
+    logic [3:0]   op;
+    logic [15:0]  at;
+    logic [31:0]  data;
+    bit           spare;
+
+    foreach (used[a]) used[a] = 1'b0;
+    foreach (written[a]) written[a] = 1'b0;
+    for (int j = 0; j < lines; j++)
+      for (int k = 0; k < LANES; k++)
+        if (stim[j][1672 + k]) used[track_address(j, k)] = 1'b1;
+    for (int i = 0; i < pre_ops; i++) begin
+      {op, at, data} = ops[i];
+      if (op == OP_WRITE && at == A_TABLE_WRITE) written[data[7:0]] = 1'b1;
+    end
+    for (int a = 0; a < 256; a++)
+      if (used[a] || written[a]) word[a] = pre_table_word(8'(a));
+
+    read_back = pre_value(OP_WRITE, A_TABLE_READ);
+    spare_address.delete();
+    for (int a = 0; a < 256; a++) begin
+      if (!written[a] || used[a]) continue;
+      spare = word[a] != word[read_back[7:0]];
+      for (int b = 0; b < 256; b++)
+        if (used[b] && word[b] == word[a]) spare = 1'b0;
+      if (spare) spare_address.push_back(8'(a));
+    end
+
+    for (int j = 0; j < 4; j++) staged[32*j +: 32] = pre_value(OP_WRITE, A_TABLE_DATA + 16'(j));
+    write_address.delete();
+    for (int a = 0; a < 256 && write_address.size() == 0; a++)
+      if (used[a] && word[a] != staged) write_address.push_back(8'(a));
+    foreach (spare_address[i])
+      if (write_address.size() == 1 && word[spare_address[i]] != staged) write_address.push_back(spare_address[i]);
+  endtask
+
+  // TABLE_READ writes go back to back, with no status read between them,
+  // from the first sending crossing until the last track word
+  task automatic table_commands_in_stream(input int first_sof);
+    logic [31:0] kept [4];
+    int          first_line;
+    int          last_track;
+    int          reads;
+    int          live;
+    string       what;
+
+    foreach (kept[j]) kept[j] = pre_value(OP_READ, A_TABLE_RDATA + 16'(j));
+    first_line = first_sof + CROSSING;
+    last_track = 0;
+    for (int j = 0; j < lines; j++)
+      if (stim[j][1683:1672] != '0) last_track = j;
+
+    wait (stream_index >= first_line);
+    reads = 0;
+    live  = 0;
+    while (stream_index <= last_track) begin
+      cfg_write(A_TABLE_READ, {24'h0, spare_address[reads % spare_address.size()]});
+      reads++;
+      if (stream_index <= last_track) live++;
+    end
+    $display("%s: %0d TABLE_READ writes back to back from line %0d, %0d of them acknowledged by line %0d (last track word)",
+             test_name, reads, first_line, live, last_track);
+    check_reg(A_STATUS, ST_LOCKED | ST_REFUSED, "TABLE_READ writes while running");
+    foreach (kept[j])
+      check_reg(A_TABLE_RDATA + 16'(j), kept[j], "TABLE_READ writes while running, TABLE_RDATA kept");
+    cfg_write(A_STATUS, ST_REFUSED);
+    check_reg(A_STATUS, ST_LOCKED, "TABLE_READ writes while running, REFUSED cleared");
+
+    foreach (write_address[i]) begin
+      what = $sformatf("TABLE_WRITE %h while running", write_address[i]);
+      expect_refused(A_TABLE_WRITE, {24'h0, write_address[i]}, what);
+      foreach (kept[j]) check_reg(A_TABLE_RDATA + 16'(j), kept[j], {what, ", TABLE_RDATA kept"});
+    end
+  endtask
+
+  task automatic test_table_busy();
+    int           first_sof;
+    logic [127:0] word;
+
+    load_case("table_busy");
+    first_sof = first_sof_line();
+    pick_table_addresses();
+    if (first_sof < 0 || spare_address.size() == 0 || write_address.size() != 2) begin
+      fail($sformatf("%s needs a trk_sof, a spare table address and two TABLE_WRITE targets", case_name));
+      return;
+    end
+    $display("%s: spare table addresses %p, TABLE_WRITE targets %p", test_name, spare_address, write_address);
+
+    run_ops(0, pre_ops);
+    fork
+      run_stream();
+      table_commands_in_stream(first_sof);
+    join
+    analyse_stream(1'b0);
+    run_ops(pre_ops, post_ops);
+
+    // The refused writes left the table as loaded
+    cfg_write(A_CTRL, 32'h0);
+    poll_reg(A_STATUS, ST_IDLE, "IDLE after stop");
+    foreach (write_address[i]) begin
+      word = pre_table_word(write_address[i]);
+      cfg_write(A_TABLE_READ, {24'h0, write_address[i]});
+      for (int j = 0; j < 4; j++)
+        check_reg(A_TABLE_RDATA + 16'(j), word[32*j +: 32],
+                  $sformatf("table word %h after a refused TABLE_WRITE", write_address[i]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run control in mid-crossing
+  // ------------------------------------------------------------------------
+
+  longint run_requested [2];
+  longint run_acked     [2];
+
+  function automatic int crossing_of(input longint at);
+    return int'((at - lock_cycle) / longint'(CROSSING));
+  endfunction
+
+  task automatic toggle_run_in_stream(input int first_sof);
+    wait (stream_index >= first_sof + 2 * CROSSING);
+    lock_cycle = cycle - longint'(stream_index) + longint'(first_sof);
+
+    wait_phase(10);
+    run_requested[1] = cycle;
+    cfg_write(A_CTRL, 32'h1);
+    run_acked[1] = last_ack_cycle;
+
+    wait (stream_index >= first_sof + (crossing_of(run_requested[1]) + 6) * CROSSING);
+    wait_phase(10);
+    run_requested[0] = cycle;
+    cfg_write(A_CTRL, 32'h0);
+    run_acked[0] = last_ack_cycle;
+  endtask
+
+  // Every output window must hold exactly its expected lines or nothing.
+  // The start shows as the last empty window before the sending ones, the
+  // stop as the first empty window after them, and both must be crossings
+  // in which the vectors expect muons, or the test cannot place them.
+  task automatic analyse_run_control(input int first_sof);
+    int  windows;
+    int  begins;
+    int  first_live;
+    int  last_live;
+    int  start_effect;
+    int  stop_effect;
+    int  between;
+    int  stopped_in;
+    int  differs;
+    bit  exact  [MAX_LINES / CROSSING];
+    bit  empty  [MAX_LINES / CROSSING];
+    bit  wanted [MAX_LINES / CROSSING];
+
+    windows = 0;
+    while (first_sof + windows * CROSSING + latency + CROSSING <= lines) windows++;
+    begins = first_sof + latency;
+
+    for (int j = 0; j < lines; j++)
+      if ((j < begins || j >= begins + windows * CROSSING) && recorded[j] !== '0)
+        fail($sformatf("%s line %0d: muon %b_%h outside the analysed crossings", case_name, j,
+                       recorded[j][64], recorded[j][63:0]));
+
+    first_live = -1;
+    last_live  = -1;
+    for (int n = 0; n < windows; n++) begin
+      exact[n]  = 1'b1;
+      empty[n]  = 1'b1;
+      wanted[n] = 1'b0;
+      differs   = -1;
+      for (int j = begins + n * CROSSING; j < begins + (n + 1) * CROSSING; j++) begin
+        if (recorded[j] !== expected[j]) begin
+          exact[n] = 1'b0;
+          if (differs < 0) differs = j;
+        end
+        if (recorded[j] !== '0) empty[n] = 1'b0;
+        if (expected[j][64]) wanted[n] = 1'b1;
+      end
+      if (!exact[n] && !empty[n])
+        fail($sformatf({"crossing %0d (lines %0d to %0d) is neither its expected muons nor empty, ",
+                        "line %0d expected %h_%h, got %b_%h"},
+                       n, begins + n * CROSSING, begins + (n + 1) * CROSSING - 1, differs,
+                       expected[differs][64], expected[differs][63:0], recorded[differs][64], recorded[differs][63:0]));
+      if (!empty[n]) begin
+        if (first_live < 0) first_live = n;
+        last_live = n;
+      end
+    end
+
+    if (first_live < 0) begin
+      fail("no crossing sent a muon after RUN was set");
+      return;
+    end
+    for (int n = first_live; n <= last_live; n++)
+      if (empty[n] && !exact[n])
+        fail($sformatf("crossing %0d sent nothing between crossings %0d and %0d", n, first_live, last_live));
+
+    start_effect = first_live - 1;
+    stop_effect  = last_live + 1;
+    $display("%s: CTRL=1 requested in crossing %0d, acknowledged in %0d, first crossing sent %0d",
+             test_name, crossing_of(run_requested[1]), crossing_of(run_acked[1]), first_live);
+    $display("%s: CTRL=0 requested in crossing %0d, acknowledged in %0d, last crossing sent %0d",
+             test_name, crossing_of(run_requested[0]), crossing_of(run_acked[0]), last_live);
+
+    if (start_effect < 0 || !wanted[start_effect])
+      fail($sformatf("crossing %0d expects no muon, so the start cannot be placed", start_effect));
+    if (stop_effect >= windows || !wanted[stop_effect])
+      fail($sformatf("crossing %0d expects no muon or is not streamed, so the stop cannot be placed", stop_effect));
+
+    // RUN takes effect at the first cycle 0 after the write, and the write
+    // precedes its acknowledge
+    if (start_effect < crossing_of(run_requested[1]) + 1 || start_effect > crossing_of(run_acked[1]) + 1)
+      fail($sformatf("RUN took effect in crossing %0d, outside crossings %0d to %0d", start_effect,
+                     crossing_of(run_requested[1]) + 1, crossing_of(run_acked[1]) + 1));
+    if (stop_effect < crossing_of(run_requested[0]) + 1 || stop_effect > crossing_of(run_acked[0]) + 1)
+      fail($sformatf("stop took effect in crossing %0d, outside crossings %0d to %0d", stop_effect,
+                     crossing_of(run_requested[0]) + 1, crossing_of(run_acked[0]) + 1));
+
+    stopped_in = crossing_of(run_requested[0]);
+    if (stopped_in >= windows || !exact[stopped_in])
+      fail($sformatf("crossing %0d, in progress when CTRL=0 was requested, did not complete", stopped_in));
+
+    between = 0;
+    for (int n = first_live; n <= last_live; n++) begin
+      if (exact[n] && wanted[n]) between++;
+      for (int j = begins + n * CROSSING; j < begins + (n + 1) * CROSSING; j++)
+        if (expected[j][64]) muons_expected++;
+    end
+    for (int j = 0; j < lines; j++)
+      if (recorded[j][64] === 1'b1) muons_seen++;
+    if (between < 2)
+      fail($sformatf("%0d crossings with muons between start and stop, at least 2 needed", between));
+  endtask
+
+  // DROP_COUNT counts only while RUN is in effect and STATUS shows IDLE
+  // after the stop, so of the post-operations only FRAME_ERRORS is read
+  task automatic test_run_control();
+    int          first_sof;
+    int          run_write;
+    logic [3:0]  op;
+    logic [15:0] addr;
+    logic [31:0] data;
+
+    load_case("workload");
+    first_sof = first_sof_line();
+    if (first_sof < 0) begin
+      fail("workload has no trk_sof");
+      return;
+    end
+
+    run_write = -1;
+    for (int i = 0; i < pre_ops; i++) begin
+      {op, addr, data} = ops[i];
+      if (op == OP_WRITE && addr == A_CTRL) begin
+        if (run_write >= 0 || data[0] !== 1'b1)
+          fail($sformatf("workload operation %0d writes CTRL %h besides the write that sets RUN", i, data));
+        run_write = i;
+      end
+    end
+    if (run_write < 0) begin
+      fail("workload pre-operations never set CTRL.RUN");
+      return;
+    end
+    run_ops(0, run_write);
+    run_ops(run_write + 1, pre_ops - run_write - 1);
+    check_reg(A_CTRL, 32'h0, "stopped before the stream");
+
+    fork
+      run_stream(CHECK_RECORD);
+      toggle_run_in_stream(first_sof);
+    join
+    analyse_run_control(first_sof);
+
+    for (int i = pre_ops; i < pre_ops + post_ops; i++)
+      if (ops[i][47:32] == A_FRAME_ERRORS) run_ops(i, 1);
+    check_reg(A_STATUS, ST_IDLE | ST_LOCKED, "stopped after the stream");
   endtask
 
   // ------------------------------------------------------------------------
@@ -953,9 +1337,11 @@ module tmc_tb;
     reset_all();
 
     case (test_name)
-      "reset_core": test_reset_core();
-      "reset_cfg":  test_reset_cfg();
-      "config":     test_config();
+      "reset_core":  test_reset_core();
+      "reset_cfg":   test_reset_cfg();
+      "config":      test_config();
+      "table_busy":  test_table_busy();
+      "run_control": test_run_control();
       default: begin
         load_case(test_name);
         run_case(test_name == "workload");
