@@ -63,3 +63,46 @@ DR-12  One feed point for each 50 um bump may read over 2% at the      low      
                                                                                                                                              sum (``scripts/ir_sum.py``) VDD 1.32%, VSS
                                                                                                                                              1.43%, limit 3%
 =====  ==============================================================  ========  ==========================================================  ==============================================
+
+2. Second review
+================
+
+A second review worked five further cases through the plan, again from
+the requirements and the plan alone, after the layout of both levels. Each
+held for the plan as written. Each was then run against the design as it
+stood (RTL freeze bd3eead), with a directed testbench run or a check of
+the RTL, and each run was also made on a mutant of the RTL that has the
+fault, to show that it fails there. The run record "Second review cases"
+gives the runs and their output.
+
+The rows are listed below.
+
+=====  ==============================================================  ========  ==========================================================  ==============================================
+Row    Failing case                                                    Severity  Fix or finding                                              Covered by
+=====  ==============================================================  ========  ==========================================================  ==============================================
+DR-13  The plan refused only writes while running. A table read goes   high      Already handled: ``TABLE_READ`` is an idle-only command,    ``table_busy`` (16 reads while every lane 3
+       through lane 3's SRAM, whose single port serves a track in 24             refused in ``cfg_port`` before it reaches a tile, so the    track decides a muon; a mutant that accepts
+       of 26 cycles, so it takes a track's cycle and gives that track            SRAM is never read for the host while the block runs.       them changes 111 muon lines); ``config``
+       another address's windows, with no error shown.
+DR-14  The active bank's stub identifiers are replaced at the swap,    high      Already handled: the export takes the identifiers from a    ``dr2_dedup``, ``dr5_ties``, ``random``,
+       before their crossing's export to ``dedup``, which then pairs             second copy that the swap loads, and the owners and         ``workload`` (each fails on a mutant that
+       one crossing's owners with the next crossing's identifiers.               survivors from a copy made at the export. The owners'       exports the live identifiers)
+                                                                                 qualities are read in cycle 34, a cycle before the next
+                                                                                 crossing's first update; the specification now states that
+                                                                                 a stage added before the comparison needs them copied too.
+DR-15  Only the reset synchronizers have asynchronous resets, and      medium    Fixed: each synchronizer is followed by two plain flops     ``make reset-assert`` (fails on the RTL before
+       their outputs fall as soon as the reset input does. Registers             (``tmc_reset_stage``), the first driving only the second,   the fix: 10 and 43 loads on the two
+       with synchronous resets, ``mu_valid`` and ``cfg_ack`` among               so every other register sees the reset assert on a clock    synchronizer outputs); ``reset_core``,
+       them, then take an untimed change that can make them                      edge. ``mu_valid`` now falls in the third core cycle after  ``reset_cfg`` (exact words in the cycles
+       metastable at a receiver that is not in reset.                            ``rst_n`` falls, ``cfg_ack`` in the third ``cfg_clk``       before the outputs fall)
+                                                                                 cycle. Top only; the tile is unchanged.
+DR-16  The plan did not say when a start or stop takes effect. At      medium    Already handled: ``RUN`` takes effect only at a crossing's  ``run_control`` (fails on mutants that apply
+       once, a crossing runs with part of its tracks or stubs and                cycle 0. A crossing in progress completes, and the          ``RUN`` at once or take stubs a crossing late)
+       sends wrong muons.                                                        crossing in which ``RUN`` takes effect has no stubs, so it
+                                                                                 sends no muon.
+DR-17  The plan left open whether parameters and run control survive   medium    Already specified: a core reset clears ``CTRL`` and every   ``reset_core`` (no muon with traffic and no
+       a reset of one domain, so the RTL, the model and the host                 parameter, so the block stays stopped until the host        host action; fails on a mutant that keeps
+       could each assume another case and send muons computed with               reloads and restarts it; a configuration reset leaves both  ``RUN``); ``reset_cfg`` (parameters and
+       cleared coefficients.                                                     as they were. The interface text that let muons resume      ``RUN`` kept; fails on a mutant that clears a
+                                                                                 after the next frame lock was corrected.                    coefficient)
+=====  ==============================================================  ========  ==========================================================  ==============================================

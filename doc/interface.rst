@@ -222,8 +222,11 @@ The cases below can meet on one resource. Each outcome is fixed.
 Case                                            Outcome
 ==============================================  ==========================================================
 Table, coefficient or lane write while running  refused, ``REFUSED`` set, no effect on any crossing
+``TABLE_READ`` while running                    refused, ``REFUSED`` set, ``TABLE_RDATA`` kept; no SRAM
+                                                is read, so no track loses its SRAM cycle
 ``RUN`` cleared in mid-crossing                 the crossing in progress and those before it complete;
-                                                the first crossing after the next cycle 0 sees no input
+                                                crossings from the next cycle 0 on take no tracks and
+                                                send no muon
 ``RUN`` set in mid-crossing                     takes effect at the next cycle 0; that crossing has no
                                                 stubs, so it sends no muon
 Access while ``rst_n`` is low                   not acknowledged until the core reset has ended, then
@@ -252,15 +255,18 @@ through a synchronizer in their own domain. Each can be asserted alone.
 A core reset (``rst_n``) clears every core-domain register: ``CTRL``,
 the counters, the coefficients, the lane and accept registers, the staged
 and read-back table words, the frame lock and every crossing in progress.
-``mu_valid`` is low from the first core cycle that starts after ``rst_n``
-falls until the
-muons of the first crossing after the next frame lock. The window SRAMs keep
-their contents. The register port keeps running; a request made during the
-reset waits for it to end.
+The two core cycles that start after ``rst_n`` falls still carry the
+normal muon words, and ``mu_valid`` is low from the third. The block is
+then stopped, with ``RUN`` and every parameter cleared, and sends no muon
+whatever its inputs carry until the host has loaded the parameters again
+and set ``RUN``. The window SRAMs keep their contents. The register port
+keeps running; a request made during the reset waits for it to end.
 
 A configuration reset (``cfg_rst_n``) clears only the register port's
-configuration-clock side. ``cfg_ack`` and ``cfg_rdata`` are low during it.
-The core and its registers are not affected, and the muon stream goes on.
+configuration-clock side. ``cfg_ack`` and ``cfg_rdata`` keep their levels
+for the two ``cfg_clk`` cycles that start after ``cfg_rst_n`` falls, and
+are low from the third until the reset ends. ``CTRL``, the parameters and
+the core are not affected, and the muon stream goes on.
 
 6. Clocks and modes
 ===================

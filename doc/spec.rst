@@ -84,7 +84,9 @@ Bits     Width  Field         Meaning
 =======  =====  ============  ===================================================
 
 Tables are loaded and read back through the register port while the block
-is idle. The SRAM has a typical timing view only.
+is idle. A table command made while the block is not idle is refused in
+``cfg_port`` and never reaches a tile, so while the block runs every SRAM
+cycle belongs to the tracks. The SRAM has a typical timing view only.
 
 5. Processing in a lane tile
 ============================
@@ -322,7 +324,14 @@ crossings.
 
 The next crossing takes over the ownership table in cycle 35, a cycle
 before the cancels are applied, so the tile copies the owners and the
-surviving candidates of its crossing at the export in cycle 33.
+surviving candidates of its crossing at the export in cycle 33. The stub
+identifiers that the export sends come from a second copy, which the swap
+loads from the active bank in cycle 31 and which then holds the crossing's
+identifiers until cycle 57. The owners' qualities are read from the
+ownership table itself in cycle 34, one cycle before the next crossing's
+first update. A stage added anywhere before the duplicate comparison
+therefore needs the qualities copied at the export too, and the export
+must stay before cycle 35.
 
 8. Resets, clocks and scan
 ==========================
@@ -333,11 +342,21 @@ synchronizer in its domain; the interface document (section 5) gives what
 each does alone. Only the reset synchronizers use asynchronous resets,
 because ASAP7 scan flip-flops have none.
 
-The synchronized core reset reaches each region of the die through a
-register of its own, placed in that region, and is taken there as a
-synchronous reset. The reset registers are listed below. The muon output
-register alone is cleared by the synchronizer directly, so that
-``mu_valid`` is low from the first core cycle after ``rst_n`` falls.
+A synchronizer's output falls as soon as its reset input does, at any
+time in the clock cycle. Each synchronizer is therefore followed by two
+plain flip-flops (``u_core_reset_stage``, ``u_cfg_reset_stage``). The first
+takes the fall at a clock edge and may go metastable, so it drives only
+the second, and every other register sees the reset assert, as well as
+release, on a clock edge. A check of the RTL (``make reset-assert``) holds
+every asynchronous flip-flop to this structure.
+
+The staged core reset reaches each region of the die through a register
+of its own, placed in that region, and is taken there as a synchronous
+reset. The reset registers are listed below. The muon output register
+alone is cleared by the staged reset directly, so that ``mu_valid`` is low
+from the third core cycle that starts after ``rst_n`` falls, before any
+other register of the pipeline is cleared. The two cycles before it carry
+the normal results.
 
 =======================  ==========================================================
 Reset register           Loads
@@ -352,7 +371,7 @@ Reset register           Loads
 ``u_reset_cfg_port``     core side of ``cfg_port``
 =======================  ==========================================================
 
-The top's units leave reset one cycle after the synchronizer releases, and
+The top's units leave reset one cycle after the staged reset releases, and
 the tiles, which register their reset once more, one cycle after that. A
 ``trk_sof`` in the first cycle after ``lane_in`` leaves reset sends its
 crossing strobe to the tiles in the next cycle, which they take at their
@@ -398,7 +417,10 @@ floorplan section of the integration notes.
 
 The RTL is frozen at commit bd3eead. The figures that the freeze fixes are
 given below. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. One change has been made since, for row DR-15 of the design
+review: the two plain flops after each reset synchronizer (commit
+bb537f7). It touches the top only, and leaves the tile, the latency and
+the figures below as they were.
 
 =============================  ==============================================
 Item                           Value
