@@ -35,3 +35,5 @@ a record below, named in the table's last column.
 * ``target_check.rst``: the floorplan and scan target check on bad inputs.
 * ``scan_and_reset.rst``: scan shift through every chain and the reset
   check from X, with their bad inputs.
+* ``review_2.rst``: the directed runs for the second design review's five
+  cases, each on the design and on a mutant with the fault.
