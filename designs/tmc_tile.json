@@ -59,15 +59,13 @@
       "+test=dr2_dedup",
       "+test=dr4_swap",
       "+test=dr5_ties",
-      "+test=dr6_late",
-      "+test=dr11_wrap",
+      "+test=dr6_late,dr11_wrap",
       "+test=limits",
       "+test=random",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=config",
-      "+test=table_busy",
-      "+test=run_control"
+      "+test=table_busy,run_control"
     ],
     "instance": "dut.u_tile_0"
   },

@@ -71,15 +71,13 @@
       "+test=dr2_dedup +cfg_period_ns=3.1",
       "+test=dr4_swap +cfg_period_ns=3.1",
       "+test=dr5_ties +cfg_period_ns=3.1",
-      "+test=dr6_late +cfg_period_ns=3.1",
-      "+test=dr11_wrap +cfg_period_ns=3.1",
+      "+test=dr6_late,dr11_wrap +cfg_period_ns=3.1",
       "+test=limits +cfg_period_ns=3.1",
       "+test=random +cfg_period_ns=3.1",
       "+test=reset_core +cfg_period_ns=3.1",
       "+test=reset_cfg",
       "+test=config +cfg_period_ns=3.1",
-      "+test=table_busy +cfg_period_ns=3.1",
-      "+test=run_control +cfg_period_ns=3.1"
+      "+test=table_busy,run_control +cfg_period_ns=3.1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -94,7 +94,7 @@ DR-15  Only the reset synchronizers have asynchronous resets, and      medium   
        their outputs fall as soon as the reset input does. Registers             (``tmc_reset_stage``), the first driving only the second,   the fix: 10 and 43 loads on the two
        with synchronous resets, ``mu_valid`` and ``cfg_ack`` among               so every other register sees the reset assert on a clock    synchronizer outputs); ``reset_core``,
        them, then take an untimed change that can make them                      edge. ``mu_valid`` now falls in the third core cycle after  ``reset_cfg`` (exact words in the cycles
-       metastable at a receiver that is not in reset.                            ``rst_n`` falls, ``cfg_ack`` in the third ``cfg_clk``       before the outputs fall)
+       metastable at a receiver that is not in reset.                            ``rst_n`` falls, ``cfg_ack`` in the second ``cfg_clk``      before the outputs fall)
                                                                                  cycle. Top only; the tile is unchanged.
 DR-16  The plan did not say when a start or stop takes effect. At      medium    Already handled: ``RUN`` takes effect only at a crossing's  ``run_control`` (fails on mutants that apply
        once, a crossing runs with part of its tracks or stubs and                cycle 0. A crossing in progress completes, and the          ``RUN`` at once or take stubs a crossing late)

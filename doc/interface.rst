@@ -264,8 +264,8 @@ keeps running; a request made during the reset waits for it to end.
 
 A configuration reset (``cfg_rst_n``) clears only the register port's
 configuration-clock side. ``cfg_ack`` and ``cfg_rdata`` keep their levels
-for the two ``cfg_clk`` cycles that start after ``cfg_rst_n`` falls, and
-are low from the third until the reset ends. ``CTRL``, the parameters and
+in the ``cfg_clk`` cycle that starts after ``cfg_rst_n`` falls, and are
+low from the next one until the reset ends. ``CTRL``, the parameters and
 the core are not affected, and the muon stream goes on.
 
 6. Clocks and modes

@@ -2,7 +2,7 @@
 # ============================================================================
 # run_bench.sh : build the top-level testbench and run every case
 # ============================================================================
-# Usage: tb/run_bench.sh [RUN...]   (default: all fourteen runs)
+# Usage: tb/run_bench.sh [RUN...]   (default: all twelve runs)
 
 set -u
 
@@ -10,8 +10,9 @@ cd "$(dirname "$0")/.."
 
 build=build/bench
 period_ns=0.9596
-all_runs=(workload dr1_banks dr2_dedup dr4_swap dr5_ties dr6_late dr11_wrap limits random
-          reset_core reset_cfg config table_busy run_control)
+# Sign-off takes twelve runs at most, so two runs carry two tests each
+all_runs=(workload dr1_banks dr2_dedup dr4_swap dr5_ties dr6_late,dr11_wrap limits random
+          reset_core reset_cfg config table_busy,run_control)
 runs=("$@")
 [ ${#runs[@]} -eq 0 ] && runs=("${all_runs[@]}")
 
@@ -31,7 +32,7 @@ cases_of() {
 
 missing=0
 for run in "${runs[@]}"; do
-  for name in $(cases_of "$run"); do
+  for name in $(for test in ${run//,/ }; do cases_of "$test"; done); do
     for kind in meta cfg stim exp; do
       file=tests/cases/$name.$kind.hex
       if [ ! -s "$file" ]; then

@@ -633,7 +633,7 @@ module tmc_tb;
     cfg_rst_n = 1'b0;
     fork
       begin
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         core_check = 1'b1;
       end
       begin
@@ -1326,27 +1326,47 @@ module tmc_tb;
   // Main
   // ==========================================================================
 
+  // A run may name several tests, separated by commas, which follow one
+  // another from a full reset each
+  string test_list;
+  string test_names [$];
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("BENCH FAIL no +test=NAME given");
       $fatal(1, "no test");
     end
-    #0.1;
-    $display("%s: clk period %0.4f ns", test_name, period_ns);
-
-    reset_all();
-
-    case (test_name)
-      "reset_core":  test_reset_core();
-      "reset_cfg":   test_reset_cfg();
-      "config":      test_config();
-      "table_busy":  test_table_busy();
-      "run_control": test_run_control();
-      default: begin
-        load_case(test_name);
-        run_case(test_name == "workload");
+    test_name = "";
+    for (int i = 0; i < test_list.len(); i++) begin
+      if (test_list.substr(i, i) == ",") begin
+        test_names.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, test_list.substr(i, i)};
       end
-    endcase
+    end
+    test_names.push_back(test_name);
+    #0.1;
+
+    foreach (test_names[n]) begin
+      test_name = test_names[n];
+      $display("%s: clk period %0.4f ns", test_name, period_ns);
+
+      reset_all();
+
+      case (test_name)
+        "reset_core":  test_reset_core();
+        "reset_cfg":   test_reset_cfg();
+        "config":      test_config();
+        "table_busy":  test_table_busy();
+        "run_control": test_run_control();
+        default: begin
+          load_case(test_name);
+          run_case(test_name == "workload");
+        end
+      endcase
+    end
+    test_name = test_list;
 
     repeat (4) @(negedge cfg_clk);
     if (muons_seen != muons_expected)
