@@ -300,10 +300,12 @@ namespace eval ::floorplan {
   # on M7 and leave that gap to the muon stream and the test ports. The
   # south channel's stage serves eight tiles along the whole of the middle
   # and south rows; from their east end its far pins missed setup by 8 ps
-  # (run top-4), so it stands at the middle of the rows and drives half
-  # their length each way.
+  # (run top-4). It stands over the east pair of SRAMs instead, the nearest
+  # stretch of the channel that no pair unit takes: at the middle of the
+  # rows, between the pair units there, the router was left with 1,247
+  # violations.
   variable south_stage_x [expr {[lindex $row_x 1] + $row_w - $tile_w / 2}]
-  variable south_middle_x [expr {[lindex $row_x 1] + ([lindex $tile_dx 1] + $tile_w + [lindex $tile_dx 2]) / 2}]
+  variable south_channel_x [expr {[lindex $row_x 1] + ([lindex $sram_dx 2] + [lindex $sram_dx 3] + $sram_w) / 2}]
   variable stage_reach $strip_x
   lassign [dict get $spaces north_channel] strip_low
   foreach {unit space} {u_stub_band_n north_band u_stub_channel_n north_channel
@@ -319,7 +321,7 @@ namespace eval ::floorplan {
         set stage_reach [expr {max($stage_reach, [lindex $box 2])}]
       }
     } elseif {$space eq "south_channel"} {
-      set box [space_box $space $south_middle_x $insts 2.0]
+      set box [space_box $space $south_channel_x $insts 2.0]
       set box [clear_of $box $unit_boxes west]
     } else {
       set box [space_box $space $south_stage_x $insts 2.0]
