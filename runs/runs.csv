@@ -15,9 +15,17 @@ top-3,83db2c8,tmc_top,placement,-221.6,-14464.7,,164846,,167259.0,top_3.rst
 top-3,83db2c8,tmc_top,clock tree,+22.3,0,+15.0,164846,,167259.0,top_3.rst
 tile-3,2c25869,tmc_tile,routed,+18.5,0,+13.1,0,0,7533.5,signoff_tile.rst
 tile-3,2c25869,tmc_tile,sign-off,+19.0,0,+12.5,0,0,7533.5,signoff_tile.rst
+tile-3,b0b6765,tmc_tile,sign-off,+19.0,0,+12.5,0,0,7533.5,signoff_tile.rst
 top-channels,f7a2ba9,tmc_top,placement,,,,8729,,167259.0,top_channels.rst
 top-4,4af3669,tmc_top,placement,-390.7,-15697.8,,30416,,167259.0,top_4.rst
 top-4,4af3669,tmc_top,clock tree,+9.2,0,,12657,,167259.0,top_4.rst
 top-4,4af3669,tmc_top,routed,-228.5,-7381.8,-60.3,0,0,167259.0,top_4.rst
 top-4,4af3669,tmc_top,routed repair (one pass),+1.2,0,-18.9,0,0,167259.0,top_4.rst
 top-4,f9bf438,tmc_top,routed repair (two passes),+5.6,0,+1.1,0,0,167259.0,top_4.rst
+top-5-middle,996fe61,tmc_top,placement,-315.8,,,14385,,167259.0,top_5.rst
+top-5-middle,996fe61,tmc_top,clock tree,-271.7,,,18385,,167259.0,top_5.rst
+top-5-middle,996fe61,tmc_top,detailed route (stopped),,,,,1247,167259.0,top_5.rst
+top-5,b9457dc,tmc_top,placement,-481.9,-30790.0,,14655,,167259.0,top_5.rst
+top-5,b9457dc,tmc_top,clock tree,-110.8,-5555.2,,28566,,167259.0,top_5.rst
+top-5,b9457dc,tmc_top,detailed route,,,,,100,167259.0,top_5.rst
+top-5,b9457dc,tmc_top,routed repair (first pass),-178.6,-8911.2,+1.9,,,167259.0,top_5.rst

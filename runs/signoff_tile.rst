@@ -93,3 +93,18 @@ DRC, router violations             0, 0                         0, 0
 The IR drop of tile-3 is fed over 15 M6 pin shapes for each rail, against
 21 before, since six strap pairs give way to the corridors; it stays well
 inside the tile's 1% share.
+
+4. Run at the reset stages
+==========================
+
+The tile was built again from a clean build folder at commit b0b6765,
+whose RTL differs from tile-3's only in the top, and signed off again
+(``signoff run signoff/tmc_tile.toml``, eight cores, 17 minutes). The
+layout came out the same as tile-3's, and every figure of the table above
+repeated: SIGNOFF PASS, 27 checks passed, setup +19.0 ps, hold +12.5 ps,
+IR drop 0.24%. The run before it, at commit ceacc8b, failed two checks.
+Its bench had fourteen runs, where sign-off takes twelve at most, and its
+gate-level runs failed from random start states, because the bench looked
+at ``mu_valid`` two edges after ``rst_n`` fell, one edge before the reset
+stages clear it. Both were fixed in the bench (two runs carry two tests
+each, and the check starts at the third edge).
