@@ -136,7 +136,7 @@ TOP_VIEW         = $(TOP_RUN) env DESIGN=tmc_top OUT=$(TOP_FINAL) SDC=$(TOP_VIEW
 # get a strong buffer after their driver.
 CLOCK_SLEW_PS    := 50
 CLOCK_SLEW_BUFFER := BUFx12f_ASAP7_75t_R
-TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(FLOW_TOP)/clock_slew.tcl \
+TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/clock_slew.tcl \
                      RUN_LOG_NAME_STEM=6_0_clock_slew SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \
                      CLOCK_SLEW_SDC=$(TOP_VIEW_SDC) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) \
                      CLOCK_SLEW_BUFFER=$(CLOCK_SLEW_BUFFER)
@@ -145,7 +145,9 @@ TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
                    sed '/^ *set_driving_cell .*get_ports  *{*clk[ }]/d' $(TOP_FLOW_SDC) > $(TOP_VIEW_SDC) && \
                    $(TOP_ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc && \
                    $(TOP_CLOCK_SLEW) && \
-                   $(TOP_ORFS_MAKE) do-6_final.sdc do-6_report elapsed do-gds && \
+                   $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOOLS_DIR)/final_report.tcl RUN_LOG_NAME_STEM=6_report \
+                     SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl && \
+                   $(TOP_ORFS_MAKE) do-6_final.sdc do-gds && \
                    cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/tmc_top.def && \
                    cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tmc_top.gds && \
                    cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tmc_top.v && \
@@ -159,5 +161,6 @@ TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
 
 final-top: eco-top
 	@$(STAGE) $(TOP_STAMPS)/final.stamp "$(TOP_FINAL_CMD)" \
-	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl $(FLOW_TOP)/clock_slew.tcl \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl $(TOOLS_DIR)/clock_slew.tcl \
+	  $(TOOLS_DIR)/final_report.tcl \
 	  $(TILE_VIEWS)/tmc_tile.gds $(TILE_VIEWS)/tmc_tile_slow.lib $(FLOW_COMMON)/views.tcl
