@@ -285,6 +285,9 @@ which every row's muon words, counts and first slots and the stub and
 register logic reach. The global route after the clock tree still ends
 with overflow there (about 12,700 tracks, mostly single tracks on short
 gcell edges), and detailed routing clears it with no violation left. The
+layout of run top-5, whose global route after the tree overflowed by
+28,566 tracks, kept 15 router faults at the strip's west edge, where the
+strip's small cells are packed against the region's edge. The
 congestion map below, from the placement checks of the same run, marks the
 gcell edges on which the global route overflows, over the macro outlines.
 

@@ -30,10 +30,13 @@ a record below, named in the table's last column.
 * ``top_4.rst``: the first routed top, its misses and the routed repair.
 * ``flat_timing.rst``: both levels timed flat, met in every mode and corner
   after the routed repair.
-* ``signoff_top.rst``: the top's full sign-off run (SIGNOFF FAIL, three
-  items left, with the IR sum).
+* ``signoff_top.rst``: the top's full sign-off runs (SIGNOFF FAIL on runs
+  top-4 and top-5, with the IR sum).
 * ``target_check.rst``: the floorplan and scan target check on bad inputs.
 * ``scan_and_reset.rst``: scan shift through every chain and the reset
   check from X, with their bad inputs.
+* ``top_5.rst``: the top rebuilt for the reset stages, two positions of
+  the south channel's stub stage, the routed repair with and without its
+  clock moves, and the final stage's clock slew fix.
 * ``review_2.rst``: the directed runs for the second design review's five
   cases, each on the design and on a mutant with the fault.

@@ -29,3 +29,6 @@ top-5,b9457dc,tmc_top,placement,-481.9,-30790.0,,14655,,167259.0,top_5.rst
 top-5,b9457dc,tmc_top,clock tree,-110.8,-5555.2,,28566,,167259.0,top_5.rst
 top-5,b9457dc,tmc_top,detailed route,,,,,100,167259.0,top_5.rst
 top-5,b9457dc,tmc_top,routed repair (first pass),-178.6,-8911.2,+1.9,,,167259.0,top_5.rst
+top-5,b9457dc,tmc_top,routed repair (two passes),-178.5,-8183.8,+1.8,,8,167259.0,top_5.rst
+top-5,6a535ed,tmc_top,final views,-162.3,-7679.3,-0.1,,13,167259.0,top_5.rst
+top-5,6a535ed,tmc_top,sign-off,-117.4,,-2.0,,15,167259.0,signoff_top.rst

@@ -109,7 +109,9 @@ less.
 The slew misses are long repair-buffered nets where the channels are full,
 and the routed repair left them. The clock slew misses come from the routed
 repair itself: its first pass delayed the clocks of late pair-unit
-registers of ``u_dedup_4`` through a long weak branch.
+registers of ``u_dedup_4`` through a long weak branch. (Run top-5 showed
+this reading to be wrong: the slow clocks are the register leaves onto
+which the repair moves the SRAM clock pins; see section 6.)
 
 5. Open
 =======
@@ -118,3 +120,38 @@ The three misses stand in ``signoff/pending`` with these figures. The next
 steps are a broadcast stage for the south channel nearer its middle, a
 routed repair that keeps the clock tree as built and sizes the drivers of
 the long nets, and a second full sign-off run.
+
+6. Run top-5
+============
+
+The top of run top-5 (RTL with the reset stages, commit 6a535ed, run
+record "Top, reset stages and south stub stage") was signed off in full
+with ``signoff run signoff/tmc_top.toml``, on eleven cores, with the tile
+views of tile-3. The lines of its failing and open checks are given below
+(reasons of the open rows cut, paths shortened).
+
+::
+
+    OPEN  electrical   1 of 13 items passed
+            fail slew/func/SS: 137 pins over; worst _45867_/A 0.4735 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst rebuffer31095/Y 26.78 fF (at most 23.04)
+    OPEN  slack        37 of 42 items passed
+            fail setup/func/SS: -0.11735 ns (at least 0), u_tile_5/dup_id[66] to u_dedup_4.cancel_a[9]$_DFF_P_/D; 193 of 17000 endpoints miss
+            fail output_setup/func/SS: -0.15682 ns (at least 0), u_mu_out.mu_data[29]$_DFF_P_/QN to mu_data[29]; 5 of 98 endpoints miss
+            fail hold/func/FF: -0.001957 ns (at least 0), stb_data[7] to u_stub_rx.word_phi[7]$_DFF_P_/D; 2 of 17026 endpoints miss
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 7 shorts: _26177_ to net1863, _00903_ to _25952_, _26735_ to net1856, ...
+    FAIL  routing      4 of 12 items passed
+            fail shorts: 7 shorts: _26735_ to net1856 on M2 at 458.604 211.527 um, ...
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 66.239 ps (at most 60), u_dedup_0.cancel_b[8]$_DFF_P_/CLK; 15 of 4491 pins over
+
+Equivalence, gate-level simulation, crossings, structure, power, IR drop
+and the timing corners passed. Against run top-4, setup is 109 ps worse,
+because the routed repair could route few of its changes in this
+layout's fuller channels, and the router's seven shorts at the strip's
+west edge fail LVS and routing. The clock slew fell from 260.9 ps on 56
+pins to 66.2 ps on 15, from the SRAM clock buffers of the final stage,
+whose threshold of 50 ps was set on the layout's own extraction, which
+reads these pins lower than sign-off does.
+

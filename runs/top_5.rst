@@ -74,3 +74,45 @@ and ended at -178.6 ps with hold at +1.9 ps. Most of the cells that its
 rounds added did not route in the full channels (1,293 to 39,839 cells of
 a round were put back) and 160 pins stayed past the libraries' slew or
 load limits.
+
+The second pass (two rounds with 10 ps hold and 5 ps setup margin) kept
+both rounds and ended at -178.5 ps with hold +1.8 ps, again with 160 pins
+past the libraries' limits. Its last reroutes left 8 violations at the
+strip's west edge (458 to 460, 209 to 221), where several hundred small
+inverters of the scan flops' outputs are packed against the region's
+edge and the router reports pins hemmed in by supply wires.
+
+4. Final stage
+==============
+
+The clock check of run top-4 had been put down to the repair's clock
+moves. This run shows the cause: the slow register clocks are the leaf
+nets onto which the repair moves the SRAM clock pins. On the final layout
+five such leaves read 230.4 ps at the typical corner, one of them driven
+by a BUFx3 and carrying the clock pins of four SRAMs up to 51 um away. The
+final stage now gives each SRAM clock pin on a slow leaf a buffer of its
+own (``tools/clock_slew.tcl``), which took the worst register clock slew
+to 44.5 ps on the layout's own extraction.
+
+The final stage also tried to clear the router's last violations. Moving
+the cells under each violation out of a small placement blockage made the
+legalizer move 434 cells by up to 14.4 um, and the reroute ended with
+8,282 violations; tearing up and rerouting the 21 nets that the router
+names took 13 violations to 26. Both were taken out. The final report
+writes its SPEF with the router's faults allowed
+(``tools/final_report.tcl``), so that views and sign-off can be made;
+the stock report stops at the extraction.
+
+The final views read as below.
+
+======  ===============  ==============  ==============
+Corner  Setup WNS        Setup TNS       Hold WNS
+======  ===============  ==============  ==============
+SS      -162.3 ps        -7,679.3 ps     +26.1 ps
+TT      -22.8 ps         -22.8 ps        +15.7 ps
+FF      +92.2 ps         0               -0.1 ps
+======  ===============  ==============  ==============
+
+The flat timing of the same layout (``make flat-timing``) read func SS
+setup -197.0 ps (386 endpoints) and FF hold -25.6 ps (483 endpoints), with
+217 nets left unannotated where the router's faults are.
