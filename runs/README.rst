@@ -12,7 +12,8 @@ are at the slow corner (SS, 0.63 V, 100 C) in ps, with the 5% derates and
 over the slow and fast corners. Overflow is the global router's final
 overflow and DRC the router's violation count. The area is the cell area at
 synthesis and the core area in layout. Each run that decided something has
-a record below, named in the table's last column.
+a record below, named in the table's last column. A commit written as
+A/B is commit A with the floorplan regions of commit B.
 
 * ``trial_synthesis.rst``: first synthesis of both levels and the choice of
   ``STUBS_PER_STATION``.

@@ -32,3 +32,4 @@ top-5,b9457dc,tmc_top,routed repair (first pass),-178.6,-8911.2,+1.9,,,167259.0,
 top-5,b9457dc,tmc_top,routed repair (two passes),-178.5,-8183.8,+1.8,,8,167259.0,top_5.rst
 top-5,6a535ed,tmc_top,final views,-162.3,-7679.3,-0.1,,13,167259.0,top_5.rst
 top-5,6a535ed,tmc_top,sign-off,-117.4,,-2.0,,15,167259.0,signoff_top.rst
+top-5-east-end,6a535ed/2cf5b54,tmc_top,detailed route (stopped),-42.1,,,39315,24778,167259.0,top_5.rst

@@ -21,26 +21,26 @@ the open items of run top-4:
   clocks (``-all_gains``), which had left 56 clock pins over the 60 ps
   clock slew limit.
 
-Both layouts below were built with ``make route-top`` and ``make
+The layouts below were built with ``make route-top`` and ``make
 eco-top`` on four threads, from the same synthesized netlist.
 
 2. Stage placement trials
 =========================
 
-The two positions of the south channel's stage are compared below (slow
+The three positions of the south channel's stage are compared below (slow
 corner; overflow in tracks).
 
-==================================  =====================  =====================
-Figure                              middle of the rows     over the east SRAMs
-==================================  =====================  =====================
-stage region (x, um)                282.6 to 297.3         395.2 to 410.0
-placement overflow                  14,385                 14,655
-placement setup                     -315.8 ps              -481.9 ps
-clock tree, after repair            -271.7 ps              -110.8 ps
-global route overflow               18,385                 28,566
-detailed route                      1,247 left after 5     100 left after 23
-                                    rounds, stopped        rounds (56 min)
-==================================  =====================  =====================
+==========================  ===================  ===================  ===================
+Figure                      middle of the rows   over the east SRAMs  east end (top-4's)
+==========================  ===================  ===================  ===================
+stage region (x, um)        282.6 to 297.3       395.2 to 410.0       as in run top-4
+placement overflow          14,385               14,655               13,682
+placement setup             -315.8 ps            -481.9 ps            -579.8 ps
+clock tree, after repair    -271.7 ps            -110.8 ps            -42.1 ps
+global route overflow       18,385               28,566               39,315
+detailed route              1,247 left after 5   100 left after 23    24,778 left after 9
+                            rounds, stopped      rounds (56 min)      rounds, stopped
+==========================  ===================  ===================  ===================
 
 At the middle of the rows the stage stood between the pair units of
 lanes 7 and 8, 6 and 9, 8 and 9, and 6 and 7, whose buses already meet
@@ -51,7 +51,14 @@ the east SRAM pair, where no pair unit stands, the route went on to 100
 violations, at the north channel's east end (440 to 460, 200 to 240) and
 in the gap east of the middle row (500, 140 to 200). Run top-4's route,
 with the stage at the east end, had closed with no violation after 11
-rounds; its global route overflow after the tree was 12,657 tracks.
+rounds; its global route overflow after the tree was 12,657 tracks. The
+same east-end position, placed again from this run's netlist (in a
+separate folder, while the sign-off run of the final layout went on),
+gave the worst global route of the three, and the router gave up after
+nine rounds. The netlist's small change (four flops and their nets) moved
+the timing-driven placement far enough to undo run top-4's route, so the
+stage position alone does not decide it, and the layout kept is the one
+over the east SRAMs.
 
 3. Routed repair
 ================
