@@ -59,7 +59,7 @@
       "+test=dr2_dedup",
       "+test=dr4_swap",
       "+test=dr5_ties",
-      "+test=dr6_late,dr11_wrap",
+      "+test=dr6_late,dr11_wrap,slot_sweep",
       "+test=limits",
       "+test=random",
       "+test=reset_core",

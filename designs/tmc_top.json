@@ -71,7 +71,7 @@
       "+test=dr2_dedup +cfg_period_ns=3.1",
       "+test=dr4_swap +cfg_period_ns=3.1",
       "+test=dr5_ties +cfg_period_ns=3.1",
-      "+test=dr6_late,dr11_wrap +cfg_period_ns=3.1",
+      "+test=dr6_late,dr11_wrap,slot_sweep +cfg_period_ns=3.1",
       "+test=limits +cfg_period_ns=3.1",
       "+test=random +cfg_period_ns=3.1",
       "+test=reset_core +cfg_period_ns=3.1",

@@ -2247,6 +2247,91 @@ CaseRun case_table_busy() {
   return run;
 }
 
+// ----------------------------------------------------------------------------
+// slot_sweep
+// ----------------------------------------------------------------------------
+
+// Every lane holds a stub in every slot of every crossing, so that a stub's
+// slot is fixed by its arrival order. Two tracks of each lane survive, each
+// on one stub, and the pair of slots turns with the crossing and the lane.
+// The 24 survivors fill the output, so every one of them is sent.
+CaseRun case_slot_sweep() {
+  const int per_lane = OUTPUT_SLOTS / LANES;
+  CaseBuilder plan("slot_sweep", (SLOTS + per_lane - 1) / per_lane);
+  Random random(0x5107ull);
+  plan.config = regular_config(683, 900, 900);
+
+  // Slots spaced 40 apart in eta, beyond the window, so that a track aimed
+  // at one stub meets no other
+  const int eta_step = 40;
+  for (int eta = 0; eta < 20 + SLOTS * eta_step; eta += 256)
+    plan.set_window(address_of(0, eta >> 8), STANDARD_WINDOWS);
+
+  for (int n = 1; n <= plan.crossings(); ++n) {
+    std::array<std::array<Stub, SLOTS>, LANES> stubs;
+    for (int k = 0; k < LANES; ++k)
+      for (int m = 0; m < SLOTS; ++m) {
+        stubs[k][m].phi = phi_code(int64_t(plan.config.lane_center[k]) + random.range(-300, 300));
+        stubs[k][m].eta = 20 + m * eta_step;
+      }
+
+    // Stubs by slot position, so that each lane takes them in slot order
+    for (int s = 0; s < STATIONS; ++s)
+      for (int j = 0; j < STUBS_PER_STATION; ++j)
+        for (int k = 0; k < LANES; ++k)
+          require(plan.put_stub(n, s, stubs[k][s * STUBS_PER_STATION + j], random.next()), "no room for a stub");
+
+    // Survivors in shuffled cycles
+    for (int k = 0; k < LANES; ++k) {
+      std::vector<int> cycles;
+      for (int t = 0; t < TRACKS; ++t)
+        cycles.push_back(t);
+      random.shuffle(cycles);
+      for (int i = 0; i < per_lane; ++i) {
+        const int m = (per_lane * (n - 1 + k) + i) % SLOTS;
+        const int station = m / STUBS_PER_STATION;
+        Track track = plan.make(k, 0, stubs[k][m].eta, random.range(100, 3000), 0, unsigned(random.range(0x100, 0xFFFF)),
+                                unsigned(random.range(16, 255)));
+        track = plan.aimed(track, k, station, stubs[k][m].phi);
+        plan.put_track(n, k, cycles[size_t(i)], track, uint32_t(random.next()));
+      }
+    }
+  }
+
+  CaseRun run = run_case(plan);
+
+  // Intent
+  std::array<std::array<bool, SLOTS>, LANES> covered{};
+  for (int n = 1; n <= plan.crossings(); ++n) {
+    const CrossingRecord& record = run.crossings[size_t(n)];
+    const CrossingResult& result = record.result;
+    const std::string where = "crossing " + std::to_string(n) + ": ";
+    for (int k = 0; k < LANES; ++k) {
+      for (int s = 0; s < STATIONS; ++s)
+        require(int(record.input.bank[k].station[s].size()) == STUBS_PER_STATION,
+                where + "lane " + std::to_string(k) + " station " + std::to_string(s) + " not full");
+      for (int t = 0; t < TRACKS; ++t) {
+        const TrackResult& entry = result.track[k][t];
+        if (!entry.survivor || entry.slot < 0)
+          continue;
+        int matched = 0, slot = 0;
+        for (int s = 0; s < STATIONS; ++s)
+          if (entry.matched[s]) {
+            ++matched;
+            slot = s * STUBS_PER_STATION + entry.best[s];
+          }
+        if (matched == 1)
+          covered[k][slot] = true;
+      }
+    }
+    require(result.survivors == OUTPUT_SLOTS && result.cancelled == 0, where + "not exactly 24 survivors");
+  }
+  for (int k = 0; k < LANES; ++k)
+    for (int m = 0; m < SLOTS; ++m)
+      require(covered[k][m], "lane " + std::to_string(k) + " slot " + std::to_string(m) + " has no sent muon owning it alone");
+  return run;
+}
+
 }  // namespace
 
 // ----------------------------------------------------------------------------
@@ -2264,7 +2349,8 @@ int main(int argc, char** argv) {
       {"workload", case_workload}, {"dr1_banks", case_dr1}, {"dr2_dedup", case_dr2},
       {"dr4_swap", case_dr4},      {"dr5_ties", case_dr5},  {"dr6_late", case_dr6},
       {"dr11_wrap", case_dr11},    {"limits", case_limits}, {"random", case_random},
-      {"restart", case_restart},   {"table_busy", case_table_busy}};
+      {"restart", case_restart},   {"table_busy", case_table_busy},
+      {"slot_sweep", case_slot_sweep}};
 
   for (const auto& [name, make] : cases) {
     current_case = name;
