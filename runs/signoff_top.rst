@@ -145,9 +145,19 @@ views of tile-3. The lines of its failing and open checks are given below
             fail shorts: 7 shorts: _26735_ to net1856 on M2 at 458.604 211.527 um, ...
     OPEN  clocks       14 of 16 items passed
             fail slew/func/TT: 66.239 ps (at most 60), u_dedup_0.cancel_b[8]$_DFF_P_/CLK; 15 of 4491 pins over
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (459.82, 212.22) in tmc_top
+    FAIL  record       16 of 19 items passed
+            fail setup_slack_ns: -0.15682, recorded as -0.008179 (within 0.0192)
+    SIGNOFF FAIL tmc_top (not signed off): 23 passed; failed: routing, drc, lvs, record; open: slack, clocks, electrical
 
-Equivalence, gate-level simulation, crossings, structure, power, IR drop
-and the timing corners passed. Against run top-4, setup is 109 ps worse,
+The run took 53 minutes, most of it in the DRC (350 of 1,749 windows).
+Equivalence, gate-level simulation, crossings, structure, mutants (96.7%
+and 95.0%), coverage, power (125.1 mW, an estimate, as the SRAM power is
+assumed), IR drop (VDD 1.01%, VSS 0.97%; with the tile's, 1.23% and 1.21%
+against 3%) and the timing corners passed. The record check compared the
+run with run top-4's figures in ``runs/signoff.csv``, which now holds this
+run's. Against run top-4, setup is 109 ps worse,
 because the routed repair could route few of its changes in this
 layout's fuller channels, and the router's seven shorts at the strip's
 west edge fail LVS and routing. The clock slew fell from 260.9 ps on 56

@@ -11,7 +11,7 @@ carries the first 24 muons of every 26-cycle crossing at a fixed latency.
 
 ![Top, routed](doc/images/tmc_top.png)
 
-The picture is the routed top (520.56 x 326.16 um, run top-4), drawn by
+The picture is the routed top (520.56 x 326.16 um, run top-5), drawn by
 `scripts/layout_picture.sh` from its final DEF. The tiles stand in three
 rows, the middle row mirrored north to south, with the PLL keep-out at the
 southwest corner; the vertical wires over the tiles are the top's M7, and
@@ -24,43 +24,70 @@ The routed lane tile (85.70 x 92.38 um, run tile-3), drawn the same way.
 ## Status
 
 The figures below come from the runs named beside them; the run table in
-`runs/` gives each run's commit. The RTL is frozen at commit `bd3eead`
-(latency 43, specification section 10). The tile's layout is run tile-3
-(commit `2c25869`) and the top's run top-4 (commit `f9bf438`), on which the
-top's sign-off and flat timing were run; the newest figures are those of
-commit `f9bf438`.
+`runs/` gives each run's commit. The RTL was frozen at commit `bd3eead`
+(latency 43, specification section 10) and changed once since, in the top
+only, for a review case (reset stages, commit `bb537f7`). The tile's
+layout is run tile-3, rebuilt and signed off again at commit `b0b6765`.
+The top's layout is run top-5, built at commits `b9457dc` to `6a535ed`,
+on which the top's sign-off and flat timing were run; the newest figures
+are those of commit `6a535ed`.
 
 The lane tile is signed off: a full sign-off run on its routed layout gives
-SIGNOFF PASS (run record "Lane tile sign-off", run tile-3). The top is
-routed to GDS with no router violations and has its hand-off views, and a
-full sign-off run has been made on it in both modes (run record "Top
-sign-off"). That run gives SIGNOFF FAIL: 26 checks pass, DRC, LVS, routing
-and IR drop among them, the clock check fails, and slack and electrical
-stay open under their pending rows. The design is therefore **not signed
-off**.
+SIGNOFF PASS (run record "Lane tile sign-off"). The top is routed to GDS
+and has its hand-off views, and a full sign-off run has been made on it in
+both modes (run record "Top sign-off", section on run top-5). That run gives
+SIGNOFF FAIL: 23 checks pass (equivalence, gate-level simulation,
+crossings, power, IR drop and the timing corners among them), routing, DRC
+and LVS fail at the router's seven shorts, the record check failed against
+run top-4's figures (since refreshed), and slack, slew and clock slew stay
+open. The design is therefore **not signed off**. Run top-5 is
+worse than run top-4, the last layout of the RTL before the reset stages:
+its global route after the clock tree overflowed by 28,566 tracks against
+12,657, so most of the routed repair's changes did not route and setup
+stayed 117 ps short, and the router left seven shorts at the strip's west
+edge. Run top-4's layout, which sign-off found 8.2 ps short of setup with
+no router fault, cannot be rebuilt from this RTL.
 
 Closed: the specification and interface (`doc/`), the bit-exact model and
 its vectors, the full RTL of both levels at `STUBS_PER_STATION` = 3, the
-self-checking testbench (12 runs, bit-exact, latency 43 on every crossing),
-coverage in CI, the constraints of both levels and modes, both levels to
-GDS and hand-off views, the lane tile's sign-off, the scan shift through
-every chain, the four-state reset check, the flat timing and IR-sum
-scripts, the target and SLVT checks, and RTL freeze.
+self-checking testbench (12 runs of 15 tests, bit-exact, latency 43 on
+every crossing), coverage in CI, the constraints of both levels and modes,
+both levels to GDS and hand-off views, the lane tile's sign-off, the scan
+shift through every chain, the four-state reset check, the reset assertion
+check, the flat timing and IR-sum scripts, the target and SLVT checks, and
+RTL freeze.
 
-Open (each stands in `signoff/pending` with its figure):
-- Top setup at the slow corner misses by 8.2 ps on three stub ends of the
-  south channel's broadcast stage, 440 um from the tiles it drives (the
-  flat timing of the same layout reads +0.4 ps).
-- 150 pins of long repair-buffered nets at the top exceed the 320 ps slew
-  limit at the slow corner (worst 533 ps), where the channels are full.
-- 56 of 4,487 register clock pins at the top exceed the 60 ps clock slew
-  at the typical corner (worst 260.9 ps), on a branch that the routed
-  repair added to delay late registers' clocks.
+Open (each stands in `signoff/pending` with its figure, run top-5):
+- Top setup at the slow corner misses by 117.4 ps on 193 ends (tile 5's
+  duplicate bus to the pair unit of lanes 4 and 5), the muon output by
+  156.8 ps, and fast-corner hold by 2.0 ps on two stub port registers.
+- 137 pins of long repair-buffered nets exceed the 320 ps slew limit at
+  the slow corner (worst 473.5 ps) and one output exceeds its capacitance
+  limit.
+- 15 of 4,491 register clock pins exceed the 60 ps clock slew at the
+  typical corner (worst 66.2 ps, down from 260.9 ps in run top-4 since the
+  SRAM clock pins got buffers of their own).
+- The router left 7 shorts and 8 end-of-line faults at the strip's west
+  edge, which fail routing and LVS, and DRC finds 2 M4 spacing faults
+  there.
+- Sign-off's mutation run leaves two survivors: an inverted table-read
+  decode in tile 4, which is not the read lane, so no port shows it; and
+  a stuck steal term of slot 7 in tile 6, against which the new
+  `slot_sweep` test (every slot of every lane owned by a sent muon) was
+  written; that it catches sign-off's mutant is not yet confirmed.
+- Next: spread the strip's small cells at its west edge, find why the
+  channels fill after the clock tree (global route 28,566 tracks of
+  overflow against 12,657 in run top-4, and 39,315 with run top-4's
+  regions on this netlist), and judge each layout at that global route
+  before detailed routing.
 
-Also open: the five cases of a second review of the plan (table reads
-while running, stub identifiers kept until their cancels, reset assertion,
-start and stop in mid-crossing, parameters after a reset of one domain)
-have no directed tests yet.
+The five cases of a second review of the plan are closed (design review
+rows DR-13 to DR-17, run record "Second review cases"): four were already
+handled by the design and now have directed runs (`table_busy`,
+`run_control`, the extended `reset_core` and `reset_cfg`, and the existing
+duplicate runs), each seen to fail on a mutant with the fault; the reset
+case was fixed in the RTL (two plain flops after each reset synchronizer,
+commit `bb537f7`, top only) and is held by `make reset-assert`.
 
 ## Targets and results
 
@@ -70,26 +97,27 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.042 GHz (0.9596 ns) | tile met (sign-off); top met at SS after the routed repair, see hold | tile-3, top-4 |
-| Setup at SS | slack at least 0 | tile +19.0 ps (sign-off); top -8.2 ps on 3 ends (sign-off); flat timing +0.4 ps | tile sign-off, top sign-off |
-| Hold at SS and FF | slack at least 0 | tile +12.5 ps at FF (sign-off); top met at every corner (sign-off); flat timing +11.9 ps at SS, +9.7 ps at FF | tile sign-off, top sign-off |
-| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF: func setup +0.4 ps, hold +11.9 ps (SS) and +9.7 ps (FF) | `make flat-timing`, top-4 |
+| Core clock | 1.042 GHz (0.9596 ns) | tile met (sign-off); top misses at SS, see setup | tile-3, top-5 |
+| Setup at SS | slack at least 0 | tile +19.0 ps (sign-off); top -117.4 ps on 193 ends, output -156.8 ps (sign-off); flat timing -197.0 ps | tile sign-off, top sign-off (top-5) |
+| Hold at SS and FF | slack at least 0 | tile +12.5 ps at FF (sign-off); top met at SS, -2.0 ps at FF on 2 stub port registers (sign-off); flat timing +26.1 ps at SS, -25.6 ps at FF | tile sign-off, top sign-off (top-5) |
+| Flat timing across the hierarchy | every mode at SS and FF | func SS setup -197.0 ps (386 ends), func and shift FF hold -25.6 ps (483 ends), shift SS met; 217 nets unannotated at the router's faults | `make flat-timing`, top-5 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
-| Muons bit-exact against the model | all runs | 12 of 12 runs | `tb/run_bench.sh` |
+| Muons bit-exact against the model | all runs | 12 of 12 runs (15 tests) | `tb/run_bench.sh` |
 | Tile size (estimate) | 24,000 cells | 22,420 cells at `STUBS_PER_STATION` = 3 | trial synthesis, tile-3 |
-| Top's own size (estimate) | 16,000 cells | 23,397 cells (12 pair units about 11,100) | top sign-off, size |
-| SLVT share | at most 32% at each level | tile 6.3%, top 12.1% | `scripts/vt_share.py`, tile-3, top-4 |
+| Top's own size (estimate) | 16,000 cells | 23,369 cells (12 pair units about 11,100) | top sign-off (top-5), size |
+| SLVT share | at most 32% at each level | tile 6.3%, top 15.2% | `scripts/vt_share.py`, tile-3, top-5 |
 | Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh`, tile-3 |
-| Channels between tiles | at most 12 um | 11.928 um widest | top-4 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-4 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.21%, VSS 0.24%; top VDD 1.11%, VSS 1.19%; sum VDD 1.32%, VSS 1.43% | tile sign-off, top sign-off, `scripts/ir_sum.py` |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-5 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-5 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.22%, VSS 0.24%; top VDD 1.01%, VSS 0.97%; sum VDD 1.23%, VSS 1.21% | tile sign-off, top sign-off (top-5), `make ir-sum` |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile and top sign-off |
 | Mutants | 26 of 30, 14 of 20 | tile 86.7% and 85.0%; top 96.7% and 95.0% | sign-off, mutants |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | sign-off, coverage |
 | Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | run record "Scan shift and reset simulations" |
 | Control outputs after reset | none unknown | none unknown, top and tile | run record "Scan shift and reset simulations" |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL (clock slew; setup and slew open) | tile sign-off, top sign-off |
+| Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL (routing, DRC and LVS at 7 router shorts, record; setup, slew and clock slew open) | tile sign-off, top sign-off (top-5) |
 
 ## Repository
 
@@ -119,13 +147,14 @@ versions and the step each one runs are listed in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the tile's layout through global placement, its equivalence with the RTL, early sign-off of both levels and the target check |
-| `tb/run_bench.sh` | the twelve testbench runs on the RTL |
+| `tb/run_bench.sh` | the twelve testbench runs (fifteen tests) on the RTL |
+| `make reset-assert` | the check that every reset synchronizer feeds two plain flops before any logic |
 | `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush through every chain of a placed level |
 | `make reset-x` | the four-state reset check of the top and the tile |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make views` | both levels to GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make flat-timing` | both levels' final netlists timed flat, each tile copy with its own parasitics, in both modes at SS and FF |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off |
+| `make signoff` | every level from a clean checkout to GDS, then the full sign-off and the project's own checks (scan shift, reset from X, reset assertion, flat timing, IR sum, target checks) |
 | `make ir-sum` | the two levels' sign-off IR drops added for each rail (after `make signoff`) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
