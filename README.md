@@ -72,9 +72,11 @@ Open (each stands in `signoff/pending` with its figure, run top-5):
   there.
 - Sign-off's mutation run leaves two survivors: an inverted table-read
   decode in tile 4, which is not the read lane, so no port shows it; and
-  a stuck steal term of slot 7 in tile 6, against which the new
-  `slot_sweep` test (every slot of every lane owned by a sent muon) was
-  written; that it catches sign-off's mutant is not yet confirmed.
+  a stuck steal term of slot 7 in tile 6. The new `slot_sweep` test
+  (every slot of every lane owned by a sent muon) catches a hand-made
+  mutant of that term, as `dr6_late` does, but sign-off's mutant still
+  survives it (CI at commit `6d28c2c`); how sign-off's mutant differs is
+  not yet found.
 - Next: spread the strip's small cells at its west edge, find why the
   channels fill after the clock tree (global route 28,566 tracks of
   overflow against 12,657 in run top-4, and 39,315 with run top-4's
