@@ -2257,7 +2257,8 @@ CaseRun case_table_busy() {
 // The 24 survivors fill the output, so every one of them is sent.
 CaseRun case_slot_sweep() {
   const int per_lane = OUTPUT_SLOTS / LANES;
-  CaseBuilder plan("slot_sweep", (SLOTS + per_lane - 1) / per_lane);
+  const int sweep = (SLOTS + per_lane - 1) / per_lane;
+  CaseBuilder plan("slot_sweep", 2 * sweep);
   Random random(0x5107ull);
   plan.config = regular_config(683, 900, 900);
 
@@ -2281,14 +2282,21 @@ CaseRun case_slot_sweep() {
         for (int k = 0; k < LANES; ++k)
           require(plan.put_stub(n, s, stubs[k][s * STUBS_PER_STATION + j], random.next()), "no room for a stub");
 
-    // Survivors in shuffled cycles
+    // Survivors in shuffled cycles in the first sweep, and in the last
+    // cycles of the crossing in the second, so that every slot is also
+    // owned by a late track until resolution
+    const bool late = n > sweep;
+    const int round = late ? n - 1 - sweep : n - 1;
     for (int k = 0; k < LANES; ++k) {
       std::vector<int> cycles;
       for (int t = 0; t < TRACKS; ++t)
         cycles.push_back(t);
       random.shuffle(cycles);
+      if (late)
+        for (int i = 0; i < per_lane; ++i)
+          cycles[size_t(i)] = TRACKS - 1 - i;
       for (int i = 0; i < per_lane; ++i) {
-        const int m = (per_lane * (n - 1 + k) + i) % SLOTS;
+        const int m = (per_lane * (round + k) + i) % SLOTS;
         const int station = m / STUBS_PER_STATION;
         Track track = plan.make(k, 0, stubs[k][m].eta, random.range(100, 3000), 0, unsigned(random.range(0x100, 0xFFFF)),
                                 unsigned(random.range(16, 255)));
@@ -2302,6 +2310,7 @@ CaseRun case_slot_sweep() {
 
   // Intent
   std::array<std::array<bool, SLOTS>, LANES> covered{};
+  std::array<std::array<bool, SLOTS>, LANES> covered_late{};
   for (int n = 1; n <= plan.crossings(); ++n) {
     const CrossingRecord& record = run.crossings[size_t(n)];
     const CrossingResult& result = record.result;
@@ -2322,13 +2331,16 @@ CaseRun case_slot_sweep() {
           }
         if (matched == 1)
           covered[k][slot] = true;
+        if (matched == 1 && t >= TRACKS - per_lane)
+          covered_late[k][slot] = true;
       }
     }
     require(result.survivors == OUTPUT_SLOTS && result.cancelled == 0, where + "not exactly 24 survivors");
   }
   for (int k = 0; k < LANES; ++k)
     for (int m = 0; m < SLOTS; ++m)
-      require(covered[k][m], "lane " + std::to_string(k) + " slot " + std::to_string(m) + " has no sent muon owning it alone");
+      require(covered[k][m] && covered_late[k][m],
+              "lane " + std::to_string(k) + " slot " + std::to_string(m) + " has no sent muon, early and late, owning it alone");
   return run;
 }
 
