@@ -70,13 +70,13 @@ Open (each stands in `signoff/pending` with its figure, run top-5):
 - The router left 7 shorts and 8 end-of-line faults at the strip's west
   edge, which fail routing and LVS, and DRC finds 2 M4 spacing faults
   there.
-- Sign-off's mutation run leaves two survivors: an inverted table-read
-  decode in tile 4, which is not the read lane, so no port shows it; and
-  a stuck steal term of slot 7 in tile 6. The new `slot_sweep` test
-  (every slot of every lane owned by a sent muon) catches a hand-made
-  mutant of that term, as `dr6_late` does, but sign-off's mutant still
-  survives it (CI at commit `6d28c2c`); how sign-off's mutant differs is
-  not yet found.
+- Sign-off's mutation run leaves one survivor: an inverted table-read
+  decode in tile 4, which is not the read lane, so that tile's extra
+  SRAM reads while stopped reach no port. The other survivor, a stuck
+  steal term of slot 7 for track 22 in tile 6, is caught since the new
+  `slot_sweep` test has every slot of every lane owned by a sent muon of
+  an early and of a late track (CI at commit `05e416e`: mutants 100% and
+  95.0%).
 - Next: spread the strip's small cells at its west edge, find why the
   channels fill after the clock tree (global route 28,566 tracks of
   overflow against 12,657 in run top-4, and 39,315 with run top-4's
@@ -114,7 +114,7 @@ uncertainty.
 | Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-5 |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.22%, VSS 0.24%; top VDD 1.01%, VSS 0.97%; sum VDD 1.23%, VSS 1.21% | tile sign-off, top sign-off (top-5), `make ir-sum` |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile and top sign-off |
-| Mutants | 26 of 30, 14 of 20 | tile 86.7% and 85.0%; top 96.7% and 95.0% | sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 | tile 86.7% and 85.0%; top 100% and 95.0% | sign-off, mutants (top: CI at `05e416e`) |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | sign-off, coverage |
 | Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | run record "Scan shift and reset simulations" |
 | Control outputs after reset | none unknown | none unknown, top and tile | run record "Scan shift and reset simulations" |
