@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen with the RTL: 85.704 x 92.376 um, the tile's cells at 60%
+# utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7920

@@ -92,3 +92,10 @@ max = 0
 [[goal]]
 figure = "bench_tracks_per_crossing"
 min = 288
+
+# Outline frozen with the RTL: 520.56 x 326.16 um (1.6:1 with the 70 x 70 um
+# south-west keep-out), from the tiles at 60% utilization, their SRAMs and
+# channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 169800
