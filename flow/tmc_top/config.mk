@@ -33,6 +33,7 @@ export ADDITIONAL_GDS        = $(TILE_VIEWS)/tmc_tile.gds
 # follow the scan swap. The macros carry their own halos, so the macro
 # placer gets none.
 export PRE_FLOORPLAN_TCL     = $(FLOW_TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_TOP_DIR)/post_floorplan.tcl
 export FOOTPRINT_TCL         = $(FLOW_TOP_DIR)/footprint.tcl
 export POST_MACRO_PLACE_TCL  = $(FLOW_TOP_DIR)/regions.tcl
 export PDN_TCL               = $(FLOW_TOP_DIR)/pdn.tcl
@@ -75,6 +76,8 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 # of their timing views.
 export PRE_CTS_TCL           = $(FLOW_TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL          = $(FLOW_TOP_DIR)/post_cts.tcl
+export SRAM_CLOCK_DELAY      = HB4xp67_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Final report

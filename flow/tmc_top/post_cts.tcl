@@ -5,6 +5,7 @@
 # Each SRAM joins the leaf net that clocks its own tile, so that it is
 # clocked with the tile that drives and reads it.
 set block [ord::get_db_block]
+set sram_clock_loads {}
 foreach iterm $::sram_clock_pins {
   set name [[$iterm getInst] getName]
   if {![regexp {^\\?u_ram_([0-9]+)[./]} $name -> lane]} {
@@ -16,7 +17,34 @@ foreach iterm $::sram_clock_pins {
     error "post_cts: u_tile_$lane has no clock net"
   }
   $iterm connect $leaf
+  lappend sram_clock_loads [list $lane "$name/[[$iterm getMTerm] getName]"]
   puts "post_cts: $name on [$leaf getName]"
 }
+
+# SRAM clock delay
+# The SRAM model is typical only, so its read data come as early at the
+# slow corner as at the typical one, while the tile's window registers take
+# them behind the tile's own tree, which is slowest there. Clocked at the
+# tile pin, the read data missed hold by about 60 ps at the slow corner on
+# every bit (1,347 hold buffers in run top-5). A delay cell and a buffer in
+# front of each SRAM clock pin move its edge later by about 95 ps at the
+# slow corner and 40 ps at the fast one; the write side has over 100 ps of
+# hold in hand and the read side over 300 ps of setup.
+proc driver_of {pin} {
+  set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+  return [[$driver getInst] getName]
+}
+set sram_clock_cells {}
+foreach entry $sram_clock_loads {
+  lassign $entry lane pin
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+    -buffer_name sram_clock_drive_$lane -net_name sram_clock_$lane
+  set drive [driver_of $pin]
+  insert_buffer -load_pins [get_pins $drive/A] -buffer_cell $::env(SRAM_CLOCK_DELAY) \
+    -buffer_name sram_clock_delay_$lane -net_name sram_clock_delayed_$lane
+  lappend sram_clock_cells $drive [driver_of $drive/A]
+}
+set_dont_touch [get_cells $sram_clock_cells]
+puts "post_cts: SRAM clock cells $sram_clock_cells"
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]

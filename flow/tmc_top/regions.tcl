@@ -289,6 +289,41 @@ namespace eval ::floorplan {
   }
 
   # ==========================================================================
+  # Muon port registers
+  # ==========================================================================
+
+  # The stream's registers stand at the east end of the south band, next to
+  # the mu_* pins east of the south row, and the slot logic that feeds them
+  # stays in the strip. The long wire down the east edge then lies on a
+  # register-to-register path with the whole period, not on the output
+  # path, which has the period less the 500 ps output budget.
+  # A register drives its port through the inverter of its QN output.
+  set port_regs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match mu_* [$bterm getName]]} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    set cells {}
+    while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+      lappend cells [$driver getInst]
+      set input [lindex [lmap iterm [[$driver getInst] getITerms] \
+        {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set driver [[$input getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+      error "floorplan: [$bterm getName] is not driven by a register"
+    }
+    lappend port_regs [$driver getInst] {*}$cells
+  }
+  set port_regs [lsort -unique $port_regs]
+  lassign [dict get $spaces south_band] y1 y2
+  set length [expr {max(10.0, 4.0 * [cell_area $port_regs] / ($y2 - $y1))}]
+  set box [list [expr {$south_end - $row_halo - $length}] $y1 [expr {$south_end - $row_halo}] $y2]
+  make_region mu_port $box $port_regs
+  lappend unit_boxes $box
+
+  # ==========================================================================
   # Stub stages and strip logic
   # ==========================================================================
 
@@ -360,7 +395,11 @@ namespace eval ::floorplan {
   # the row channels.
   set strip_insts {}
   foreach unit {u_stub_rx u_stub_route u_cfg_port u_mu_out} {
-    lappend strip_insts {*}[unit_insts "^\\\\?${unit}\[./\]"]
+    foreach inst [unit_insts "^\\\\?${unit}\[./\]"] {
+      if {$inst ni $port_regs} {
+        lappend strip_insts $inst
+      }
+    }
   }
   make_region strip [list [expr {$stage_reach + $row_halo}] $strip_low \
     [expr {$die_w - $edge_x}] $rows_h] $strip_insts
