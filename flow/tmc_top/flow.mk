@@ -57,7 +57,7 @@ TOP_REPORT       = $(TOP_RUN) env DESIGN=tmc_top SDC=$(TOP_FLOW_SDC) \
                      FLOW_COMMON=$(FLOW_COMMON) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 WRITE=1 \
                      $(PNR_RUN) -threads $(THREADS) $(FLOW_COMMON)/place_report.tcl
 
-.PHONY: floorplan-top place-top cts-top route-top eco-top final-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top final-top
 
 # ----------------------------------------------------------------------------
 # Floorplan: die, macros, keep-out, regions, pins, scan swap, taps, grid
@@ -75,7 +75,7 @@ floorplan-top: $(TOP_INPUTS)
 	@$(STAGE) $(TOP_STAMPS)/floorplan.stamp "$(TOP_FLOORPLAN_CMD)" \
 	  $(TOP_NETLIST) $(TOP_UNSCANNED) $(TOP_SDC) $(TOP_TILE_FILES) $(TOP_FLOW_FILES) \
 	  $(FLOW_TOP)/footprint.tcl $(FLOW_TOP)/macros.tcl $(FLOW_TOP)/pins.tcl \
-	  $(FLOW_TOP)/regions.tcl $(FLOW_TOP)/pdn.tcl $(FLOW_COMMON)/scan_swap.tcl $(FLOW_COMMON)/place_report.tcl
+	  $(FLOW_TOP)/regions.tcl $(FLOW_TOP)/pdn.tcl $(FLOW_TOP)/post_floorplan.tcl $(FLOW_COMMON)/scan_swap.tcl $(FLOW_COMMON)/place_report.tcl
 
 # ----------------------------------------------------------------------------
 # Placement: first placement, scan stitch, timed placement, legalization
@@ -108,11 +108,28 @@ cts-top: place-top
 	  $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_SDC) $(TOP_FLOW_FILES) \
 	  $(FLOW_TOP)/pre_cts.tcl $(FLOW_TOP)/post_cts.tcl $(FLOW_COMMON)/post_cts.tcl
 
-# Timing is repaired after the tree; the global route's parasitics, taken
-# with overflow, would have repair buffer thousands of nets again.
-route-top: cts-top
-	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-route" \
-	  $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES)
+# The global route after the tree is where a layout is judged. Detailed
+# routing starts only from a global route without overflow; the diagnostic
+# setting ALLOW_OVERFLOW=1 routes on, to show where the channels fall short.
+ALLOW_OVERFLOW   ?= 0
+TOP_GRT_CMD      = $(TOP_ORFS_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
+                   scripts/grt_overflow.sh $(TOP_ORFS)/logs/asap7/tmc_top/base/5_1_grt.log \
+                     > $(TOP_BUILD)/grt_overflow.txt
+
+grt-top: cts-top
+	@$(STAGE) $(TOP_STAMPS)/grt.stamp "$(TOP_GRT_CMD)" \
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES) $(PROJECT_ROOT)/scripts/grt_overflow.sh
+	@cat $(TOP_BUILD)/grt_overflow.txt
+	@if [ "$(ALLOW_OVERFLOW)" != 1 ] && ! grep -q '^overflow 0$$' $(TOP_BUILD)/grt_overflow.txt; then \
+	   echo "grt-top: the global route after the tree has overflow; detailed routing is not started"; \
+	   exit 1; \
+	 fi
+
+# Timing is repaired after the tree; the global route's parasitics would
+# have repair buffer thousands of nets again.
+route-top: grt-top
+	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_FILES)
 
 # The routed top's last fixes: SRAM clocks onto the register tree and
 # timing repair on extracted wires, rerouted in rounds. The repair is the
