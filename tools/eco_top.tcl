@@ -1,70 +1,13 @@
 # ============================================================================
-# eco_top.tcl : routed top, SRAM clocks and timing repair
+# eco_top.tcl : routed top, timing repair on extracted wires
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
 source $::env(SUPPLY_RC_TCL)
 
-set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# SRAM clocks onto the register tree
-# ----------------------------------------------------------------------------
-# The tree balances each tile's clock pin against the tile's own insertion
-# delay, so the tile's leaf net runs about 250 ps ahead of the registers,
-# and an SRAM on it launches its read data too early for the tile's window
-# register (hold missed by 60 ps). Each SRAM moves to the leaf net of the
-# nearest top register, which is clocked with the tile's own registers.
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set registers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  lappend registers [list {*}[centre [$inst getBBox]] [$clock_pin getNet]]
-}
-
-global_route -start_incremental
-set moved {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  lassign [centre [$pin getBBox]] x y
-  set best ""
-  set least 1e18
-  foreach register $registers {
-    lassign $register rx ry net
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $least} {
-      set least $distance
-      set best $net
-    }
-  }
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect $best
-  lappend moved $old $best
-  puts [format "eco: %s clock from %s to %s, %.1f um away" [$inst getName] [$old getName] \
-    [$best getName] [expr {$least / double([$block getDbUnitsPerMicron])}]]
-}
-foreach net [lsort -unique $moved] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route
+# The SRAM clock pins keep the delayed drivers that the clock tree stage
+# gave them.
 
 # ----------------------------------------------------------------------------
 # Timing repair on extracted wires
