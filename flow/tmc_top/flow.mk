@@ -131,9 +131,9 @@ route-top: grt-top
 	@$(STAGE) $(TOP_STAMPS)/route.stamp "$(TOP_ORFS_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_FILES)
 
-# The routed top's last fixes: SRAM clocks onto the register tree and
-# timing repair on extracted wires, rerouted in rounds. The repair is the
-# layout tool's own, so its script stands with the tools.
+# The routed top's last fix: timing repair on extracted wires, rerouted in
+# rounds. The repair is the layout tool's own, so its script stands with
+# the tools.
 TOP_ECO_SCRIPT   := $(PROJECT_ROOT)/tools/eco_top.tcl
 
 eco-top: route-top
