@@ -14,7 +14,7 @@ SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 
 .PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean \
-        scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum
+        scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum handoff stage-table clock-report
 
 all: views
 
@@ -34,6 +34,17 @@ bench:
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
 views: final-tile final-top
+
+# The hand-off takes the views as the final stages left them and does not
+# make them, because a flow setting changed since the last build would have
+# views rebuild the layouts. Run make views handoff to rebuild them first.
+HANDOFF_DIR      ?= $(BUILD)/handoff
+TILE_LAYOUT_RUN  ?= run tile-3, signed off at commit b0b6765
+TOP_LAYOUT_RUN   ?= run top-5, not signed off
+
+handoff:
+	OUT=$(HANDOFF_DIR) TILE_VIEWS=$(TILE_FINAL) TOP_VIEWS=$(TOP_FINAL) \
+	  TILE_RUN='$(TILE_LAYOUT_RUN)' TOP_RUN='$(TOP_LAYOUT_RUN)' scripts/handoff.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
@@ -60,6 +71,36 @@ flat-timing: final-tile final-top
 
 ir-sum:
 	scripts/ir_sum.py $(SIGNOFF_OUT)/tmc_tile/report.json $(SIGNOFF_OUT)/tmc_top/report.json
+
+# The stage table's timing section and the clock report read the final
+# databases as they stand. Name the layouts' runs on the command line when
+# a database has changed (TILE_LAYOUT_RUN, TOP_LAYOUT_RUN).
+REPORT_CPUS      ?= 12-14
+REPORT_THREADS   ?= 3
+STAGE_TABLE_DOC  ?= doc/stage_table.rst
+STAGE_TABLE_OUT  ?= $(BUILD)/stage_table
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+
+stage-table:
+	PNR_RUN='$(PNR_RUN)' THREADS=$(REPORT_THREADS) OUT=$(STAGE_TABLE_OUT) DOC=$(STAGE_TABLE_DOC) \
+	  CELL_LIBS='$(strip $(VIEW_LIBS_slow))' SRAM_LIB=$(SRAM_LIB) TILE_LIB=$(TILE_FINAL)/tmc_tile_slow.lib \
+	  TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  TILE_RUN='$(TILE_LAYOUT_RUN)' TOP_RUN='$(TOP_LAYOUT_RUN)' \
+	  taskset -c $(REPORT_CPUS) scripts/stage_table.sh
+
+# $(call clock_report,LEVEL,CORNER,RESULTS,LIBS)
+clock_report     = env CORNER=$(2) OUT=$(CLOCK_REPORT_DIR)/$(1)_$(2).txt \
+                     ODB=$(3)/6_final.odb SPEF=$(3)/6_final.spef SDC=$(PROJECT_ROOT)/constraints/$(1)_func.sdc \
+                     LIBS='$(strip $(4))' taskset -c $(REPORT_CPUS) $(PNR_RUN) -threads $(REPORT_THREADS) \
+                     scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(1)_$(2).log 2>&1
+
+clock-report:
+	@rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
+	$(call clock_report,tmc_tile,slow,$(TILE_RESULTS),$(VIEW_LIBS_slow))
+	$(call clock_report,tmc_tile,fast,$(TILE_RESULTS),$(VIEW_LIBS_fast))
+	$(call clock_report,tmc_top,slow,$(TOP_RESULTS),$(VIEW_LIBS_slow) $(SRAM_LIB) $(TILE_FINAL)/tmc_tile_slow.lib)
+	$(call clock_report,tmc_top,fast,$(TOP_RESULTS),$(VIEW_LIBS_fast) $(SRAM_LIB) $(TILE_FINAL)/tmc_tile_fast.lib)
+	@cat $(CLOCK_REPORT_DIR)/*.txt
 
 # Every asynchronous reset flop feeds one plain flop, and that flop one more,
 # before any logic or port sees the reset assert.

@@ -6,6 +6,17 @@
 Fruiteater-TMC integration notes
 =============================================
 
+The correlator is delivered as one hard block, ``tmc_top``, which holds 12
+lane tiles and 12 window SRAMs. The lane tile's layout (run tile-3) is
+signed off. The top's layout present at the time of writing is run top-5,
+which is **not signed off**: its sign-off run fails on routing, DRC and LVS
+at seven router shorts and misses setup at the slow corner by 117.4 ps.
+Every figure of the top below comes from run top-5 unless another run is
+named, and will change with the next layout. ``make handoff`` copies the
+views of both levels (GDS, LEF, Liberty at SS, TT and FF, final netlist,
+SPEF and the constraints of each mode) into one folder with a manifest of
+their checksums and the commit.
+
 1. Lane tile boundary
 =====================
 
@@ -294,28 +305,258 @@ gcell edges on which the global route overflows, over the macro outlines.
 .. image:: images/tmc_top_congestion.png
    :width: 100%
 
-4. Clone record
-===============
+4. Placement and keep-out
+=========================
+
+The block is a 520.560 x 326.160 um rectangle (169,786 um2). Its
+southwest corner holds a 70 x 70 um keep-out for the chip's PLL, in which
+the layout has no cells and no wires on M1 to M7, the signal layers of the
+block. The supply mesh on M8 and M9 passes over it. The abstract of run
+top-5 obstructs the whole outline on M1 to M9, the keep-out included, so a
+PLL placed in the keep-out needs the abstract opened on M1 to M7 over it.
+That has not been done.
+
+The chip must leave the block's routing layers to the block. Signals route
+on M1 to M7, and M8 and M9 carry the block's supply mesh and pins, so the
+chip has no routing over the block. The outline and pins are given here
+in the block's own orientation (R0). A mirrored or rotated placement moves
+the keep-out and the pins with it (tracks north, stubs, register port and
+scan east, muons south, clock west beside the keep-out, specification,
+section 9).
+
+5. Pins
+=======
+
+The pin sides and layers are listed below, from the abstract of run top-5.
+Positions are the spans of the pin centres along their edge, from the
+southwest corner of the block.
+
+======================================  =====  =====  ==================================
+Pins                                    Edge   Layer  Span (um)
+======================================  =====  =====  ==================================
+``trk_data``, ``trk_valid``             north  M5     x = 0.78 to 509.48, each lane above
+                                                      its tile
+``trk_sof``                             north  M5     x = 466.48
+``stb_data``, ``stb_valid``             east   M4     y = 208.43 to 288.40
+``cfg_*`` (clock, reset, port)          east   M4     y = 288.49 to 314.51
+``scan_en``, ``scan_in``, ``scan_out``  east   M4     y = 188.46 to 208.33
+``rst_n``                               east   M4     y = 208.24
+``mu_data``, ``mu_valid``               south  M5     x = 511.50 to 517.64
+``clk``                                 west   M4     y = 79.98
+``VDD``, ``VSS``                        face   M9     21 straps each across the height
+======================================  =====  =====  ==================================
+
+6. Power
+========
+
+The block has one supply, VDD at 0.7 V nominal, and ground VSS. It is fed
+from bumps over the block through its own M9 straps, which are its supply
+pins. The grid runs from M1 rails through straps on M5, M6 and M7 to a
+mesh on M8 and M9. Its sizes are given below.
+
+=====  ===========  ======  ================  ===========================================
+Layer  Direction    Width   Pitch             Role
+=====  ===========  ======  ================  ===========================================
+M8     horizontal   1.6 um  21.6 um per pair  mesh, 9.2 um between the VDD and VSS straps
+M9     vertical     1.6 um  25 um per pair    pins, VDD and VSS strap centres 5 um apart
+=====  ===========  ======  ================  ===========================================
+
+The bumps stand on a 25 um grid centred on the block, with VDD and VSS
+alternating along rows and columns, so the bumps of each rail are 50 um
+apart in rows and columns. Each bump is a 16 um pad on M9. The grid gives
+21 columns and 13 rows, 137 VDD and 136 VSS bumps, and every column of
+pads has a VDD and a VSS strap under it, 2.5 um either side of its centre.
+Sign-off feeds each pad at up to three points 5 um apart on the M9 strap
+of its own net under the pad, which is the hook-up the chip's bump layer
+must provide.
+
+The static IR drop of run top-5's sign-off is 1.01% on VDD and 0.97% on
+VSS, against the top's share of 2%. With the tile's own drop (tile-3,
+0.22% and 0.24%) the sums are 1.23% and 1.21% against 3%. The power of the
+workload at the typical corner is 125.1 mW (top-5 sign-off), with each
+tile counted at its own 3.74 mW (tile-3 sign-off).
+
+Each window SRAM is assumed to draw 3 mW, which is the figure that
+sign-off's power and IR-drop checks take for it (36 mW for the 12). The
+SRAM has an abstract model with typical-corner timing only. The power, the
+IR drop and every timing figure that passes an SRAM are therefore
+estimates.
+
+7. Clock
+========
+
+The core clock enters on ``clk`` on the west edge (M4, y = 79.98 um),
+just above the keep-out, and runs at 1.042 GHz (959.6 ps). ``cfg_clk``
+enters on the east edge with the register port and runs at 100 MHz. The
+insertion delays below were measured by ``make clock-report``
+(``scripts/clock_report.tcl``) on the final databases of run tile-3 and
+run top-5, with the extracted wires and without derates. Skew is the
+spread of the arrivals within a group.
+
+========================  =====  ======  ==============================  =======
+Group                     Pins   Corner  Insertion delay min, mean, max  Skew
+========================  =====  ======  ==============================  =======
+tile registers (tile-3)   7,884  SS      259.8, 273.1, 284.3 ps          24.6 ps
+tile registers (tile-3)   7,884  FF      133.7, 142.6, 152.0 ps          18.4 ps
+top registers on clk      4,402  SS      449.5, 486.2, 544.5 ps          95.0 ps
+top registers on clk      4,402  FF      292.9, 322.7, 353.0 ps          60.2 ps
+top registers on cfg_clk  89     SS      132.0, 138.2, 141.4 ps          9.4 ps
+top registers on cfg_clk  89     FF      72.7, 76.0, 78.3 ps             5.5 ps
+tile clock pins in top    12     SS      234.2, 242.4, 255.3 ps          21.2 ps
+tile clock pins in top    12     FF      156.7, 167.1, 181.6 ps          24.9 ps
+SRAM clock pins in top    12     SS      494.6, 536.8, 585.5 ps          90.9 ps
+SRAM clock pins in top    12     FF      318.6, 348.4, 368.8 ps          50.3 ps
+========================  =====  ======  ==============================  =======
+
+A tile's registers see the top's delay to the tile's clock pin plus the
+tile's own, which at SS adds up to between 494.0 and 539.6 ps, within the
+spread of the top's own registers. The chip's clock tree can therefore
+take the mean of the top's registers, 486.2 ps at SS and 322.7 ps at FF,
+as the block's insertion delay. The top's figures are those of run top-5
+and are not signed off.
+
+8. Resets
+=========
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register port's
+configuration side. Both are active low, enter on the east edge, may be
+asserted at any time and are released through a synchronizer in their own
+domain. Each synchronizer is followed by two plain flops, so that every
+other register sees the reset assert and release on clock edges
+(specification, section 8). Their timing at the block's pins is constrained
+only to the first flop (959.6 ps, no hold).
+
+The two resets need no order, and each may be asserted alone. Each
+domain's clock must run while its reset is low, because the registers
+behind the synchronizers take the reset on clock edges. The shortest pulses simulated are six core
+cycles for ``rst_n`` and four ``cfg_clk`` cycles for ``cfg_rst_n``, and the
+start-up sequence of the testbench holds both low together and releases
+``cfg_rst_n`` first. After ``rst_n`` rises, the top's units leave reset
+six ``clk`` edges later (synchronizer, two reset flops, region register),
+and the tiles one edge after them. ``mu_valid`` is low from the third core
+cycle that starts after ``rst_n`` falls. After a core reset the block sends
+no muon until the host has loaded the parameters and set ``RUN``, and the
+window SRAMs keep their contents. The interface document, section 5,
+gives what each reset does at the ports.
+
+9. Scan
+=======
+
+Every register of the block is on a scan chain, except the two flops of
+each reset synchronizer and the first stage of each handshake
+synchronizer, six flops in all. The chains are listed below, with their
+lengths in the netlists of run tile-3 and run top-5.
+
+======  ========================  =======  =====  ========
+Chain   Registers                 Clock    Flops  Polarity
+======  ========================  =======  =====  ========
+2k + c  chain *c* of tile *k*     clk      3,942  true
+24      the top's own registers   clk      4,399  inverted
+25      the register port's side  cfg_clk  86     true
+======  ========================  =======  =====  ========
+
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` (26 chains, pins on
+the east edge). In shift mode ``scan_en`` is 1 and both clocks run at
+100 MHz. The clock gates' test enable is ``scan_en``, so every gated
+register shifts. Each stage is an ASAP7 scan flop that drives only its
+inverted output, so a chain of odd length delivers the complement of what
+was shifted in. The tile chains pass only buffers between the ports and
+the tile pins. The flush through every chain was simulated on the placed
+netlists of runs tile-3 and top-4 (run record "Scan shift and reset
+simulations"). The top's chains 24 and 25 have each grown by two flops
+since (the reset flops of commit bb537f7) and have not been flushed on
+run top-5.
+
+10. Port budgets of the top
+===========================
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the chip's delay to or from a pin must fit the budget with
+the chip's clock taken at that mean. The functional-mode budgets are
+listed below. Each input is assumed to be driven by a ``BUFx2`` cell and
+each output to drive 5 fF. The clock uncertainty is 30 ps for setup and
+10 ps for hold, with 5% derates (10% on the SRAM).
+
+==============================================  ======  ===  ========  ========
+Ports                                           Clock   Dir  Max (ps)  Min (ps)
+==============================================  ======  ===  ========  ========
+``trk_sof``, ``trk_valid``, ``trk_data``        clk     in   430       0
+``stb_valid``, ``stb_data``                     clk     in   400       0
+``mu_valid``, ``mu_data``                       clk     out  500       0
+``cfg_req``, ``cfg_we``, ``cfg_addr``,          cfg     in   4500      0
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                      cfg     out  4500      0
+``scan_in[24:0]``                               clk     in   400       0
+``scan_in[25]``                                 cfg     in   400       0
+``scan_out[24:0]``                              clk     out  500       0
+``scan_out[25]``                                cfg     out  500       0
+``rst_n``, ``cfg_rst_n``                        --      in   959.6     --
+==============================================  ======  ===  ========  ========
+
+In functional mode the scan ports are held to their hold budgets only,
+because ``scan_en`` is low. In scan shift mode both clocks have a 10 ns
+period, and every data port has a 4000 ps maximum and a 0 ps minimum in
+both directions. The same budgets are set in the sign-off configuration
+of the top. The reset budget is a maximum delay to the first flop of the
+synchronizer, apart from the clock.
+
+11. Latency
+===========
+
+The first muon of a crossing is on ``mu_data`` 43 core cycles after the
+crossing's first track word was on ``trk_data`` (cycle 0, marked by
+``trk_sof``), and muon *i* of the crossing in cycle 43 + i. The latency is
+the same for every crossing and within the bound of 52. The testbench
+checks it on every crossing that sends a muon. The register stages that
+make it up are given in the stage table (Fruiteater-TMC stage table).
+
+12. Clone record
+================
 
 A register is cloned only when a placed-timing path calls for it. The
-clones so far are listed below, each with the path of the placed top that
-caused it (slow corner, first placement of the planned schedule, before the
-stages of the stage table were added).
+copies made in the RTL are listed below, each with the path of the placed
+top that caused it. Both paths come from run top-1 (commit 33eca57, slow
+corner, placement of the planned schedule), before the stages of the stage
+table were added.
 
-=====================================  ========  ==================================================  =========
-Cloned register                        Copies    Placed path that caused it                          Slack
-=====================================  ========  ==================================================  =========
-synchronized core reset                8         ``u_core_reset.sync_rst_n`` to ``u_tile_10/rst_n``  -542.9 ps
-(``u_reset_row_0..2``, ``u_reset_*``)
-second stub broadcast stage            3         ``u_stub_route.g_channel[0].drive_word[96]`` to     -361.8 ps
-(``u_stub_row_0..2``, now the four                ``u_tile_10/stb_data[114]``
-``u_stub_half`` copies)
-=====================================  ========  ==================================================  =========
+=====================================  ======  ==================================================  =========
+Cloned register                        Copies  Placed path that caused it                          Slack
+=====================================  ======  ==================================================  =========
+staged core reset, one register for    8       ``u_core_reset.sync_rst_n`` to ``u_tile_10/rst_n``  -542.9 ps
+each region (``u_reset_row_0`` to
+``_2``, ``u_reset_lane_in``,
+``u_reset_stub_north``, ``_south``,
+``u_reset_mu_out``,
+``u_reset_cfg_port``)
+last stub broadcast stage, one for     4       ``u_stub_route.g_channel[0].drive_word[96]`` to     -361.8 ps
+each space (``u_stub_band_n``,                 ``u_tile_10/stb_data[114]``
+``u_stub_channel_n``, ``_s``,
+``u_stub_band_s``)
+=====================================  ======  ==================================================  =========
 
-The plan called for cloning the tile's prediction registers, one copy for
-each station's comparator group. Each station already has its own
-prediction registers, which drive only that station's S comparators, and
-the placed tile gives these paths 15.6 ps of slack after global placement
-(``u_prop.pred_phi[0]`` to ``u_match.in_window[2]``), so no further copy
-was made. Neither synthesis nor the flow's repair clones registers: both
-keep every register of the RTL by name.
+The stub router's two channels each keep their own copy of the arrival
+cycle (``accept_cycle``, ``relay_cycle``, ``drive_cycle``) and their own
+reset, so that placement can keep the channels apart. No placed path is
+recorded for that copy, which was made with the channels. Other repeated
+registers carry different data (one parameter strobe and one first slot
+for each tile, one muon OR stage for each row), or are copies that the
+schedule needs rather than timing (the tile's stub identifier copy and its
+owner and survivor copies at the export, specification, section 7).
+
+The layout tool's repair made no clones at either level. Every repair pass
+in the logs of run tile-3 (floorplan, clock tree and global route) and of
+run top-5 (placement, clock tree, the routed repair and the clock slew
+fix) reports no cloned gates, and neither final netlist holds an instance
+named as a clone or copy. The repair inserts and sizes buffers only.
+
+The specification (section 7) calls the prediction registers cloned: the
+plan gave each station's comparator group its own copy. Each station
+already has its own prediction registers (``u_prop.pred_phi`` and
+``pred_eta``, one set for each of the four stations), which drive only
+that station's S comparators, so no further copy was made. The placed tile
+gave these paths 15.6 ps of slack after global placement
+(``u_prop.pred_phi[0]`` to ``u_match.in_window[2]``), and the routed tile of
+run tile-3 gives the comparison stage 22.3 ps (``u_prop.pred_phi[32]`` to
+``u_match.in_window[7]``, stage table, section 3.1). Neither synthesis
+nor the layout tool's repair clones registers: both keep every register of
+the RTL by name.

@@ -199,7 +199,12 @@ Counters saturate at 65535 and are cleared by any write to their address.
 ``DROP_COUNT`` adds one for each lane whose track word is dropped.
 ``TABLE_WRITE`` writes all 12 window SRAMs. ``TABLE_READ`` reads the SRAM
 of lane 3 (all 12 hold the same table), and its acknowledge comes after ``TABLE_RDATA`` is loaded.
-Coefficient registers are two's complement and read back as written.
+Coefficient registers are two's complement and read back as written, with
+the bits above their width zero. ``TABLE_WRITE`` and ``TABLE_READ`` read as
+zero. After a core reset ``STATUS`` reads 0, ``IDLE`` rises 96 core cycles
+later and ``LOCKED`` with the first ``trk_sof``. A ``TABLE_WRITE`` is in
+every SRAM, and a ``TABLE_READ`` word in ``TABLE_RDATA``, before
+``cfg_ack`` rises.
 
 3.3 Run control
 ---------------
@@ -216,7 +221,12 @@ crossing is then in the pipeline.
 4. Requests that meet
 =====================
 
-The cases below can meet on one resource. Each outcome is fixed.
+The cases below can meet on one resource. Each outcome is fixed. The port
+takes one access at a time, so two accesses never meet, and a table command
+has finished with the SRAMs before the next access begins. The rows on run
+control hold for the clock ratio of section 6, under which an access
+reaches the core at least four ``cfg_clk`` cycles (about 40 core cycles)
+after the one before it.
 
 ==============================================  ==========================================================
 Case                                            Outcome
@@ -224,18 +234,33 @@ Case                                            Outcome
 Table, coefficient or lane write while running  refused, ``REFUSED`` set, no effect on any crossing
 ``TABLE_READ`` while running                    refused, ``REFUSED`` set, ``TABLE_RDATA`` kept; no SRAM
                                                 is read, so no track loses its SRAM cycle
+Table command right after ``RUN`` is set        refused, ``REFUSED`` set: ``RUN`` takes effect, and
+                                                ``IDLE`` falls, within 27 core cycles of its write
+Table command after ``RUN`` is cleared, before  refused, ``REFUSED`` set; the host waits for ``IDLE``
+``IDLE`` is 1                                   (at most 123 core cycles after the write)
+``RUN`` set right after a table command         the command is complete in every SRAM before ``RUN`` is
+                                                written, so the first crossing reads the new table
 ``RUN`` cleared in mid-crossing                 the crossing in progress and those before it complete;
                                                 crossings from the next cycle 0 on take no tracks and
                                                 send no muon
 ``RUN`` set in mid-crossing                     takes effect at the next cycle 0; that crossing has no
                                                 stubs, so it sends no muon
-Access while ``rst_n`` is low                   not acknowledged until the core reset has ended, then
-                                                performed on the reset state
+Access while ``rst_n`` is low, or in the first  not acknowledged until the core side has left reset
+``cfg_clk`` cycle after it rises                (six ``clk`` edges after ``rst_n`` rises), then performed
+                                                on the reset state; a write marked idle is refused and
+                                                sets ``REFUSED``, since ``IDLE`` is 0 for 96 core cycles
+                                                after a core reset
 Access while ``cfg_rst_n`` is low               ignored; ``cfg_ack`` is low
+Access in the first ``cfg_clk`` cycle after     taken when the configuration side has left reset (four
+``cfg_rst_n`` rises                             ``cfg_clk`` edges after the rise) and performed as usual
 ``cfg_rst_n`` asserted during an access         the access is abandoned; a write may or may not have
                                                 taken effect and is repeated by the host
-``rst_n`` asserted during an access             the access is performed after the reset ends (a repeated
-                                                write has the same effect)
+``rst_n`` asserted during an access             the access, table commands included, is ended and
+                                                performed again after the reset ends (a repeated write
+                                                has the same effect, except that a write marked idle is
+                                                refused, as above)
+``rst_n`` and ``cfg_rst_n`` together            each domain as when reset alone; the order of release is
+                                                free
 Two lanes own the same stub                     the duplicate of lower quality is cancelled; on equal
                                                 quality the copy in lane (k + 1) mod 12
 Two tracks of one lane match the same stub      the earlier track keeps it unless the later one has a
