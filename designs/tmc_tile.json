@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=dr1_banks",
       "+test=dr2_dedup",
-      "+test=dr4_swap",
+      "+test=dr4_swap,stale_slots",
       "+test=dr5_ties",
       "+test=dr6_late,dr11_wrap,slot_sweep",
       "+test=limits",

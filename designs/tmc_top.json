@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=dr1_banks +cfg_period_ns=3.1",
       "+test=dr2_dedup +cfg_period_ns=3.1",
-      "+test=dr4_swap +cfg_period_ns=3.1",
+      "+test=dr4_swap,stale_slots +cfg_period_ns=3.1",
       "+test=dr5_ties +cfg_period_ns=3.1",
       "+test=dr6_late,dr11_wrap,slot_sweep +cfg_period_ns=3.1",
       "+test=limits +cfg_period_ns=3.1",

@@ -1296,6 +1296,29 @@ CaseRun case_limits() {
     plan.put_track(n, 2, 2, low);
     plan.put_stub(n, 3, local_stub(2, plan.predicted(low, 2, 3).phi, -2046));
   }
+  // pred_eta also saturates high and low at stations 0 to 2. A 12-bit wrap
+  // would put each stub far outside its window.
+  struct EtaEdge {
+    int lane;
+    int cycle;
+    int eta;
+    int z0;
+    std::vector<int> stations;
+  };
+  const std::vector<EtaEdge> eta_edges = {
+      {3, 1, 2040, 511, {0, 2}}, {3, 2, -2040, -512, {0, 2}}, {5, 1, 2040, -512, {1}}, {5, 2, -2040, 511, {1}}};
+  for (const EtaEdge& edge : eta_edges) {
+    Track track = plan.make(edge.lane, 0, edge.eta, 60, edge.z0, 0x3000, 50);
+    plan.put_track(n, edge.lane, edge.cycle, track);
+    for (int s : edge.stations) {
+      const int64_t exact = track.eta + shift_right(int64_t(track.z0) * sign_extend(plan.config.keta[s], 10), 6);
+      require(exact > 2047 || exact < -2048, "eta prediction does not saturate");
+      const int eta = exact > 0 ? 2045 : -2046;
+      const int64_t wrapped = sign_extend(uint64_t(exact) & 0xFFF, 12);
+      require(std::abs(eta - wrapped) > int64_t(plan.window(track, s).hw_eta), "wrapped eta prediction in the window");
+      plan.put_stub(n, s, local_stub(edge.lane, plan.predicted(track, edge.lane, s).phi, eta));
+    }
+  }
   {
     // Differences beyond 511 and 127 saturate, so they never wrap into a window
     Track track = plan.make(4, -100, 100, 60, 0, 0x3000, 50);
@@ -1380,6 +1403,12 @@ CaseRun case_limits() {
   require(!fifth.track[0][1].matched[0] && !fifth.track[0][1].matched[2] && fifth.track[0][1].survivor, "pred_phi high saturation");
   require(!fifth.track[1][1].matched[0] && !fifth.track[1][1].matched[2] && fifth.track[1][1].survivor, "pred_phi low saturation");
   require(fifth.track[2][1].matched[3] && fifth.track[2][2].matched[3], "pred_eta saturation");
+  for (const EtaEdge& edge : eta_edges) {
+    const TrackResult& entry = fifth.track[edge.lane][edge.cycle];
+    for (int s : edge.stations)
+      require(entry.matched[s], "pred_eta saturation at station " + std::to_string(s));
+    require(entry.survivor && entry.slot >= 0, "pred_eta saturation track not sent");
+  }
   require(!fifth.track[4][1].matched[0] && !fifth.track[4][1].matched[2] && fifth.track[4][1].matched[1], "difference saturation");
   require(fifth.track[6][1].matched[0] && fifth.track[6][1].term[0] == 0 && fifth.track[6][1].quality == 255, "cost saturation");
   require(fifth.track[7][1].survivor && !fifth.track[7][2].matched[0], "rounding at the window edges");
@@ -2344,6 +2373,159 @@ CaseRun case_slot_sweep() {
   return run;
 }
 
+// ----------------------------------------------------------------------------
+// stale_slots
+// ----------------------------------------------------------------------------
+
+// A full crossing puts a stub in every slot of every lane. The crossing after
+// it keeps fewer stubs than slots in each station, a count that turns with
+// the station, so the slots beyond the count still hold the full crossing's
+// stubs in their registers. A track meets each such old stub exactly and
+// must not match. One track of each lane survives on a stub of its own
+// crossing.
+CaseRun case_stale_slots() {
+  const int pairs = STUBS_PER_STATION;
+  CaseBuilder plan("stale_slots", 2 * pairs);
+  Random random(0x57A1Eull);
+  plan.config = regular_config(683, 900, 900);
+
+  // Old stubs from eta 20 and kept ones from eta 600, 40 apart, so that a
+  // track aimed at one stub meets no other
+  const int eta_step = 40;
+  const int old_eta = 20;
+  const int kept_eta = 600;
+  for (int eta = 0; eta < kept_eta + SLOTS * eta_step; eta += 256)
+    plan.set_window(address_of(0, eta >> 8), STANDARD_WINDOWS);
+
+  auto new_stub = [&](int lane, int eta) {
+    Stub stub;
+    stub.phi = phi_code(int64_t(plan.config.lane_center[lane]) + random.range(-300, 300));
+    stub.eta = eta;
+    return stub;
+  };
+  auto aimed_at = [&](int lane, int station, const Stub& stub) {
+    Track track = plan.make(lane, 0, stub.eta, random.range(100, 3000), 0, unsigned(random.range(0x100, 0xFFFF)),
+                            unsigned(random.range(16, 255)));
+    return plan.aimed(track, lane, station, stub.phi);
+  };
+
+  struct Aim {
+    int crossing;
+    int lane;
+    int cycle;
+    int station;
+    int slot;
+    Track track;
+    Stub stub;
+  };
+  std::vector<Aim> probes;
+  std::vector<Aim> keepers;
+  std::vector<std::array<int, STATIONS>> kept_counts;
+
+  for (int p = 0; p < pairs; ++p) {
+    const int full = 2 * p + 1;
+    const int thin = full + 1;
+    std::array<int, STATIONS> kept{};
+    for (int s = 0; s < STATIONS; ++s)
+      kept[size_t(s)] = (p + s) % STUBS_PER_STATION;
+    kept_counts.push_back(kept);
+
+    std::array<std::array<Stub, SLOTS>, LANES> old_stubs;
+    std::array<std::array<Stub, SLOTS>, LANES> kept_stubs;
+    for (int k = 0; k < LANES; ++k)
+      for (int m = 0; m < SLOTS; ++m) {
+        old_stubs[k][m] = new_stub(k, old_eta + m * eta_step);
+        kept_stubs[k][m] = new_stub(k, kept_eta + m * eta_step);
+      }
+
+    // Stubs by slot position, so that each lane takes them in slot order
+    for (int s = 0; s < STATIONS; ++s)
+      for (int j = 0; j < STUBS_PER_STATION; ++j)
+        for (int k = 0; k < LANES; ++k) {
+          require(plan.put_stub(full, s, old_stubs[k][s * STUBS_PER_STATION + j], random.next()), "no room for a stub");
+          if (j < kept[size_t(s)])
+            require(plan.put_stub(thin, s, kept_stubs[k][s * STUBS_PER_STATION + j], random.next()), "no room for a stub");
+        }
+
+    for (int k = 0; k < LANES; ++k) {
+      std::vector<int> cycles;
+      for (int t = 0; t < TRACKS; ++t)
+        cycles.push_back(t);
+
+      // Full crossing: one survivor
+      random.shuffle(cycles);
+      {
+        const int m = (p + k) % SLOTS;
+        const int s = m / STUBS_PER_STATION;
+        const Aim aim{full, k, cycles[0], s, m, aimed_at(k, s, old_stubs[k][m]), old_stubs[k][m]};
+        plan.put_track(full, k, aim.cycle, aim.track, uint32_t(random.next()));
+        keepers.push_back(aim);
+      }
+
+      // Thin crossing: a track on every old stub left in a slot, and one
+      // survivor on a kept stub
+      random.shuffle(cycles);
+      size_t next = 0;
+      for (int m = 0; m < SLOTS; ++m) {
+        const int s = m / STUBS_PER_STATION;
+        if (m % STUBS_PER_STATION < kept[size_t(s)])
+          continue;
+        const Aim aim{thin, k, cycles[next++], s, m, aimed_at(k, s, old_stubs[k][m]), old_stubs[k][m]};
+        plan.put_track(thin, k, aim.cycle, aim.track, uint32_t(random.next()));
+        probes.push_back(aim);
+      }
+      std::vector<int> kept_slots;
+      for (int m = 0; m < SLOTS; ++m)
+        if (m % STUBS_PER_STATION < kept[size_t(m / STUBS_PER_STATION)])
+          kept_slots.push_back(m);
+      const int m = kept_slots[size_t(k) % kept_slots.size()];
+      const int s = m / STUBS_PER_STATION;
+      const Aim aim{thin, k, cycles[next], s, m, aimed_at(k, s, kept_stubs[k][m]), kept_stubs[k][m]};
+      plan.put_track(thin, k, aim.cycle, aim.track, uint32_t(random.next()));
+      keepers.push_back(aim);
+    }
+  }
+
+  CaseRun run = run_case(plan);
+
+  // Intent
+  for (int p = 0; p < pairs; ++p)
+    for (int k = 0; k < LANES; ++k)
+      for (int s = 0; s < STATIONS; ++s) {
+        const std::string where = "pair " + std::to_string(p) + " lane " + std::to_string(k) + " station " +
+                                  std::to_string(s) + ": ";
+        require(int(run.crossings[size_t(2 * p + 1)].input.bank[k].station[s].size()) == STUBS_PER_STATION,
+                where + "full crossing not full");
+        require(int(run.crossings[size_t(2 * p + 2)].input.bank[k].station[s].size()) == kept_counts[size_t(p)][size_t(s)],
+                where + "thin crossing holds other than its count");
+      }
+  std::array<std::array<bool, SLOTS>, LANES> probed{};
+  for (const Aim& aim : probes) {
+    const TrackResult& entry = run.result(aim.crossing).track[aim.lane][aim.cycle];
+    const std::string where = "crossing " + std::to_string(aim.crossing) + " lane " + std::to_string(aim.lane) +
+                              " track " + std::to_string(aim.cycle) + ": ";
+    const Comparison met = compare(plan.window(aim.track, aim.station), plan.predicted(aim.track, aim.lane, aim.station),
+                                   local_phi(plan.config, aim.lane, aim.stub.phi), aim.stub.eta);
+    require(met.in_window, where + "old stub not in the track's window");
+    require(entry.taken && !entry.candidate, where + "matched an empty slot");
+    for (int s = 0; s < STATIONS; ++s)
+      require(!entry.matched[s], where + "matched an empty slot");
+    probed[size_t(aim.lane)][size_t(aim.slot)] = true;
+  }
+  for (int k = 0; k < LANES; ++k)
+    for (int m = 0; m < SLOTS; ++m)
+      require(probed[k][m], "lane " + std::to_string(k) + " slot " + std::to_string(m) + " never probed while empty");
+  for (const Aim& aim : keepers) {
+    const TrackResult& entry = run.result(aim.crossing).track[aim.lane][aim.cycle];
+    require(entry.survivor && entry.slot >= 0 && entry.matched[aim.station] &&
+                entry.best[aim.station] == aim.slot % STUBS_PER_STATION,
+            "crossing " + std::to_string(aim.crossing) + " lane " + std::to_string(aim.lane) + ": survivor not sent");
+  }
+  for (int n = 1; n <= plan.crossings(); ++n)
+    require(run.result(n).survivors == LANES, "crossing " + std::to_string(n) + " not one survivor per lane");
+  return run;
+}
+
 }  // namespace
 
 // ----------------------------------------------------------------------------
@@ -2362,7 +2544,7 @@ int main(int argc, char** argv) {
       {"dr4_swap", case_dr4},      {"dr5_ties", case_dr5},  {"dr6_late", case_dr6},
       {"dr11_wrap", case_dr11},    {"limits", case_limits}, {"random", case_random},
       {"restart", case_restart},   {"table_busy", case_table_busy},
-      {"slot_sweep", case_slot_sweep}};
+      {"slot_sweep", case_slot_sweep}, {"stale_slots", case_stale_slots}};
 
   for (const auto& [name, make] : cases) {
     current_case = name;

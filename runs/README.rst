@@ -41,3 +41,6 @@ A/B is commit A with the floorplan regions of commit B.
   clock moves, and the final stage's clock slew fix.
 * ``review_2.rst``: the directed runs for the second design review's five
   cases, each on the design and on a mutant with the fault.
+* ``tile_mutants.rst``: the seven survivors of the lane tile's mutation
+  check, two now caught by new vectors (93.3% of all mutants) and five that
+  reach no port of the top.

@@ -10,8 +10,8 @@ cd "$(dirname "$0")/.."
 
 build=build/bench
 period_ns=0.9596
-# Sign-off takes twelve runs at most, so two runs carry several tests each
-all_runs=(workload dr1_banks dr2_dedup dr4_swap dr5_ties dr6_late,dr11_wrap,slot_sweep limits random
+# Sign-off takes twelve runs at most, so three runs carry several tests each
+all_runs=(workload dr1_banks dr2_dedup dr4_swap,stale_slots dr5_ties dr6_late,dr11_wrap,slot_sweep limits random
           reset_core reset_cfg config table_busy,run_control)
 runs=("$@")
 [ ${#runs[@]} -eq 0 ] && runs=("${all_runs[@]}")
