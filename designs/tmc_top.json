@@ -14,6 +14,7 @@
     "rtl/tmc_iso.sv",
     "rtl/tmc_cand_buf.sv",
     "rtl/tmc_params.sv",
+    "rtl/tmc_dedup.sv",
     "rtl/tmc_tile.sv",
     "rtl/tmc_sync.sv",
     "rtl/tmc_reset_sync.sv",
@@ -24,7 +25,6 @@
     "rtl/tmc_stub_rx.sv",
     "rtl/tmc_stub_route.sv",
     "rtl/tmc_stub_half.sv",
-    "rtl/tmc_dedup.sv",
     "rtl/tmc_mu_row.sv",
     "rtl/tmc_mu_out.sv",
     "rtl/tmc_cfg_port.sv",

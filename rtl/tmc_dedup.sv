@@ -20,9 +20,9 @@ module tmc_dedup
 
   // Lane a is lane k and lane b is lane (k + 1) mod 12, which loses a tie.
   // Every slot pair gets its own quality compare, in parallel with the
-  // identifier compare, to keep the path between the tiles short. The cancels
-  // are registered in the unit, which stands between its two tiles, so the
-  // wire back to each tile pin has a cycle of its own.
+  // identifier compare, to keep the path from the previous tile short. The
+  // cancels are registered in lane b's tile, so the wire back to lane a's
+  // tile has a cycle of its own.
   localparam int S = STUBS_PER_STATION;
 
   logic [SLOTS-1:0][S-1:0] beaten_a;

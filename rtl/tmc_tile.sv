@@ -32,6 +32,10 @@ module tmc_tile
   output logic [SLOTS*STUB_ID_BITS-1:0]         dup_id,
   output logic [SLOTS*QUALITY_BITS-1:0]         dup_quality,
   input  logic [SLOTS-1:0]                      dup_cancel,
+  input  logic [SLOTS-1:0]                      dup_prev_owned,
+  input  logic [SLOTS*STUB_ID_BITS-1:0]         dup_prev_id,
+  input  logic [SLOTS*QUALITY_BITS-1:0]         dup_prev_quality,
+  output logic [SLOTS-1:0]                      dup_prev_cancel,
 
   output logic [4:0]                            cand_count,
   input  logic [4:0]                            cand_first,
@@ -318,6 +322,27 @@ module tmc_tile
   );
 
   logic [TRACKS-1:0]         survivors;
+  logic [SLOTS-1:0]          own_cancel;
+  logic [SLOTS-1:0]          cancel;
+
+  // Duplicate check against the previous lane, whose export enters
+  // unregistered: it leaves that tile's registers in cycle 34 and is
+  // compared and registered here within the cycle, as in the schedule.
+  // This lane loses a tie. The next lane's tile returns the cancels of
+  // this lane's slots on dup_cancel.
+  tmc_dedup u_dedup (
+    .clk       (clk),
+    .owned_a   (dup_prev_owned),
+    .id_a      (dup_prev_id),
+    .quality_a (dup_prev_quality),
+    .cancel_a  (dup_prev_cancel),
+    .owned_b   (dup_owned),
+    .id_b      (dup_id),
+    .quality_b (dup_quality),
+    .cancel_b  (own_cancel)
+  );
+
+  assign cancel = dup_cancel | own_cancel;
 
   tmc_resolve u_resolve (
     .clk         (clk),
@@ -332,7 +357,7 @@ module tmc_tile
     .best        (s9_best),
     .dup_owned   (dup_owned),
     .dup_quality (dup_quality),
-    .dup_cancel  (dup_cancel),
+    .dup_cancel  (cancel),
     .survivors   (survivors),
     .cand_count  (cand_count)
   );

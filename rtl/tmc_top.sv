@@ -159,9 +159,7 @@ module tmc_top
   logic [LANES-1:0][SLOTS-1:0]               dup_owned;
   logic [LANES-1:0][SLOTS*STUB_ID_BITS-1:0]  dup_id;
   logic [LANES-1:0][SLOTS*QUALITY_BITS-1:0]  dup_quality;
-  logic [LANES-1:0][SLOTS-1:0]               dup_cancel;
-  logic [LANES-1:0][SLOTS-1:0]               cancel_low;
-  logic [LANES-1:0][SLOTS-1:0]               cancel_high;
+  logic [LANES-1:0][SLOTS-1:0]               dup_prev_cancel;
   logic [LANES-1:0][4:0]                     cand_count;
   logic [LANES-1:0][4:0]                     cand_first;
   logic [LANES-1:0]                          cand_valid;
@@ -423,46 +421,42 @@ module tmc_top
   // The top's own scan chains are stitched after synthesis
   assign scan_out[2*LANES+1:2*LANES] = 2'b00;
 
-  // Lane k is the lower lane of pair k and the upper lane of pair k - 1
-  genvar k;
-  generate
-    for (k = 0; k < LANES; k++) begin : g_cancel
-      assign dup_cancel[k] = cancel_low[k] | cancel_high[(k+LANES-1)%LANES];
-    end
-  endgenerate
-
   // --------------------------------------------------------------------------
   // Lane 0
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_0 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[0]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[1:0]),
-    .scan_out    (scan_out[1:0]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[0]),
-    .trk_data    (tile_trk_data[TRACK_BITS*0 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[0]),
-    .stb_data    (tile_stb_data[0]),
-    .win_ce      (win_ce[0]),
-    .win_we      (win_we[0]),
-    .win_addr    (win_addr[0]),
-    .win_wdata   (win_wdata[0]),
-    .win_rdata   (win_rdata[0]),
-    .par_wr      (par_wr[0]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[0]),
-    .dup_owned   (dup_owned[0]),
-    .dup_id      (dup_id[0]),
-    .dup_quality (dup_quality[0]),
-    .dup_cancel  (dup_cancel[0]),
-    .cand_count  (cand_count[0]),
-    .cand_first  (cand_first[0]),
-    .cand_valid  (cand_valid[0]),
-    .cand_data   (cand_data[0])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[0]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[1:0]),
+    .scan_out         (scan_out[1:0]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[0]),
+    .trk_data         (tile_trk_data[TRACK_BITS*0 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[0]),
+    .stb_data         (tile_stb_data[0]),
+    .win_ce           (win_ce[0]),
+    .win_we           (win_we[0]),
+    .win_addr         (win_addr[0]),
+    .win_wdata        (win_wdata[0]),
+    .win_rdata        (win_rdata[0]),
+    .par_wr           (par_wr[0]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[0]),
+    .dup_owned        (dup_owned[0]),
+    .dup_id           (dup_id[0]),
+    .dup_quality      (dup_quality[0]),
+    .dup_cancel       (dup_prev_cancel[1]),
+    .dup_prev_owned   (dup_owned[11]),
+    .dup_prev_id      (dup_id[11]),
+    .dup_prev_quality (dup_quality[11]),
+    .dup_prev_cancel  (dup_prev_cancel[0]),
+    .cand_count       (cand_count[0]),
+    .cand_first       (cand_first[0]),
+    .cand_valid       (cand_valid[0]),
+    .cand_data        (cand_data[0])
   );
 
   tmc_window_ram u_ram_0 (
@@ -474,50 +468,42 @@ module tmc_top
     .rdata (win_rdata[0])
   );
 
-  tmc_dedup u_dedup_0 (
-    .clk       (clk),
-    .owned_a   (dup_owned[0]),
-    .id_a      (dup_id[0]),
-    .quality_a (dup_quality[0]),
-    .cancel_a  (cancel_low[0]),
-    .owned_b   (dup_owned[1]),
-    .id_b      (dup_id[1]),
-    .quality_b (dup_quality[1]),
-    .cancel_b  (cancel_high[0])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 1
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_1 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[1]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[3:2]),
-    .scan_out    (scan_out[3:2]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[1]),
-    .trk_data    (tile_trk_data[TRACK_BITS*1 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[1]),
-    .stb_data    (tile_stb_data[1]),
-    .win_ce      (win_ce[1]),
-    .win_we      (win_we[1]),
-    .win_addr    (win_addr[1]),
-    .win_wdata   (win_wdata[1]),
-    .win_rdata   (win_rdata[1]),
-    .par_wr      (par_wr[1]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[1]),
-    .dup_owned   (dup_owned[1]),
-    .dup_id      (dup_id[1]),
-    .dup_quality (dup_quality[1]),
-    .dup_cancel  (dup_cancel[1]),
-    .cand_count  (cand_count[1]),
-    .cand_first  (cand_first[1]),
-    .cand_valid  (cand_valid[1]),
-    .cand_data   (cand_data[1])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[1]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[3:2]),
+    .scan_out         (scan_out[3:2]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[1]),
+    .trk_data         (tile_trk_data[TRACK_BITS*1 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[1]),
+    .stb_data         (tile_stb_data[1]),
+    .win_ce           (win_ce[1]),
+    .win_we           (win_we[1]),
+    .win_addr         (win_addr[1]),
+    .win_wdata        (win_wdata[1]),
+    .win_rdata        (win_rdata[1]),
+    .par_wr           (par_wr[1]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[1]),
+    .dup_owned        (dup_owned[1]),
+    .dup_id           (dup_id[1]),
+    .dup_quality      (dup_quality[1]),
+    .dup_cancel       (dup_prev_cancel[2]),
+    .dup_prev_owned   (dup_owned[0]),
+    .dup_prev_id      (dup_id[0]),
+    .dup_prev_quality (dup_quality[0]),
+    .dup_prev_cancel  (dup_prev_cancel[1]),
+    .cand_count       (cand_count[1]),
+    .cand_first       (cand_first[1]),
+    .cand_valid       (cand_valid[1]),
+    .cand_data        (cand_data[1])
   );
 
   tmc_window_ram u_ram_1 (
@@ -529,50 +515,42 @@ module tmc_top
     .rdata (win_rdata[1])
   );
 
-  tmc_dedup u_dedup_1 (
-    .clk       (clk),
-    .owned_a   (dup_owned[1]),
-    .id_a      (dup_id[1]),
-    .quality_a (dup_quality[1]),
-    .cancel_a  (cancel_low[1]),
-    .owned_b   (dup_owned[2]),
-    .id_b      (dup_id[2]),
-    .quality_b (dup_quality[2]),
-    .cancel_b  (cancel_high[1])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 2
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_2 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[2]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[5:4]),
-    .scan_out    (scan_out[5:4]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[2]),
-    .trk_data    (tile_trk_data[TRACK_BITS*2 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[2]),
-    .stb_data    (tile_stb_data[2]),
-    .win_ce      (win_ce[2]),
-    .win_we      (win_we[2]),
-    .win_addr    (win_addr[2]),
-    .win_wdata   (win_wdata[2]),
-    .win_rdata   (win_rdata[2]),
-    .par_wr      (par_wr[2]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[2]),
-    .dup_owned   (dup_owned[2]),
-    .dup_id      (dup_id[2]),
-    .dup_quality (dup_quality[2]),
-    .dup_cancel  (dup_cancel[2]),
-    .cand_count  (cand_count[2]),
-    .cand_first  (cand_first[2]),
-    .cand_valid  (cand_valid[2]),
-    .cand_data   (cand_data[2])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[2]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[5:4]),
+    .scan_out         (scan_out[5:4]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[2]),
+    .trk_data         (tile_trk_data[TRACK_BITS*2 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[2]),
+    .stb_data         (tile_stb_data[2]),
+    .win_ce           (win_ce[2]),
+    .win_we           (win_we[2]),
+    .win_addr         (win_addr[2]),
+    .win_wdata        (win_wdata[2]),
+    .win_rdata        (win_rdata[2]),
+    .par_wr           (par_wr[2]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[2]),
+    .dup_owned        (dup_owned[2]),
+    .dup_id           (dup_id[2]),
+    .dup_quality      (dup_quality[2]),
+    .dup_cancel       (dup_prev_cancel[3]),
+    .dup_prev_owned   (dup_owned[1]),
+    .dup_prev_id      (dup_id[1]),
+    .dup_prev_quality (dup_quality[1]),
+    .dup_prev_cancel  (dup_prev_cancel[2]),
+    .cand_count       (cand_count[2]),
+    .cand_first       (cand_first[2]),
+    .cand_valid       (cand_valid[2]),
+    .cand_data        (cand_data[2])
   );
 
   tmc_window_ram u_ram_2 (
@@ -584,50 +562,42 @@ module tmc_top
     .rdata (win_rdata[2])
   );
 
-  tmc_dedup u_dedup_2 (
-    .clk       (clk),
-    .owned_a   (dup_owned[2]),
-    .id_a      (dup_id[2]),
-    .quality_a (dup_quality[2]),
-    .cancel_a  (cancel_low[2]),
-    .owned_b   (dup_owned[3]),
-    .id_b      (dup_id[3]),
-    .quality_b (dup_quality[3]),
-    .cancel_b  (cancel_high[2])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 3
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_3 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[3]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[7:6]),
-    .scan_out    (scan_out[7:6]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[3]),
-    .trk_data    (tile_trk_data[TRACK_BITS*3 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[3]),
-    .stb_data    (tile_stb_data[3]),
-    .win_ce      (win_ce[3]),
-    .win_we      (win_we[3]),
-    .win_addr    (win_addr[3]),
-    .win_wdata   (win_wdata[3]),
-    .win_rdata   (win_rdata[3]),
-    .par_wr      (par_wr[3]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[3]),
-    .dup_owned   (dup_owned[3]),
-    .dup_id      (dup_id[3]),
-    .dup_quality (dup_quality[3]),
-    .dup_cancel  (dup_cancel[3]),
-    .cand_count  (cand_count[3]),
-    .cand_first  (cand_first[3]),
-    .cand_valid  (cand_valid[3]),
-    .cand_data   (cand_data[3])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[3]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[7:6]),
+    .scan_out         (scan_out[7:6]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[3]),
+    .trk_data         (tile_trk_data[TRACK_BITS*3 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[3]),
+    .stb_data         (tile_stb_data[3]),
+    .win_ce           (win_ce[3]),
+    .win_we           (win_we[3]),
+    .win_addr         (win_addr[3]),
+    .win_wdata        (win_wdata[3]),
+    .win_rdata        (win_rdata[3]),
+    .par_wr           (par_wr[3]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[3]),
+    .dup_owned        (dup_owned[3]),
+    .dup_id           (dup_id[3]),
+    .dup_quality      (dup_quality[3]),
+    .dup_cancel       (dup_prev_cancel[4]),
+    .dup_prev_owned   (dup_owned[2]),
+    .dup_prev_id      (dup_id[2]),
+    .dup_prev_quality (dup_quality[2]),
+    .dup_prev_cancel  (dup_prev_cancel[3]),
+    .cand_count       (cand_count[3]),
+    .cand_first       (cand_first[3]),
+    .cand_valid       (cand_valid[3]),
+    .cand_data        (cand_data[3])
   );
 
   tmc_window_ram u_ram_3 (
@@ -639,50 +609,42 @@ module tmc_top
     .rdata (win_rdata[3])
   );
 
-  tmc_dedup u_dedup_3 (
-    .clk       (clk),
-    .owned_a   (dup_owned[3]),
-    .id_a      (dup_id[3]),
-    .quality_a (dup_quality[3]),
-    .cancel_a  (cancel_low[3]),
-    .owned_b   (dup_owned[4]),
-    .id_b      (dup_id[4]),
-    .quality_b (dup_quality[4]),
-    .cancel_b  (cancel_high[3])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 4
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_4 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[4]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[9:8]),
-    .scan_out    (scan_out[9:8]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[4]),
-    .trk_data    (tile_trk_data[TRACK_BITS*4 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[4]),
-    .stb_data    (tile_stb_data[4]),
-    .win_ce      (win_ce[4]),
-    .win_we      (win_we[4]),
-    .win_addr    (win_addr[4]),
-    .win_wdata   (win_wdata[4]),
-    .win_rdata   (win_rdata[4]),
-    .par_wr      (par_wr[4]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[4]),
-    .dup_owned   (dup_owned[4]),
-    .dup_id      (dup_id[4]),
-    .dup_quality (dup_quality[4]),
-    .dup_cancel  (dup_cancel[4]),
-    .cand_count  (cand_count[4]),
-    .cand_first  (cand_first[4]),
-    .cand_valid  (cand_valid[4]),
-    .cand_data   (cand_data[4])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[4]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[9:8]),
+    .scan_out         (scan_out[9:8]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[4]),
+    .trk_data         (tile_trk_data[TRACK_BITS*4 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[4]),
+    .stb_data         (tile_stb_data[4]),
+    .win_ce           (win_ce[4]),
+    .win_we           (win_we[4]),
+    .win_addr         (win_addr[4]),
+    .win_wdata        (win_wdata[4]),
+    .win_rdata        (win_rdata[4]),
+    .par_wr           (par_wr[4]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[4]),
+    .dup_owned        (dup_owned[4]),
+    .dup_id           (dup_id[4]),
+    .dup_quality      (dup_quality[4]),
+    .dup_cancel       (dup_prev_cancel[5]),
+    .dup_prev_owned   (dup_owned[3]),
+    .dup_prev_id      (dup_id[3]),
+    .dup_prev_quality (dup_quality[3]),
+    .dup_prev_cancel  (dup_prev_cancel[4]),
+    .cand_count       (cand_count[4]),
+    .cand_first       (cand_first[4]),
+    .cand_valid       (cand_valid[4]),
+    .cand_data        (cand_data[4])
   );
 
   tmc_window_ram u_ram_4 (
@@ -694,50 +656,42 @@ module tmc_top
     .rdata (win_rdata[4])
   );
 
-  tmc_dedup u_dedup_4 (
-    .clk       (clk),
-    .owned_a   (dup_owned[4]),
-    .id_a      (dup_id[4]),
-    .quality_a (dup_quality[4]),
-    .cancel_a  (cancel_low[4]),
-    .owned_b   (dup_owned[5]),
-    .id_b      (dup_id[5]),
-    .quality_b (dup_quality[5]),
-    .cancel_b  (cancel_high[4])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 5
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_5 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[5]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[11:10]),
-    .scan_out    (scan_out[11:10]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[5]),
-    .trk_data    (tile_trk_data[TRACK_BITS*5 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[5]),
-    .stb_data    (tile_stb_data[5]),
-    .win_ce      (win_ce[5]),
-    .win_we      (win_we[5]),
-    .win_addr    (win_addr[5]),
-    .win_wdata   (win_wdata[5]),
-    .win_rdata   (win_rdata[5]),
-    .par_wr      (par_wr[5]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[5]),
-    .dup_owned   (dup_owned[5]),
-    .dup_id      (dup_id[5]),
-    .dup_quality (dup_quality[5]),
-    .dup_cancel  (dup_cancel[5]),
-    .cand_count  (cand_count[5]),
-    .cand_first  (cand_first[5]),
-    .cand_valid  (cand_valid[5]),
-    .cand_data   (cand_data[5])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[5]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[11:10]),
+    .scan_out         (scan_out[11:10]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[5]),
+    .trk_data         (tile_trk_data[TRACK_BITS*5 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[5]),
+    .stb_data         (tile_stb_data[5]),
+    .win_ce           (win_ce[5]),
+    .win_we           (win_we[5]),
+    .win_addr         (win_addr[5]),
+    .win_wdata        (win_wdata[5]),
+    .win_rdata        (win_rdata[5]),
+    .par_wr           (par_wr[5]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[5]),
+    .dup_owned        (dup_owned[5]),
+    .dup_id           (dup_id[5]),
+    .dup_quality      (dup_quality[5]),
+    .dup_cancel       (dup_prev_cancel[6]),
+    .dup_prev_owned   (dup_owned[4]),
+    .dup_prev_id      (dup_id[4]),
+    .dup_prev_quality (dup_quality[4]),
+    .dup_prev_cancel  (dup_prev_cancel[5]),
+    .cand_count       (cand_count[5]),
+    .cand_first       (cand_first[5]),
+    .cand_valid       (cand_valid[5]),
+    .cand_data        (cand_data[5])
   );
 
   tmc_window_ram u_ram_5 (
@@ -749,50 +703,42 @@ module tmc_top
     .rdata (win_rdata[5])
   );
 
-  tmc_dedup u_dedup_5 (
-    .clk       (clk),
-    .owned_a   (dup_owned[5]),
-    .id_a      (dup_id[5]),
-    .quality_a (dup_quality[5]),
-    .cancel_a  (cancel_low[5]),
-    .owned_b   (dup_owned[6]),
-    .id_b      (dup_id[6]),
-    .quality_b (dup_quality[6]),
-    .cancel_b  (cancel_high[5])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 6
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_6 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[6]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[13:12]),
-    .scan_out    (scan_out[13:12]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[6]),
-    .trk_data    (tile_trk_data[TRACK_BITS*6 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[6]),
-    .stb_data    (tile_stb_data[6]),
-    .win_ce      (win_ce[6]),
-    .win_we      (win_we[6]),
-    .win_addr    (win_addr[6]),
-    .win_wdata   (win_wdata[6]),
-    .win_rdata   (win_rdata[6]),
-    .par_wr      (par_wr[6]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[6]),
-    .dup_owned   (dup_owned[6]),
-    .dup_id      (dup_id[6]),
-    .dup_quality (dup_quality[6]),
-    .dup_cancel  (dup_cancel[6]),
-    .cand_count  (cand_count[6]),
-    .cand_first  (cand_first[6]),
-    .cand_valid  (cand_valid[6]),
-    .cand_data   (cand_data[6])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[6]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[13:12]),
+    .scan_out         (scan_out[13:12]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[6]),
+    .trk_data         (tile_trk_data[TRACK_BITS*6 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[6]),
+    .stb_data         (tile_stb_data[6]),
+    .win_ce           (win_ce[6]),
+    .win_we           (win_we[6]),
+    .win_addr         (win_addr[6]),
+    .win_wdata        (win_wdata[6]),
+    .win_rdata        (win_rdata[6]),
+    .par_wr           (par_wr[6]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[6]),
+    .dup_owned        (dup_owned[6]),
+    .dup_id           (dup_id[6]),
+    .dup_quality      (dup_quality[6]),
+    .dup_cancel       (dup_prev_cancel[7]),
+    .dup_prev_owned   (dup_owned[5]),
+    .dup_prev_id      (dup_id[5]),
+    .dup_prev_quality (dup_quality[5]),
+    .dup_prev_cancel  (dup_prev_cancel[6]),
+    .cand_count       (cand_count[6]),
+    .cand_first       (cand_first[6]),
+    .cand_valid       (cand_valid[6]),
+    .cand_data        (cand_data[6])
   );
 
   tmc_window_ram u_ram_6 (
@@ -804,50 +750,42 @@ module tmc_top
     .rdata (win_rdata[6])
   );
 
-  tmc_dedup u_dedup_6 (
-    .clk       (clk),
-    .owned_a   (dup_owned[6]),
-    .id_a      (dup_id[6]),
-    .quality_a (dup_quality[6]),
-    .cancel_a  (cancel_low[6]),
-    .owned_b   (dup_owned[7]),
-    .id_b      (dup_id[7]),
-    .quality_b (dup_quality[7]),
-    .cancel_b  (cancel_high[6])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 7
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_7 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[7]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[15:14]),
-    .scan_out    (scan_out[15:14]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[7]),
-    .trk_data    (tile_trk_data[TRACK_BITS*7 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[7]),
-    .stb_data    (tile_stb_data[7]),
-    .win_ce      (win_ce[7]),
-    .win_we      (win_we[7]),
-    .win_addr    (win_addr[7]),
-    .win_wdata   (win_wdata[7]),
-    .win_rdata   (win_rdata[7]),
-    .par_wr      (par_wr[7]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[7]),
-    .dup_owned   (dup_owned[7]),
-    .dup_id      (dup_id[7]),
-    .dup_quality (dup_quality[7]),
-    .dup_cancel  (dup_cancel[7]),
-    .cand_count  (cand_count[7]),
-    .cand_first  (cand_first[7]),
-    .cand_valid  (cand_valid[7]),
-    .cand_data   (cand_data[7])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[7]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[15:14]),
+    .scan_out         (scan_out[15:14]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[7]),
+    .trk_data         (tile_trk_data[TRACK_BITS*7 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[7]),
+    .stb_data         (tile_stb_data[7]),
+    .win_ce           (win_ce[7]),
+    .win_we           (win_we[7]),
+    .win_addr         (win_addr[7]),
+    .win_wdata        (win_wdata[7]),
+    .win_rdata        (win_rdata[7]),
+    .par_wr           (par_wr[7]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[7]),
+    .dup_owned        (dup_owned[7]),
+    .dup_id           (dup_id[7]),
+    .dup_quality      (dup_quality[7]),
+    .dup_cancel       (dup_prev_cancel[8]),
+    .dup_prev_owned   (dup_owned[6]),
+    .dup_prev_id      (dup_id[6]),
+    .dup_prev_quality (dup_quality[6]),
+    .dup_prev_cancel  (dup_prev_cancel[7]),
+    .cand_count       (cand_count[7]),
+    .cand_first       (cand_first[7]),
+    .cand_valid       (cand_valid[7]),
+    .cand_data        (cand_data[7])
   );
 
   tmc_window_ram u_ram_7 (
@@ -859,50 +797,42 @@ module tmc_top
     .rdata (win_rdata[7])
   );
 
-  tmc_dedup u_dedup_7 (
-    .clk       (clk),
-    .owned_a   (dup_owned[7]),
-    .id_a      (dup_id[7]),
-    .quality_a (dup_quality[7]),
-    .cancel_a  (cancel_low[7]),
-    .owned_b   (dup_owned[8]),
-    .id_b      (dup_id[8]),
-    .quality_b (dup_quality[8]),
-    .cancel_b  (cancel_high[7])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 8
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_8 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[8]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[17:16]),
-    .scan_out    (scan_out[17:16]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[8]),
-    .trk_data    (tile_trk_data[TRACK_BITS*8 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[8]),
-    .stb_data    (tile_stb_data[8]),
-    .win_ce      (win_ce[8]),
-    .win_we      (win_we[8]),
-    .win_addr    (win_addr[8]),
-    .win_wdata   (win_wdata[8]),
-    .win_rdata   (win_rdata[8]),
-    .par_wr      (par_wr[8]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[8]),
-    .dup_owned   (dup_owned[8]),
-    .dup_id      (dup_id[8]),
-    .dup_quality (dup_quality[8]),
-    .dup_cancel  (dup_cancel[8]),
-    .cand_count  (cand_count[8]),
-    .cand_first  (cand_first[8]),
-    .cand_valid  (cand_valid[8]),
-    .cand_data   (cand_data[8])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[8]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[17:16]),
+    .scan_out         (scan_out[17:16]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[8]),
+    .trk_data         (tile_trk_data[TRACK_BITS*8 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[8]),
+    .stb_data         (tile_stb_data[8]),
+    .win_ce           (win_ce[8]),
+    .win_we           (win_we[8]),
+    .win_addr         (win_addr[8]),
+    .win_wdata        (win_wdata[8]),
+    .win_rdata        (win_rdata[8]),
+    .par_wr           (par_wr[8]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[8]),
+    .dup_owned        (dup_owned[8]),
+    .dup_id           (dup_id[8]),
+    .dup_quality      (dup_quality[8]),
+    .dup_cancel       (dup_prev_cancel[9]),
+    .dup_prev_owned   (dup_owned[7]),
+    .dup_prev_id      (dup_id[7]),
+    .dup_prev_quality (dup_quality[7]),
+    .dup_prev_cancel  (dup_prev_cancel[8]),
+    .cand_count       (cand_count[8]),
+    .cand_first       (cand_first[8]),
+    .cand_valid       (cand_valid[8]),
+    .cand_data        (cand_data[8])
   );
 
   tmc_window_ram u_ram_8 (
@@ -914,50 +844,42 @@ module tmc_top
     .rdata (win_rdata[8])
   );
 
-  tmc_dedup u_dedup_8 (
-    .clk       (clk),
-    .owned_a   (dup_owned[8]),
-    .id_a      (dup_id[8]),
-    .quality_a (dup_quality[8]),
-    .cancel_a  (cancel_low[8]),
-    .owned_b   (dup_owned[9]),
-    .id_b      (dup_id[9]),
-    .quality_b (dup_quality[9]),
-    .cancel_b  (cancel_high[8])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 9
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_9 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[9]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[19:18]),
-    .scan_out    (scan_out[19:18]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[9]),
-    .trk_data    (tile_trk_data[TRACK_BITS*9 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[9]),
-    .stb_data    (tile_stb_data[9]),
-    .win_ce      (win_ce[9]),
-    .win_we      (win_we[9]),
-    .win_addr    (win_addr[9]),
-    .win_wdata   (win_wdata[9]),
-    .win_rdata   (win_rdata[9]),
-    .par_wr      (par_wr[9]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[9]),
-    .dup_owned   (dup_owned[9]),
-    .dup_id      (dup_id[9]),
-    .dup_quality (dup_quality[9]),
-    .dup_cancel  (dup_cancel[9]),
-    .cand_count  (cand_count[9]),
-    .cand_first  (cand_first[9]),
-    .cand_valid  (cand_valid[9]),
-    .cand_data   (cand_data[9])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[9]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[19:18]),
+    .scan_out         (scan_out[19:18]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[9]),
+    .trk_data         (tile_trk_data[TRACK_BITS*9 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[9]),
+    .stb_data         (tile_stb_data[9]),
+    .win_ce           (win_ce[9]),
+    .win_we           (win_we[9]),
+    .win_addr         (win_addr[9]),
+    .win_wdata        (win_wdata[9]),
+    .win_rdata        (win_rdata[9]),
+    .par_wr           (par_wr[9]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[9]),
+    .dup_owned        (dup_owned[9]),
+    .dup_id           (dup_id[9]),
+    .dup_quality      (dup_quality[9]),
+    .dup_cancel       (dup_prev_cancel[10]),
+    .dup_prev_owned   (dup_owned[8]),
+    .dup_prev_id      (dup_id[8]),
+    .dup_prev_quality (dup_quality[8]),
+    .dup_prev_cancel  (dup_prev_cancel[9]),
+    .cand_count       (cand_count[9]),
+    .cand_first       (cand_first[9]),
+    .cand_valid       (cand_valid[9]),
+    .cand_data        (cand_data[9])
   );
 
   tmc_window_ram u_ram_9 (
@@ -969,50 +891,42 @@ module tmc_top
     .rdata (win_rdata[9])
   );
 
-  tmc_dedup u_dedup_9 (
-    .clk       (clk),
-    .owned_a   (dup_owned[9]),
-    .id_a      (dup_id[9]),
-    .quality_a (dup_quality[9]),
-    .cancel_a  (cancel_low[9]),
-    .owned_b   (dup_owned[10]),
-    .id_b      (dup_id[10]),
-    .quality_b (dup_quality[10]),
-    .cancel_b  (cancel_high[9])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 10
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_10 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[10]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[21:20]),
-    .scan_out    (scan_out[21:20]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[10]),
-    .trk_data    (tile_trk_data[TRACK_BITS*10 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[10]),
-    .stb_data    (tile_stb_data[10]),
-    .win_ce      (win_ce[10]),
-    .win_we      (win_we[10]),
-    .win_addr    (win_addr[10]),
-    .win_wdata   (win_wdata[10]),
-    .win_rdata   (win_rdata[10]),
-    .par_wr      (par_wr[10]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[10]),
-    .dup_owned   (dup_owned[10]),
-    .dup_id      (dup_id[10]),
-    .dup_quality (dup_quality[10]),
-    .dup_cancel  (dup_cancel[10]),
-    .cand_count  (cand_count[10]),
-    .cand_first  (cand_first[10]),
-    .cand_valid  (cand_valid[10]),
-    .cand_data   (cand_data[10])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[10]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[21:20]),
+    .scan_out         (scan_out[21:20]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[10]),
+    .trk_data         (tile_trk_data[TRACK_BITS*10 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[10]),
+    .stb_data         (tile_stb_data[10]),
+    .win_ce           (win_ce[10]),
+    .win_we           (win_we[10]),
+    .win_addr         (win_addr[10]),
+    .win_wdata        (win_wdata[10]),
+    .win_rdata        (win_rdata[10]),
+    .par_wr           (par_wr[10]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[10]),
+    .dup_owned        (dup_owned[10]),
+    .dup_id           (dup_id[10]),
+    .dup_quality      (dup_quality[10]),
+    .dup_cancel       (dup_prev_cancel[11]),
+    .dup_prev_owned   (dup_owned[9]),
+    .dup_prev_id      (dup_id[9]),
+    .dup_prev_quality (dup_quality[9]),
+    .dup_prev_cancel  (dup_prev_cancel[10]),
+    .cand_count       (cand_count[10]),
+    .cand_first       (cand_first[10]),
+    .cand_valid       (cand_valid[10]),
+    .cand_data        (cand_data[10])
   );
 
   tmc_window_ram u_ram_10 (
@@ -1024,50 +938,42 @@ module tmc_top
     .rdata (win_rdata[10])
   );
 
-  tmc_dedup u_dedup_10 (
-    .clk       (clk),
-    .owned_a   (dup_owned[10]),
-    .id_a      (dup_id[10]),
-    .quality_a (dup_quality[10]),
-    .cancel_a  (cancel_low[10]),
-    .owned_b   (dup_owned[11]),
-    .id_b      (dup_id[11]),
-    .quality_b (dup_quality[11]),
-    .cancel_b  (cancel_high[10])
-  );
-
   // --------------------------------------------------------------------------
   // Lane 11
   // --------------------------------------------------------------------------
 
   tmc_tile u_tile_11 (
-    .clk         (clk),
-    .rst_n       (tile_rst_n[11]),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in[23:22]),
-    .scan_out    (scan_out[23:22]),
-    .xing_sof    (tile_xing_sof),
-    .trk_valid   (tile_trk_valid[11]),
-    .trk_data    (tile_trk_data[TRACK_BITS*11 +: TRACK_BITS]),
-    .stb_valid   (tile_stb_valid[11]),
-    .stb_data    (tile_stb_data[11]),
-    .win_ce      (win_ce[11]),
-    .win_we      (win_we[11]),
-    .win_addr    (win_addr[11]),
-    .win_wdata   (win_wdata[11]),
-    .win_rdata   (win_rdata[11]),
-    .par_wr      (par_wr[11]),
-    .par_addr    (par_addr),
-    .par_wdata   (par_wdata),
-    .par_rdata   (par_rdata[11]),
-    .dup_owned   (dup_owned[11]),
-    .dup_id      (dup_id[11]),
-    .dup_quality (dup_quality[11]),
-    .dup_cancel  (dup_cancel[11]),
-    .cand_count  (cand_count[11]),
-    .cand_first  (cand_first[11]),
-    .cand_valid  (cand_valid[11]),
-    .cand_data   (cand_data[11])
+    .clk              (clk),
+    .rst_n            (tile_rst_n[11]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[23:22]),
+    .scan_out         (scan_out[23:22]),
+    .xing_sof         (tile_xing_sof),
+    .trk_valid        (tile_trk_valid[11]),
+    .trk_data         (tile_trk_data[TRACK_BITS*11 +: TRACK_BITS]),
+    .stb_valid        (tile_stb_valid[11]),
+    .stb_data         (tile_stb_data[11]),
+    .win_ce           (win_ce[11]),
+    .win_we           (win_we[11]),
+    .win_addr         (win_addr[11]),
+    .win_wdata        (win_wdata[11]),
+    .win_rdata        (win_rdata[11]),
+    .par_wr           (par_wr[11]),
+    .par_addr         (par_addr),
+    .par_wdata        (par_wdata),
+    .par_rdata        (par_rdata[11]),
+    .dup_owned        (dup_owned[11]),
+    .dup_id           (dup_id[11]),
+    .dup_quality      (dup_quality[11]),
+    .dup_cancel       (dup_prev_cancel[0]),
+    .dup_prev_owned   (dup_owned[10]),
+    .dup_prev_id      (dup_id[10]),
+    .dup_prev_quality (dup_quality[10]),
+    .dup_prev_cancel  (dup_prev_cancel[11]),
+    .cand_count       (cand_count[11]),
+    .cand_first       (cand_first[11]),
+    .cand_valid       (cand_valid[11]),
+    .cand_data        (cand_data[11])
   );
 
   tmc_window_ram u_ram_11 (
@@ -1077,18 +983,6 @@ module tmc_top
     .addr  (win_addr[11]),
     .wdata (win_wdata[11]),
     .rdata (win_rdata[11])
-  );
-
-  tmc_dedup u_dedup_11 (
-    .clk       (clk),
-    .owned_a   (dup_owned[11]),
-    .id_a      (dup_id[11]),
-    .quality_a (dup_quality[11]),
-    .cancel_a  (cancel_low[11]),
-    .owned_b   (dup_owned[0]),
-    .id_b      (dup_id[0]),
-    .quality_b (dup_quality[0]),
-    .cancel_b  (cancel_high[11])
   );
 
 endmodule

@@ -65,33 +65,37 @@ module scan_shift_tb;
   );
 `else
   tmc_tile dut (
-    .clk         (clk),
-    .rst_n       (1'b1),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out),
-    .xing_sof    (1'b0),
-    .trk_valid   (1'b0),
-    .trk_data    ('0),
-    .stb_valid   ('0),
-    .stb_data    ('0),
-    .win_ce      (),
-    .win_we      (),
-    .win_addr    (),
-    .win_wdata   (),
-    .win_rdata   ('0),
-    .par_wr      (1'b0),
-    .par_addr    ('0),
-    .par_wdata   ('0),
-    .par_rdata   (),
-    .dup_owned   (),
-    .dup_id      (),
-    .dup_quality (),
-    .dup_cancel  ('0),
-    .cand_count  (),
-    .cand_first  ('0),
-    .cand_valid  (),
-    .cand_data   ()
+    .clk              (clk),
+    .rst_n            (1'b1),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .xing_sof         (1'b0),
+    .trk_valid        (1'b0),
+    .trk_data         ('0),
+    .stb_valid        ('0),
+    .stb_data         ('0),
+    .win_ce           (),
+    .win_we           (),
+    .win_addr         (),
+    .win_wdata        (),
+    .win_rdata        ('0),
+    .par_wr           (1'b0),
+    .par_addr         ('0),
+    .par_wdata        ('0),
+    .par_rdata        (),
+    .dup_owned        (),
+    .dup_id           (),
+    .dup_quality      (),
+    .dup_cancel       ('0),
+    .dup_prev_owned   ('0),
+    .dup_prev_id      ('0),
+    .dup_prev_quality ('0),
+    .dup_prev_cancel  (),
+    .cand_count       (),
+    .cand_first       ('0),
+    .cand_valid       (),
+    .cand_data        ()
   );
 `endif
 
@@ -241,6 +245,10 @@ module tmc_tile
   output logic [SLOTS*STUB_ID_BITS-1:0]         dup_id,
   output logic [SLOTS*QUALITY_BITS-1:0]         dup_quality,
   input  logic [SLOTS-1:0]                      dup_cancel,
+  input  logic [SLOTS-1:0]                      dup_prev_owned,
+  input  logic [SLOTS*STUB_ID_BITS-1:0]         dup_prev_id,
+  input  logic [SLOTS*QUALITY_BITS-1:0]         dup_prev_quality,
+  output logic [SLOTS-1:0]                      dup_prev_cancel,
   output logic [4:0]                            cand_count,
   input  logic [4:0]                            cand_first,
   output logic                                  cand_valid,
@@ -256,6 +264,7 @@ module tmc_tile
   assign dup_owned   = '0;
   assign dup_id      = '0;
   assign dup_quality = '0;
+  assign dup_prev_cancel = '0;
   assign cand_count  = '0;
   assign cand_valid  = 1'b0;
   assign cand_data   = '0;
