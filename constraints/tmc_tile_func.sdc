@@ -31,7 +31,7 @@ set_timing_derate -late  -net_delay  1.05
 # The clock port's driver stands on a line of its own, because the tile's
 # timing views are written without it
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {rst_n scan_en scan_in* xing_sof trk_* stb_* win_rdata* par_wr par_addr* par_wdata* dup_cancel* cand_first*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {rst_n scan_en scan_in* xing_sof trk_* stb_* win_rdata* par_wr par_addr* par_wdata* dup_cancel* dup_prev_owned* dup_prev_id* dup_prev_quality* cand_first*}]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -41,9 +41,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Top registers across the die
-set from_top [get_ports {rst_n xing_sof trk_* stb_* par_wr par_addr* par_wdata* dup_cancel* cand_first* scan_in*}]
-set to_top   [get_ports {par_rdata* dup_owned* dup_id* dup_quality* cand_count* cand_valid cand_data* scan_out*}]
+# Top registers and the neighbouring lanes' tiles across the die
+set from_top [get_ports {rst_n xing_sof trk_* stb_* par_wr par_addr* par_wdata* dup_cancel* dup_prev_owned* dup_prev_id* dup_prev_quality* cand_first* scan_in*}]
+set to_top   [get_ports {par_rdata* dup_owned* dup_id* dup_quality* dup_prev_cancel* cand_count* cand_valid cand_data* scan_out*}]
 set_input_delay  {*}$outside -max 600 $from_top
 set_input_delay  {*}$outside -min   0 $from_top
 set_output_delay {*}$outside -max 600 $to_top

@@ -29,7 +29,7 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {rst_n scan_en scan_in* xing_sof trk_* stb_* win_rdata* par_wr par_addr* par_wdata* dup_cancel* cand_first*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {rst_n scan_en scan_in* xing_sof trk_* stb_* win_rdata* par_wr par_addr* par_wdata* dup_cancel* dup_prev_owned* dup_prev_id* dup_prev_quality* cand_first*}]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -40,8 +40,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Top registers across the die, scan chains included
-set from_top [get_ports {rst_n xing_sof trk_* stb_* par_wr par_addr* par_wdata* dup_cancel* cand_first* scan_in*}]
-set to_top   [get_ports {par_rdata* dup_owned* dup_id* dup_quality* cand_count* cand_valid cand_data* scan_out*}]
+set from_top [get_ports {rst_n xing_sof trk_* stb_* par_wr par_addr* par_wdata* dup_cancel* dup_prev_owned* dup_prev_id* dup_prev_quality* cand_first* scan_in*}]
+set to_top   [get_ports {par_rdata* dup_owned* dup_id* dup_quality* dup_prev_cancel* cand_count* cand_valid cand_data* scan_out*}]
 set_input_delay  {*}$outside -max 4000 $from_top
 set_input_delay  {*}$outside -min    0 $from_top
 set_output_delay {*}$outside -max 4000 $to_top

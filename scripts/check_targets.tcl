@@ -77,7 +77,9 @@ if { $level eq "tmc_tile" } {
     win_*         east
     trk_*         north
     xing_*        north
-    par_*         north
+    par_w*        north
+    par_addr*     north
+    par_rdata*    south
     dup_*         north
     cand_*        south
     clk           south

@@ -21,6 +21,11 @@
 #            pins on the top's tracks
 #
 # Rows of 0.27 um and sites of 0.054 um round the core up.
+#
+# The derivation fixed the outline at the RTL freeze (core 83.538 x 90.180
+# um), and the outline stays frozen since: the core below is the frozen one,
+# and the derivation is only reported with the utilization that the
+# netlist gives in it.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -54,13 +59,17 @@ set area_synth [expr { $area_synth / $dbu / $dbu }]
 set area_scan  [expr { $area_scan / $dbu / $dbu }]
 set area_core  [expr { ($area_synth + $area_scan) / $target_utilization }]
 
-# Pins on the north edge
+# Pins of the north edge's interfaces
 set north_pins 0
 foreach bterm [$block getBTerms] {
   if { [regexp {^(trk_|xing_sof|par_|stb_|cand_|dup_)} [$bterm getName]] } {
     incr north_pins
   }
 }
+
+# Frozen core
+set frozen_width  83.538
+set frozen_height 90.180
 
 # Core
 set site NULL
@@ -71,10 +80,12 @@ foreach lib [$db getLibs] {
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set site_width [expr { double([$site getWidth]) / $dbu }]
 
-set height [expr { max($sram_height + 2 * $sram_margin, sqrt($area_core)) }]
-set height [expr { ceil($height / $row_height) * $row_height }]
-set width  [expr { max($area_core / $height, $north_pins * $pin_pitch + 2 * $corner_keepout) }]
-set width  [expr { ceil($width / $site_width) * $site_width }]
+set derived_height [expr { max($sram_height + 2 * $sram_margin, sqrt($area_core)) }]
+set derived_height [expr { ceil($derived_height / $row_height) * $row_height }]
+set derived_width  [expr { max($area_core / $derived_height, $north_pins * $pin_pitch + 2 * $corner_keepout) }]
+set derived_width  [expr { ceil($derived_width / $site_width) * $site_width }]
+set height $frozen_height
+set width  $frozen_width
 
 # Die on the track grid
 proc track_size { length } {
@@ -91,5 +102,7 @@ set ::env(CORE_AREA) [list $core_x $core_y [expr { $core_x + $width }] [expr { $
 
 puts [format "floorplan: synthesized area %.1f um2, scan adds %.1f um2, core %.1f um2 at %.0f %%" \
   $area_synth $area_scan $area_core [expr { 100 * $target_utilization }]]
-puts [format "floorplan: %d north pins, core %.3f x %.3f um, die %s x %s um" \
-  $north_pins $width $height $die_width $die_height]
+puts [format "floorplan: %d pins of the edge interfaces; derived core %.3f x %.3f um" \
+  $north_pins $derived_width $derived_height]
+puts [format "floorplan: frozen core %.3f x %.3f um, die %s x %s um, utilization %.1f %%" \
+  $width $height $die_width $die_height [expr { 100 * ($area_synth + $area_scan) / ($width * $height) }]]

@@ -52,22 +52,25 @@ foreach { tile_bus sram_bus } $sram_pins {
 # middle row of the top is mirrored north to south, so each row channel
 # carries one half of the broadcast for the two rows beside it.
 #
-# North, west to east: the duplicate export, stations 0 and 1, table read
-# word, tracks and parameter writes. The export stands at the end away from
-# the SRAM, so that the two tiles facing each other across the channel
-# between pairs meet at once, and a tile's export lines up with that of the
-# tile above or below it in the top's middle and south rows.
+# North, west to east: the duplicate export and the previous lane's export
+# that this tile compares, stations 0 and 1, tracks and parameter writes.
+# Both exports stand at the end away from the SRAM, so that the two tiles
+# facing each other across the channel between pairs meet at once, and a
+# tile's pins line up with those of the tile above or below it in the
+# top's middle and south rows.
 set north_groups {
-  dup    {dup_owned* dup_id* dup_quality* dup_cancel*}
-  stb_a  {stb_valid_a* stb_data_a*}
-  table  {par_rdata*}
-  trk    {xing_sof trk_valid trk_data*}
-  par    {par_wr par_addr* par_wdata*}
+  dup      {dup_owned* dup_id* dup_quality* dup_cancel*}
+  dup_prev {dup_prev_owned* dup_prev_id* dup_prev_quality* dup_prev_cancel*}
+  stb_a    {stb_valid_a* stb_data_a*}
+  trk      {xing_sof trk_valid trk_data*}
+  par      {par_wr par_addr* par_wdata*}
 }
-# South, west to east: muon results and counts, then stations 2 and 3,
-# with the clock, reset and scan pins between them in the middle.
+# South, west to east: muon results and counts and the table read word,
+# then stations 2 and 3, with the clock, reset and scan pins between them
+# in the middle. The read word moved here from the north edge to make room
+# there for the previous lane's export.
 set south_groups {
-  cand   {cand_count* cand_first* cand_valid cand_data*}
+  cand   {cand_count* cand_first* cand_valid cand_data* par_rdata*}
   stb_b  {stb_valid_b* stb_data_b*}
 }
 
