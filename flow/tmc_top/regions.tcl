@@ -1,5 +1,5 @@
 # ============================================================================
-# regions.tcl : placement regions of the lane ports and pair units
+# regions.tcl : placement regions of the top's own logic
 # ============================================================================
 
 # Regions are made after the scan swap, which replaces the flops and would
@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] floorplan.tcl]
 namespace eval ::floorplan {
 
   # The macro placer blocks narrow channels softly, and those channels hold
-  # the pair units, the broadcast stages and the muon pins. Its blockages go;
+  # the broadcast stages, the muon ORs and the muon pins. Its blockages go;
   # the macros' own halos stay.
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -56,54 +56,6 @@ namespace eval ::floorplan {
   }
 
   # ==========================================================================
-  # Pair units
-  # ==========================================================================
-
-  # Synthesis dissolves the pair units, so their cells are found by their
-  # wiring: every cell between the dup outputs and the dup_cancel inputs of
-  # the tiles is traced from the tiles that feed it, and a cell fed by lanes
-  # k and k + 1 alone belongs to unit k. The OR of the two units at each
-  # cancel input is fed by three lanes and stays free.
-  variable feeds [dict create]
-  dict for {lane macros} $lanes {
-    set front {}
-    foreach iterm [[dict get $macros tile] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
-          [regexp {^dup_(owned|id|quality)} [[$iterm getMTerm] getName]]} {
-        lappend front [$iterm getNet]
-      }
-    }
-    set seen [dict create]
-    while {[llength $front]} {
-      set front [lassign $front net]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$iterm isOutputSignal] || [$master isBlock] || [$master isSequential] ||
-            [dict exists $seen $inst]} {
-          continue
-        }
-        dict set seen $inst 1
-        dict lappend feeds $inst $lane
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend front [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  variable units [dict create]
-  dict for {inst fed} $feeds {
-    lassign [lsort -integer -unique $fed] low high
-    if {[llength $fed] == 2 && $high == $low + 1} {
-      dict lappend units $low $inst
-    } elseif {[llength $fed] == 2 && $low == 0 && $high == 11} {
-      dict lappend units 11 $inst
-    }
-  }
-
-  # ==========================================================================
   # Spaces
   # ==========================================================================
 
@@ -131,24 +83,6 @@ namespace eval ::floorplan {
       [list south_channel south_band]] $row [expr {$side eq "north" ? 0 : 1}]]
   }
 
-  # Centre of a tile's pins of one group
-  proc pin_centre_of {lane pattern} {
-    variable lanes
-    set x 0.0
-    set count 0
-    foreach iterm [[dict get $lanes $lane tile] getITerms] {
-      if {[regexp $pattern [[$iterm getMTerm] getName]]} {
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "floorplan: lane $lane has no pins matching $pattern"
-    }
-    return [um [expr {$x / $count}]]
-  }
-
   # A box that meets another moves past it, west or east
   proc clear_of {box boxes direction} {
     variable row_halo
@@ -173,26 +107,6 @@ namespace eval ::floorplan {
     return [list $x1 $y1 $x2 $y2]
   }
 
-  # A box in the channel between the two pairs of a row, at the end that
-  # the row's north pins face, sized for half density
-  proc pair_channel_box {row insts} {
-    variable row_x
-    variable row_y
-    variable tile_dx
-    variable tile_w
-    variable tile_h
-    variable row_halo
-    set x1 [expr {[lindex $row_x $row] + [lindex $tile_dx 1] + $tile_w + $row_halo}]
-    set x2 [expr {[lindex $row_x $row] + [lindex $tile_dx 2] - $row_halo}]
-    set length [expr {2.0 * [cell_area $insts] / ($x2 - $x1)}]
-    if {[flipped $row]} {
-      set y1 [expr {[lindex $row_y $row] + $row_halo}]
-      return [list $x1 $y1 $x2 [expr {$y1 + $length}]]
-    }
-    set y2 [expr {[lindex $row_y $row] + $tile_h - $row_halo}]
-    return [list $x1 [expr {$y2 - $length}] $x2 $y2]
-  }
-
   # A box of a space, centred at x and sized for a share of its cells' area
   proc space_box {space x insts spread} {
     variable spaces
@@ -213,65 +127,8 @@ namespace eval ::floorplan {
     [expr {$die_w - $edge_x}] [expr {$die_h - $edge_y}]] \
     [unit_insts {^\\?u_lane_in[./]}]
 
-  # Each unit lies between the dup pins of its two tiles, which are on the
-  # tiles' north edges, at the ends facing the channel between the pairs.
-  # The two units whose tiles face each other across that channel stand in
-  # it, at the end their pins face. Other units of the north row lie in the
-  # north band, those of the south row in the south band, where their buses
-  # drop over their own tiles on M7, and those of the middle row and of the
-  # middle and south rows, whose tiles stand column over column, in the
-  # south channel. Of the two units of the north and middle rows, the east
-  # one lies in the north band straight above the middle tile's pins, which
-  # stand east of the north row: that tile's bus climbs over its own tile
-  # and the strip, and only the north tile's bus runs along the band. The
-  # west one lies in the north channel, midway, where both buses cross
-  # their own tiles. Units of two rows are placed
-  # first and the others give way. Units are sized for half density.
+  # Boxes taken so far, which later regions give way to
   variable unit_boxes {}
-  set pairs {}
-  for {set lane 0} {$lane < 12} {incr lane} {
-    set next [expr {($lane + 1) % 12}]
-    if {![dict exists $units $lane]} {
-      error "floorplan: no cells found between the dup pins of lanes $lane and $next"
-    }
-    lassign [slot $lane] row_a
-    lassign [slot $next] row_b
-    lappend pairs [list [expr {$row_a == $row_b}] $lane]
-  }
-  foreach pair [lsort -index 0 -integer $pairs] {
-    set lane [lindex $pair 1]
-    set next [expr {($lane + 1) % 12}]
-    set insts [dict get $units $lane]
-    set ax [pin_centre_of $lane {^dup_}]
-    set bx [pin_centre_of $next {^dup_}]
-    lassign [slot $lane] row_a
-    lassign [slot $next] row_b
-    set x [expr {($ax + $bx) / 2}]
-    lassign [slot $lane] - column_a
-    lassign [slot $next] - column_b
-    if {$row_a == $row_b && min($column_a, $column_b) == 1 && max($column_a, $column_b) == 2} {
-      set box [pair_channel_box $row_a $insts]
-      make_region dedup_$lane $box $insts
-      lappend unit_boxes $box
-      continue
-    }
-    set spread 2.0
-    if {$row_a == 2 && $row_b == 2} {
-      set space south_band
-    } elseif {min($row_a, $row_b) == 0 && max($row_a, $row_b) == 1 && max($ax, $bx) > $strip_x - $tile_w / 2} {
-      set space north_band
-      set x [expr {$row_a == 1 ? $ax : $bx}]
-    } elseif {min($row_a, $row_b) == 0 && max($row_a, $row_b) == 1} {
-      set space north_channel
-    } elseif {min($row_a, $row_b) == 0} {
-      set space north_band
-    } else {
-      set space south_channel
-    }
-    set box [clear_of [space_box $space $x $insts $spread] $unit_boxes west]
-    make_region dedup_$lane $box $insts
-    lappend unit_boxes $box
-  }
 
   # ==========================================================================
   # Muon OR stages
@@ -335,10 +192,8 @@ namespace eval ::floorplan {
   # on M7 and leave that gap to the muon stream and the test ports. The
   # south channel's stage serves eight tiles along the whole of the middle
   # and south rows; from their east end its far pins missed setup by 8 ps
-  # (run top-4). It stands over the east pair of SRAMs instead, the nearest
-  # stretch of the channel that no pair unit takes: at the middle of the
-  # rows, between the pair units there, the router was left with 1,247
-  # violations.
+  # (run top-4). It stands over the east pair of SRAMs instead, where the
+  # channel carries the least besides the broadcast (run top-5).
   variable south_stage_x [expr {[lindex $row_x 1] + $row_w - $tile_w / 2}]
   variable south_channel_x [expr {[lindex $row_x 1] + ([lindex $sram_dx 2] + [lindex $sram_dx 3] + $sram_w) / 2}]
   variable stage_reach $strip_x
