@@ -23,7 +23,8 @@ their checksums and the commit.
 The lane tile ``tmc_tile`` is hardened once and placed 12 times in
 ``tmc_top``. Every tile input and output is registered inside the tile,
 except the SRAM read data, which the tile's window register takes directly
-from the SRAM pins. The tile does not know its lane number; the top adds it
+from the SRAM pins, and the previous lane's duplicate export
+(``dup_prev_*``), which the tile's duplicate check compares directly. The tile does not know its lane number; the top adds it
 to the muon word.
 
 1.1 Tile ports
@@ -77,10 +78,11 @@ arrival cycle in bits 30 to 26 and the word in bit 31. The stub identifier
 is bits 31 to 26.
 
 The duplicate exchange of a crossing runs over three pin cycles. The
-``dup_*`` outputs are valid in pin cycle 34, and the ``tmc_dedup`` unit
-between two tiles registers its cancels at the end of that cycle. The
-cancels are on the ``dup_cancel`` pins in cycle 35 and the tile takes them
-at the end of it. The tile applies them and counts its survivors in cycle
+``dup_*`` outputs are valid in pin cycle 34 on the next lane's
+``dup_prev_*`` pins, and that tile's ``tmc_dedup`` check registers the
+cancels of both lanes at the end of that cycle. The previous lane's cancels
+leave on ``dup_prev_cancel`` and are on its ``dup_cancel`` pins in cycle 35,
+and the tile takes them, with its own check's, at the end of it. The tile applies them and counts its survivors in cycle
 36, so ``cand_count`` is on its pins in cycle 37. The top loads the counts
 at the end of cycle 37 and the first slots, from their prefix sum, at the
 end of cycle 38. ``cand_first`` is then on the tile pins from cycle 39
@@ -171,9 +173,9 @@ strobe) and clock skew between the top's registers and the tile's. Every
 tile output but ``win_*`` and the scan outputs likewise ends at a register
 of the top. The survivor counts end at the ``mu_out`` count registers, the
 muon words at the OR stage of the tile's row, and the ``dup_*`` outputs at
-the cancel registers of the ``tmc_dedup`` unit between the two tiles, whose
-identifier and quality comparisons and about 50 um of wire have the whole
-600 ps. A tile pin-to-register path holds an input buffer and a flip-flop
+the next lane's ``dup_prev_*`` pins, which they must reach within the
+600 ps; the comparison runs behind those pins inside that tile, in the
+tile's own 330 ps. A tile pin-to-register path holds an input buffer and a flip-flop
 setup, and a register-to-pin path a clock-to-output and an output buffer,
 both about 100 ps, so the tile's 330 ps share has ample margin.
 
@@ -259,8 +261,9 @@ The placed top is shown below, drawn by the flow's picture script
    :width: 100%
 
 The height left by the 1.6:1 outline goes to the two bands, the north
-band for the lane port registers and the north row's pair units, the
-south band for the south row's stub half, pair units and muon OR. The
+band for the lane port registers and the north row's stub half, the
+south band for the south row's stub half, muon OR and the muon port
+registers. The
 middle and south rows end 11.064 um short of the east edge. That gap is
 kept free of cells, for the ``mu_*`` pins and the strip's feeds to the
 south spaces.
@@ -276,7 +279,8 @@ horizontal tracks on M2, M4 and M6, and about 600 after the router's margin
 every tile row, and the SRAMs leave M5 to M7 free.
 
 Each space carries one half of the stub broadcast, which two rows share in
-the row channels, the duplicate buses of the pair units that stand in it,
+the row channels, the duplicate exports between the neighbouring tiles
+whose pins face it,
 and the muon words of the rows whose south pins face it. The nets that
 cross each space at cuts every 40 um after placement (run top-4 of the run
 records) are given below, counted by the flow's placement checks.

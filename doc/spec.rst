@@ -239,11 +239,17 @@ Stage                  Words            Tiles
 ``u_stub_band_s``      stations 2, 3    south row, from the south band
 =====================  ===============  ===================================
 
-``dedup`` is one unit for each pair of adjacent lanes, placed between the
-two tiles. Each tile exports, for every slot, whether a survivor owns it,
-the owner's quality and the stub identifier, and receives one cancel bit
-for every slot, the OR of its two pair units. Each unit registers its
-cancel bits.
+The duplicate check of section 5.7 (``dedup``) for lanes *k* and
+(k + 1) mod 12 stands in the tile of lane (k + 1) mod 12. Each tile exports,
+for every slot, whether a survivor owns it, the owner's quality and the stub
+identifier (``dup_*``) to the next lane's tile, and takes the previous
+lane's export (``dup_prev_*``) unregistered into its own check, the only
+tile inputs besides the SRAM read data that no register takes at the pin.
+The check registers one cancel bit for every slot of both lanes. The
+previous lane's bits return on ``dup_prev_cancel`` to that lane's
+``dup_cancel``, and each tile applies the OR of the bits from its own check
+and from the next lane's tile. The top only wires the neighbouring tiles
+together.
 
 ``mu_row`` is one OR stage for each row of tiles, placed at the row. It
 ORs the muon words of its four tiles, adds the lane number of the tile that
@@ -291,8 +297,8 @@ Cycle    Stage
 9        quality, candidate write, ownership update
 32       last track's candidate (9 + 23)
 33       resolution of shared stubs, slot export register
-34       stub slots to ``dedup``, compared and registered there
-35       cancellation back to the tile
+34       stub slots compared and registered in the next lane's tile (``dedup``)
+35       cancellation back to the previous lane's tile
 36       cancels applied, survivors counted
 37       survivor counts into the ``mu_out`` count registers
 38       prefix sum into the first-slot register
@@ -402,8 +408,8 @@ strip left east of the north row holds the stub, register-port and output
 logic. Lanes take grid slots (row, column) in the cycle (0,0) (0,1) (0,2)
 (0,3) (1,3) (2,3) (2,2) (1,2) (1,1) (2,1) (2,0) (1,0), so every pair of
 adjacent lanes stands in neighbouring slots. Each row's reset register and
-muon OR stage stand beside that row, each ``stub_half`` stage in its space,
-and each ``dedup`` unit between its two tiles.
+muon OR stage stand beside that row, and each ``stub_half`` stage in its
+space. The duplicate exports run only between neighbouring tiles.
 
 Track lanes enter on the north edge, stub links, the register port and the
 scan ports on the east edge, and the muon stream leaves on the south edge
@@ -417,10 +423,13 @@ floorplan section of the integration notes.
 
 The RTL is frozen at commit bd3eead. The figures that the freeze fixes are
 given below. Later RTL changes need a reason from a report, a review or a
-failing test. One change has been made since, for row DR-15 of the design
-review: the two plain flops after each reset synchronizer (commit
-bb537f7). It touches the top only, and leaves the tile, the latency and
-the figures below as they were.
+failing test. Two changes have been made since. The first, for row DR-15
+of the design review, added two plain flops after each reset synchronizer
+(commit bb537f7); it touches the top only. The second, for row DR-18,
+moved the duplicate check of each pair of lanes from a unit of the top into
+the tile of the pair's upper lane, after the top's global route overflowed
+at those units (section 6); it adds the ``dup_prev_*`` ports to the tile.
+Neither changes the latency or the outlines below.
 
 =============================  ==============================================
 Item                           Value
