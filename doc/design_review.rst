@@ -106,3 +106,45 @@ DR-17  The plan left open whether parameters and run control survive   medium   
        cleared coefficients.                                                     as they were. The interface text that let muons resume      ``RUN`` kept; fails on a mutant that clears a
                                                                                  after the next frame lock was corrected.                    coefficient)
 =====  ==============================================================  ========  ==========================================================  ==============================================
+
+3. Duplicate check in the tiles
+===============================
+
+After the layout of the top, its global route after the clock tree
+overflowed at the twelve pair units that stood between their tiles. Row
+DR-18 moved each pair's comparison into the tile of lane (k + 1) mod 12.
+The changed plan was reviewed again from the requirements and the plan
+alone, and rows DR-19 to DR-24 give what that review showed, with the fix
+or the reason for none.
+
+The rows are listed below.
+
+=====  ==============================================================  ========  ==========================================================  ==============================================
+Row    Failing case                                                    Severity  Fix or finding                                              Covered by
+=====  ==============================================================  ========  ==========================================================  ==============================================
+DR-18  With a pair unit between each two tiles, every export fans out  high      Each tile takes the previous lane's export unregistered     run record "Top, duplicate check in the
+       to two units, four exports meet at each channel crossing, and             and compares it with its own in cycle 34; the previous      tiles" (overflow 112 with the units and
+       the global route after the tree overflowed by 19,455 tracks,              lane's cancels return on ``dup_prev_cancel``. Tie rule,     buses removed, 145 with each export ending
+       nearly all of it at the units; the routed repair could not                schedule and latency unchanged; the bench passes            beside the next tile); bench, 12 runs
+       route its changes.                                                        unchanged.
+DR-19  The exports of lanes 3 to 4 and 11 to 0 cross two tile heights  medium    The tile's 600 ps port budgets bound each side; the         tile sign-off; flat timing (all 12 pairs,
+       (about 270 um), the shortest pairs face each other across 12              specification states the split and the longest and          SS and FF)
+       um: one budget has to hold both.                                          shortest pairs.
+DR-20  Cycle 34 crosses two tiles and the top, and the plan gave no    medium    Specification section 6 gives the split (330 ps in each     tile sign-off; flat timing
+       budget; with a minimum input delay of 0 the tile pads hold on             tile, the rest for the wire); each tile pads its own hold
+       all 192 inputs.                                                           behind the pins, as for its other inputs. Registering the
+                                                                                 inputs (latency 44) was not needed.
+DR-21  The check adds about 90 um2 to the tile, whose outline is       medium    No fix within the targets: the outline is frozen and the    ``scripts/check_targets.sh`` (fails: 61.2%)
+       frozen, so its cells fill 61.2% of the core against the                   function cannot be cut. The miss stays open.
+       60% target.
+DR-22  The requirements place the duplicate cancellation at the top,   low       The departure is recorded here and in the specification's   specification sections 1, 6 and 10
+       and the plan still listed it there; "upper lane" is ambiguous             description, with its reason; section 10 names lane
+       for the pair of lanes 11 and 0.                                           (k + 1) mod 12. The size split moves about 700 cells a
+                                                                                 tile from the top to the tiles.
+DR-23  ``dup_prev_*`` matches the output ``dup_prev_cancel`` as well   low       The constraints name each input group and the output in     tile sign-off (sdc check)
+       as the unregistered inputs, and ``dup_*`` matches inputs too.             full (``dup_prev_owned*``, ``dup_prev_id*``,
+                                                                                 ``dup_prev_quality*``, ``dup_prev_cancel*``); the ports
+                                                                                 keep the plan's ``dup_`` prefix.
+DR-24  The stage table of the routed tile cannot give cycle 34, which  low       The stage table takes that row from the top's database      ``make stage-table``
+       starts in another tile.                                                   with both tiles' timing views.
+=====  ==============================================================  ========  ==========================================================  ==============================================

@@ -23,8 +23,12 @@ fixed latency of 43 cycles.
 The design has two levels. The lane tile ``tmc_tile`` does all the work of
 one lane and is hardened once and placed 12 times. The top ``tmc_top``
 holds the tiles, one 256 x 128 window SRAM (``fakeram_256x128``) for each
-lane, the port registers, the stub distribution, the duplicate
-cancellation, the output stream and the register port.
+lane, the port registers, the stub distribution, the output stream and the
+register port. The requirements place the cancellation of duplicates
+between lanes at the top. Its comparison stands instead in the tile of the
+pair's lane (k + 1) mod 12, with the previous lane's export wired to it
+across the top, because the top's channels could not route the comparison
+units and their buses (design review row DR-18).
 
 The ports, word formats and registers are given in the interface document
 (Fruiteater-TMC interface). The bit-exact C++ model in ``model/`` follows
@@ -251,6 +255,17 @@ previous lane's bits return on ``dup_prev_cancel`` to that lane's
 and from the next lane's tile. The top only wires the neighbouring tiles
 together.
 
+Cycle 34 runs from the export register of one tile, across the top, to the
+cancel register of the next. The tile's port budgets split it in three: the
+export leaves its pin at most 330 ps after the clock (output delay 600 ps),
+the top's wire and repeaters bring it to the next tile's pin by 600 ps
+(input delay 600 ps), and that tile's comparison has the remaining 330 ps
+less its setup. The longest pairs are lanes 3 to 4 and 11 to 0, whose
+exports cross two tile heights on M7 (about 270 um); the shortest face each
+other across the 12 um channel between the pairs. The minimum input delay
+is 0, so each tile pads its own hold behind the ``dup_prev_*`` pins, and
+the flat timing of the whole block checks all 12 pairs at SS and FF.
+
 ``mu_row`` is one OR stage for each row of tiles, placed at the row. It
 ORs the muon words of its four tiles, adds the lane number of the tile that
 drove the word and registers the result. ``mu_out`` registers the survivor
@@ -426,10 +441,11 @@ given below. Later RTL changes need a reason from a report, a review or a
 failing test. Two changes have been made since. The first, for row DR-15
 of the design review, added two plain flops after each reset synchronizer
 (commit bb537f7); it touches the top only. The second, for row DR-18,
-moved the duplicate check of each pair of lanes from a unit of the top into
-the tile of the pair's upper lane, after the top's global route overflowed
-at those units (section 6); it adds the ``dup_prev_*`` ports to the tile.
-Neither changes the latency or the outlines below.
+moved the duplicate check of lanes *k* and (k + 1) mod 12 from a unit of
+the top into the tile of lane (k + 1) mod 12, after the top's global route
+overflowed at those units (section 6); it adds the ``dup_prev_*`` ports to
+the tile. Neither changes the latency or the outlines below. With the check,
+the tile's synthesized cells fill 61.2% of the frozen core.
 
 =============================  ==============================================
 Item                           Value
