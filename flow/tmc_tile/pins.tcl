@@ -52,18 +52,20 @@ foreach { tile_bus sram_bus } $sram_pins {
 # middle row of the top is mirrored north to south, so each row channel
 # carries one half of the broadcast for the two rows beside it.
 #
-# North, west to east: the duplicate export and the previous lane's export
-# that this tile compares, stations 0 and 1, tracks and parameter writes.
-# Both exports stand at the end away from the SRAM, so that the two tiles
-# facing each other across the channel between pairs meet at once, and a
-# tile's pins line up with those of the tile above or below it in the
-# top's middle and south rows.
+# North, west to east: tracks, parameter writes, stations 0 and 1, and the
+# duplicate exchange. The exchange stands at the SRAM end, where the two
+# tiles of a pair are nearest across their SRAMs, and its own and the
+# previous lane's bits alternate, bit by bit. The middle and south rows'
+# tiles stand column over column with the same mirroring in x, so each
+# export bit then meets the next lane's import bit straight across the
+# channel. With the two groups side by side the buses ran along the
+# channels and the global route overflowed by 10,664 tracks; alternated at
+# the SRAM end, by 322 (run record "Top, duplicate check in the tiles").
 set north_groups {
-  dup      {dup_owned* dup_id* dup_quality* dup_cancel*}
-  dup_prev {dup_prev_owned* dup_prev_id* dup_prev_quality* dup_prev_cancel*}
-  stb_a    {stb_valid_a* stb_data_a*}
-  trk      {xing_sof trk_valid trk_data*}
-  par      {par_wr par_addr* par_wdata*}
+  trk    {xing_sof trk_valid trk_data*}
+  par    {par_wr par_addr* par_wdata*}
+  stb_a  {stb_valid_a* stb_data_a*}
+  dup    {dup_pairs}
 }
 # South, west to east: muon results and counts and the table read word,
 # then stations 2 and 3, with the clock, reset and scan pins between them
@@ -89,6 +91,13 @@ proc group_members { patterns } {
       stb_valid_b* { lappend names {*}[bus_bits stb_valid 4 7] }
       stb_data_a*  { lappend names {*}[bus_bits stb_data 0 127] }
       stb_data_b*  { lappend names {*}[bus_bits stb_data 128 255] }
+      dup_pairs    {
+        foreach field {owned id quality cancel} {
+          set own  [port_names dup_${field}*]
+          set prev [port_names dup_prev_${field}*]
+          foreach a $own b $prev { lappend names $a $b }
+        }
+      }
       default     { lappend names {*}[port_names $pattern] }
     }
   }
@@ -130,7 +139,7 @@ proc place_groups { groups edge spans } {
     lassign $range begin end
     set_io_pin_constraint -pin_names $members($group) -region [format "%s:%.3f-%.3f" $edge $begin $end]
     foreach pattern $patterns {
-      if { [regexp {^stb_(data|valid)_[ab]\*$} $pattern] } {
+      if { [regexp {^stb_(data|valid)_[ab]\*$|^dup_pairs$} $pattern] } {
         set bus [group_members [list $pattern]]
       } else {
         set bus [port_names $pattern]
