@@ -197,7 +197,6 @@ namespace eval ::floorplan {
   variable south_stage_x [expr {[lindex $row_x 1] + $row_w - $tile_w / 2}]
   variable south_channel_x [expr {[lindex $row_x 1] + ([lindex $sram_dx 2] + [lindex $sram_dx 3] + $sram_w) / 2}]
   variable stage_reach $strip_x
-  lassign [dict get $spaces north_channel] strip_low
   foreach {unit space} {u_stub_band_n north_band u_stub_channel_n north_channel
                         u_stub_channel_s south_channel u_stub_band_s south_band} {
     set insts [unit_insts "^\\\\?${unit}\[./\]"]
@@ -245,17 +244,30 @@ namespace eval ::floorplan {
     }
   }
 
-  # Stub receiver, stub router, register port and muon output keep to the
-  # strip east of the stub stages, so that their own wiring stays out of
-  # the row channels.
-  set strip_insts {}
-  foreach unit {u_stub_rx u_stub_route u_cfg_port u_mu_out} {
-    foreach inst [unit_insts "^\\\\?${unit}\[./\]"] {
-      if {$inst ni $port_regs} {
-        lappend strip_insts $inst
-      }
+  # Muon collection
+  # The survivor counts, first slots and row words of the north and middle
+  # rows all came to the strip along the north channel, whose east end then
+  # overflowed most. The collection stands at the middle of the rows in the
+  # north channel instead, beside the middle row's OR stage, and only the
+  # merged word runs east to the stream's registers.
+  set collect_insts {}
+  foreach inst [unit_insts "^\\\\?u_mu_out\[./\]"] {
+    if {$inst ni $port_regs} {
+      lappend collect_insts $inst
     }
   }
-  make_region strip [list [expr {$stage_reach + $row_halo}] $strip_low \
+  set middle [expr {[lindex $row_x 1] + ([lindex $tile_dx 1] + $tile_w + [lindex $tile_dx 2]) / 2}]
+  set box [clear_of [space_box north_channel $middle $collect_insts 2.0] $unit_boxes east]
+  make_region mu_out $box $collect_insts
+  lappend unit_boxes $box
+
+  # Stub receiver, stub router and register port keep to the strip east of
+  # the stub stages and above the north channel, which they leave to the
+  # wires that turn from the strip into the rows.
+  set strip_insts {}
+  foreach unit {u_stub_rx u_stub_route u_cfg_port} {
+    lappend strip_insts {*}[unit_insts "^\\\\?${unit}\[./\]"]
+  }
+  make_region strip [list [expr {$stage_reach + $row_halo}] [expr {[lindex $row_y 0] + $row_halo}] \
     [expr {$die_w - $edge_x}] $rows_h] $strip_insts
 }
