@@ -1,0 +1,62 @@
+# ============================================================================
+# hold_fix.tcl : delay cells at the last narrow hold ends
+# ============================================================================
+
+# The design is read at the fast corner alone, where hold is tightest, with
+# the views' SDC. Every end whose hold slack on the layout's own extraction
+# is under the margin gets a delay cell in front of its pin; a few ends are
+# expected, and more than the limit stop the stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_sdc $::env(HOLD_FIX_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SUPPLY_RC_TCL)
+
+set margin $::env(HOLD_FIX_MARGIN_PS)
+set limit  $::env(HOLD_FIX_LIMIT)
+set delay_cell $::env(HOLD_FIX_CELL)
+
+proc narrow_ends {margin} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  set_propagated_clock [all_clocks]
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    dict set ends [get_full_name $pin] $pin
+  }
+  set worst [worst_slack -min]
+  puts [format "hold_fix: worst hold slack %.1f ps, %d ends under %.1f ps" $worst [dict size $ends] $margin]
+  return $ends
+}
+
+set ends [narrow_ends $margin]
+if {[dict size $ends] > $limit} {
+  error "hold_fix: [dict size $ends] ends under the margin, more than the $limit this stage is for"
+}
+
+if {[dict size $ends]} {
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  dict for {name pin} $ends {
+    lappend touched [[sta::sta_to_db_pin $pin] getNet]
+    puts "hold_fix: delay cell before $name"
+    insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name hold_fix -net_name hold_fix
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  narrow_ends $margin
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
