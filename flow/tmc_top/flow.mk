@@ -158,10 +158,23 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
                      CLOCK_SLEW_SDC=$(TOP_VIEW_SDC) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) \
                      CLOCK_SLEW_BUFFER=$(CLOCK_SLEW_BUFFER)
 
+# Then the ends that the routed repair left within a few ps of hold at the
+# fast corner get a delay cell each (sign-off read one scan hop between two
+# rows' OR stages 0.3 ps short on run top-6). The stage stops if it finds
+# more ends than a final touch-up should change.
+HOLD_FIX_MARGIN_PS := 3
+HOLD_FIX_LIMIT   := 100
+HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R
+TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hold_fix.tcl \
+                     RUN_LOG_NAME_STEM=6_0_hold_fix SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \
+                     HOLD_FIX_SDC=$(TOP_VIEW_SDC) HOLD_FIX_MARGIN_PS=$(HOLD_FIX_MARGIN_PS) \
+                     HOLD_FIX_LIMIT=$(HOLD_FIX_LIMIT) HOLD_FIX_CELL=$(HOLD_FIX_CELL)
+
 TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
                    sed '/^ *set_driving_cell .*get_ports  *{*clk[ }]/d' $(TOP_FLOW_SDC) > $(TOP_VIEW_SDC) && \
                    $(TOP_ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc && \
                    $(TOP_CLOCK_SLEW) && \
+                   $(TOP_HOLD_FIX) && \
                    $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOOLS_DIR)/final_report.tcl RUN_LOG_NAME_STEM=6_report \
                      SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl && \
                    $(TOP_ORFS_MAKE) do-6_final.sdc do-gds && \
@@ -179,5 +192,5 @@ TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
 final-top: eco-top
 	@$(STAGE) $(TOP_STAMPS)/final.stamp "$(TOP_FINAL_CMD)" \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl $(TOOLS_DIR)/clock_slew.tcl \
-	  $(TOOLS_DIR)/final_report.tcl \
+	  $(TOOLS_DIR)/hold_fix.tcl $(TOOLS_DIR)/final_report.tcl \
 	  $(TILE_VIEWS)/tmc_tile.gds $(TILE_VIEWS)/tmc_tile_slow.lib $(FLOW_COMMON)/views.tcl
