@@ -15,8 +15,10 @@ TILE_VIEWS       ?= $(BUILD)/tmc_tile/final
 PICTURE_EXE      ?= openroad
 
 # The netlist and the tile views come from these targets; runs on other
-# inputs set TOP_INPUTS empty.
-TOP_INPUTS       ?= synth-top final-tile
+# inputs set TOP_INPUTS empty. The tile comes first: synthesis of the top
+# times the tiles by their slow view once it exists, so a top synthesized
+# before the tile would be made again afterwards.
+TOP_INPUTS       ?= final-tile synth-top
 
 TOP_ORFS         := $(TOP_BUILD)/orfs
 TOP_RESULTS      := $(TOP_ORFS)/results/asap7/tmc_top/base
