@@ -23,7 +23,7 @@ set buffer_cell $::env(CLOCK_SLEW_BUFFER)
 # nearest top register, up to 50 um away, and the sign-off clock check
 # holds every register clock pin to the limit at the typical corner.
 proc slow_clock_nets {limit} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set_propagated_clock [all_clocks]
   set nets {}
   set worst 0.0

@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
 read_sdc $::env(HOLD_FIX_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SUPPLY_RC_TCL)
@@ -19,7 +20,7 @@ set limit  $::env(HOLD_FIX_LIMIT)
 set delay_cell $::env(HOLD_FIX_CELL)
 
 proc narrow_ends {margin} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set_propagated_clock [all_clocks]
   set ends [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -42,9 +43,21 @@ if {[dict size $ends]} {
   global_route -start_incremental
   set touched {}
   dict for {name pin} $ends {
-    lappend touched [[sta::sta_to_db_pin $pin] getNet]
     puts "hold_fix: delay cell before $name"
-    insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name hold_fix -net_name hold_fix
+  }
+  # An output port's net gets its cell after the driver, a register's pin
+  # its own cell in front of it.
+  dict for {name pin} $ends {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      lappend touched $net
+      insert_buffer -net [$net getName] -buffer_cell $delay_cell -buffer_name hold_fix \
+        -net_name hold_fix
+    } else {
+      lappend touched [[sta::sta_to_db_pin $pin] getNet]
+      insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name hold_fix -net_name hold_fix
+    }
   }
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
