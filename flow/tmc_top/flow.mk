@@ -161,15 +161,18 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
                      CLOCK_SLEW_BUFFER=$(CLOCK_SLEW_BUFFER)
 
 # Then the ends that the routed repair left within a few ps of hold at the
-# fast corner get a delay cell each (sign-off read one scan hop between two
-# rows' OR stages 0.3 ps short on run top-6). The stage stops if it finds
-# more ends than a final touch-up should change.
+# fast corner get a delay cell each, scan-in pins within 15 ps (sign-off read
+# one scan hop between two rows' OR stages 0.3 ps short on run top-6, which
+# the layout's own extraction reads 11.7 ps long). The stage stops if it
+# finds more ends than a final touch-up should change.
 HOLD_FIX_MARGIN_PS := 3
-HOLD_FIX_LIMIT   := 100
+HOLD_FIX_SCAN_MARGIN_PS := 15
+HOLD_FIX_LIMIT   := 300
 HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R
 TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hold_fix.tcl \
                      RUN_LOG_NAME_STEM=6_0_hold_fix SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \
                      HOLD_FIX_SDC=$(TOP_VIEW_SDC) HOLD_FIX_MARGIN_PS=$(HOLD_FIX_MARGIN_PS) \
+                     HOLD_FIX_SCAN_MARGIN_PS=$(HOLD_FIX_SCAN_MARGIN_PS) \
                      HOLD_FIX_LIMIT=$(HOLD_FIX_LIMIT) HOLD_FIX_CELL=$(HOLD_FIX_CELL)
 
 TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
