@@ -37,8 +37,8 @@ set stages(tmc_tile) {
      {u_resolve.g_owner* u_resolve.owned* u_resolve.alive* u_cand_buf.g_bank*stored_quality*}
   33 "slot export register" register
      {u_resolve.dup_owned* u_resolve.export_*}
-  34 "slot export on the pins" port
-     {dup_owned* dup_id* dup_quality*}
+  34 "previous lane's export compared, cancel registers" register
+     {u_dedup.cancel_*}
   35 "cancel register" register
      {u_resolve.cancel*}
   36 "cancels applied, survivor count register" register
@@ -66,9 +66,9 @@ set stages(tmc_top) {
      {u_ram_*/ce_in u_ram_*/we_in u_ram_*/addr_in* u_ram_*/wd_in*}
   3  "SRAM read data to the tile pins" pin
      {u_tile_*/win_rdata*}
-  34 "stub slot compare and cancel register" register
-     {u_dedup_*.cancel_*}
-  35 "cancels to the tile pins" pin
+  34 "slot export to the next lane's tile" pin
+     {u_tile_*/dup_prev_owned* u_tile_*/dup_prev_id* u_tile_*/dup_prev_quality*}
+  35 "cancels to the previous lane's tile" pin
      {u_tile_*/dup_cancel*}
   37 "survivor count registers" register
      {u_mu_out.count*}
