@@ -282,29 +282,26 @@ Each space carries one half of the stub broadcast, which two rows share in
 the row channels, the duplicate exports between the neighbouring tiles
 whose pins face it,
 and the muon words of the rows whose south pins face it. The nets that
-cross each space at cuts every 40 um after placement (run top-4 of the run
+cross each space at cuts every 40 um after placement (run top-6 of the run
 records) are given below, counted by the flow's placement checks.
 
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 Space          40    80    120   160   200   240   280   320   360   400   440
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-north band     368   477   507   571   591   535   547   408   551   644   686
-north channel  145   389   257   309   354   393   467   370   558   363   639
-south channel  0     389   431   233   369   332   533   479   371   178   480
-south band     --    104   173   247   332   329   294   260   271   277   297
+north band     145   487   290   391   423   419   411   333   396   333   270
+north channel  75    294   260   261   369   478   430   298   363   281   509
+south channel  0     167   324   316   388   406   418   446   405   260   411
+south band     --    0     76    160   204   210   277   271   281   199   347
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-The north band offers 922 tracks and the south band 693. The largest
-counts stand where the north channel and the north band meet the strip,
-which every row's muon words, counts and first slots and the stub and
-register logic reach. The global route after the clock tree still ends
-with overflow there (about 12,700 tracks, mostly single tracks on short
-gcell edges), and detailed routing clears it with no violation left. The
-layout of run top-5, whose global route after the tree overflowed by
-28,566 tracks, kept 15 router faults at the strip's west edge, where the
-strip's small cells are packed against the region's edge. The
-congestion map below, from the placement checks of the same run, marks the
-gcell edges on which the global route overflows, over the macro outlines.
+The north band offers 922 tracks, each row channel 765 and the south band
+693; after the router's margins 80.7% of them are usable, and no cut uses
+more than 82% of those (north channel at 440 um, where the strip meets the
+rows). The global route after the clock tree ends with 35 tracks of
+overflow, at most 2 on any gcell edge, at the north channel's east end and
+beside the muon collection, and detailed routing clears it with no
+violation left. The congestion map below marks the gcell edges on which
+the placement checks' global route overflows, over the macro outlines.
 
 .. image:: images/tmc_top_congestion.png
    :width: 100%
