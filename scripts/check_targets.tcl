@@ -9,11 +9,36 @@ set level     $::env(LEVEL)
 set failures  0
 set checks    0
 
+# Misses that stand open with their reason (signoff/target_misses.txt, one
+# "LEVEL:CHECK reason" a line) are reported as OPEN and not counted; a
+# listed check that passes fails, so that the list stays true.
+set open_misses [dict create]
+set misses_file signoff/target_misses.txt
+if { [file exists $misses_file] } {
+  set file [open $misses_file]
+  foreach line [split [read $file] \n] {
+    if { [string trim $line] eq "" || [string match "#*" [string trim $line]] } { continue }
+    if { ![regexp {^(\S+):(\S+)\s+(.+)$} $line -> miss_level miss_check reason] } {
+      puts "FAIL  target_misses                unparsed line: $line"
+      incr failures
+      continue
+    }
+    if { $miss_level eq $level } { dict set open_misses $miss_check $reason }
+  }
+  close $file
+}
+
 proc report { ok name detail } {
-  global failures checks
+  global failures checks open_misses
   incr checks
-  if { $ok } {
+  set listed [dict exists $open_misses $name]
+  if { $ok && $listed } {
+    puts [format "FAIL  %-28s %s; listed as open but met: remove it from the misses" $name $detail]
+    incr failures
+  } elseif { $ok } {
     puts [format "PASS  %-28s %s" $name $detail]
+  } elseif { $listed } {
+    puts [format "OPEN  %-28s %s; open: %s" $name $detail [dict get $open_misses $name]]
   } else {
     puts [format "FAIL  %-28s %s" $name $detail]
     incr failures
@@ -401,5 +426,5 @@ foreach inst [$block getInsts] {
 report [expr { [llength $off_chain] == 0 }] "flops on chains" \
   "[llength $off_chain] off any chain [lrange $off_chain 0 2], $exempt synchronizer stages exempt"
 
-puts [format "%s: %d checks, %d failed" $level $checks $failures]
+puts [format "%s: %d checks, %d failed, %d open" $level $checks $failures [dict size $open_misses]]
 exit [expr { $failures > 0 ? 1 : 0 }]
