@@ -27,7 +27,7 @@ tmc_top,exceptions,24
 tmc_top,hold_slack_ns,0.002641
 tmc_top,max_delays_ns,0.9596
 tmc_top,period_ns,0.9596
-tmc_top,power_mw,78.9909
+tmc_top,power_mw,124.006
 tmc_top,setup_slack_ns,0.05723
 tmc_top,synth_cells,12469
 tmc_top,timed_endpoints,37712
