@@ -13,7 +13,8 @@ over the slow and fast corners. Overflow is the global router's final
 overflow and DRC the router's violation count. The area is the cell area at
 synthesis and the core area in layout. Each run that decided something has
 a record below, named in the table's last column. A commit written as
-A/B is commit A with the floorplan regions of commit B.
+A/B is commit A with the floorplan regions of commit B, and a commit
+followed by + carries the trial's own change, which its record gives.
 
 * ``trial_synthesis.rst``: first synthesis of both levels and the choice of
   ``STUBS_PER_STATION``.
@@ -44,3 +45,7 @@ A/B is commit A with the floorplan regions of commit B.
 * ``tile_mutants.rst``: the seven survivors of the lane tile's mutation
   check, two now caught by new vectors (93.3% of all mutants) and five that
   reach no port of the top.
+* ``top_6.rst``: the causes of run top-5's overflow and placement timing,
+  the duplicate check moved into the tiles, the tile's pins and the top's
+  regions trial by trial, down to 35 tracks of overflow, and the routed,
+  repaired and signed-off top.

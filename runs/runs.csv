@@ -33,3 +33,38 @@ top-5,b9457dc,tmc_top,routed repair (two passes),-178.5,-8183.8,+1.8,,8,167259.0
 top-5,6a535ed,tmc_top,final views,-162.3,-7679.3,-0.1,,13,167259.0,top_5.rst
 top-5,6a535ed,tmc_top,sign-off,-117.4,,-2.0,,15,167259.0,signoff_top.rst
 top-5-east-end,6a535ed/2cf5b54,tmc_top,detailed route (stopped),-42.1,,,39315,24778,167259.0,top_5.rst
+top-6-c1,54deff9+,tmc_top,clock tree,-71.5,-571.3,,20174,,167259.0,top_6.rst
+top-6-c2,4fbbcc9,tmc_top,clock tree,+24.9,0,,19455,,167259.0,top_6.rst
+top-6-c2,4fbbcc9,tmc_top,detailed route (diagnostic),,,,19455,0,167259.0,top_6.rst
+top-6-c2,7360cd8,tmc_top,routed repair,+5.7,0,+9.8,,0,167259.0,top_6.rst
+top-6-c3,4fbbcc9+,tmc_top,clock tree,-258.0,-2079.9,,21778,,167259.0,top_6.rst
+top-6-c3b,4fbbcc9+,tmc_top,clock tree,+12.3,0,,35701,,167259.0,top_6.rst
+top-6-c4,4fbbcc9+,tmc_top,clock tree,-93.0,-197.2,,28104,,167259.0,top_6.rst
+top-6-c5,4fbbcc9+,tmc_top,clock tree,+22.1,0,,32815,,167259.0,top_6.rst
+top-6-c6,4fbbcc9+,tmc_top,clock tree,+24.9,0,,19455,,167259.0,top_6.rst
+top-6-c7,4fbbcc9+,tmc_top,clock tree,-49.6,-1461.7,,16657,,167259.0,top_6.rst
+top-6-c8,4fbbcc9+,tmc_top,clock tree,-192.4,-8037.2,,112,,167259.0,top_6.rst
+top-6-c9,4fbbcc9+,tmc_top,clock tree,+22.1,0,,145,,167259.0,top_6.rst
+tile-4,511adda,tmc_tile,routed,+3.9,0,+13.1,0,0,7533.5,top_6.rst
+top-6,b1b6bf2,tmc_top,clock tree,+30.1,0,,10664,,167259.0,top_6.rst
+top-6-c11,b1b6bf2+,tmc_top,clock tree,-39.0,-200.5,,6275,,167259.0,top_6.rst
+tile-5,7661923,tmc_tile,routed,+7.1,0,+12.3,0,0,7533.5,top_6.rst
+tile-5,7661923,tmc_tile,sign-off,+5.3,0,+12.9,0,0,7533.5,top_6.rst
+top-6-c12,7661923,tmc_top,clock tree,+21.9,0,,322,,167259.0,top_6.rst
+top-6-c12,7661923,tmc_top,routed repair,+6.1,0,+9.6,,0,167259.0,top_6.rst
+top-6-c13,7661923+,tmc_top,clock tree,+28.2,0,,484,,167259.0,top_6.rst
+top-6-c14,7661923+,tmc_top,clock tree,+21.2,0,,87,,167259.0,top_6.rst
+top-6-c16,7661923+,tmc_top,clock tree,+31.1,0,,4739,,167259.0,top_6.rst
+top-6-c17,7661923+,tmc_top,clock tree,+40.3,0,,926,,167259.0,top_6.rst
+top-6-c19,7661923+,tmc_top,clock tree,+25.9,0,,145,,167259.0,top_6.rst
+top-6-c20,7661923+,tmc_top,clock tree,-98.9,-98.9,,53,,167259.0,top_6.rst
+top-6-c21,630547e+,tmc_top,clock tree,+27.3,0,,101,,167259.0,top_6.rst
+top-6-c22,630547e+,tmc_top,global route,,,,791,,167259.0,top_6.rst
+top-6,630547e,tmc_top,clock tree,+23.7,0,,35,,167259.0,top_6.rst
+top-6,630547e,tmc_top,detailed route (diagnostic),,,,35,0,167259.0,top_6.rst
+top-6,630547e,tmc_top,routed repair,+69.1,0,+4.5,,0,167259.0,top_6.rst
+top-6,630547e,tmc_top,final views,+50.5,0,-0.8,,0,167259.0,top_6.rst
+tile-5,825355d,tmc_tile,sign-off,+5.3,0,+12.9,,0,7533.5,top_6.rst
+top-6,fab62b5,tmc_top,sign-off,+57.2,0,+2.6,35,0,167259.0,top_6.rst
+tile-5,08236d5,tmc_tile,sign-off (release bars),+5.3,0,+12.9,,0,7533.5,top_6.rst
+top-6,08236d5,tmc_top,sign-off (release bars),+57.2,0,+2.6,35,0,167259.0,top_6.rst
