@@ -7,12 +7,12 @@ Fruiteater-TMC integration notes
 =============================================
 
 The correlator is delivered as one hard block, ``tmc_top``, which holds 12
-lane tiles and 12 window SRAMs. The lane tile's layout (run tile-3) is
-signed off. The top's layout present at the time of writing is run top-5,
-which is **not signed off**: its sign-off run fails on routing, DRC and LVS
-at seven router shorts and misses setup at the slow corner by 117.4 ps.
-Every figure of the top below comes from run top-5 unless another run is
-named, and will change with the next layout. ``make handoff`` copies the
+lane tiles and 12 window SRAMs. The lane tile's layout (run tile-5) gives
+SIGNOFF PASS. The top's layout (run top-6) passes every check of its
+sign-off run, but its global route after the clock tree ends with 35
+tracks of overflow, where the flow stops by design, so ``make signoff`` does
+not reach it and the block is not signed off (README). Every figure of the
+top below comes from run top-6 unless another run is named. ``make handoff`` copies the
 views of both levels (GDS, LEF, Liberty at SS, TT and FF, final netlist,
 SPEF and the constraints of each mode) into one folder with a manifest of
 their checksums and the commit.
@@ -313,7 +313,7 @@ The block is a 520.560 x 326.160 um rectangle (169,786 um2). Its
 southwest corner holds a 70 x 70 um keep-out for the chip's PLL, in which
 the layout has no cells and no wires on M1 to M7, the signal layers of the
 block. The supply mesh on M8 and M9 passes over it. The abstract of run
-top-5 obstructs the whole outline on M1 to M9, the keep-out included, so a
+top-6 obstructs the whole outline on M1 to M9, the keep-out included, so a
 PLL placed in the keep-out needs the abstract opened on M1 to M7 over it.
 That has not been done.
 
@@ -328,7 +328,7 @@ section 9).
 5. Pins
 =======
 
-The pin sides and layers are listed below, from the abstract of run top-5.
+The pin sides and layers are listed below, from the abstract of run top-6.
 Positions are the spans of the pin centres along their edge, from the
 southwest corner of the block.
 
@@ -371,11 +371,12 @@ Sign-off feeds each pad at up to three points 5 um apart on the M9 strap
 of its own net under the pad, which is the hook-up the chip's bump layer
 must provide.
 
-The static IR drop of run top-5's sign-off is 1.01% on VDD and 0.97% on
-VSS, against the top's share of 2%. With the tile's own drop (tile-3,
-0.22% and 0.24%) the sums are 1.23% and 1.21% against 3%. The power of the
-workload at the typical corner is 125.1 mW (top-5 sign-off), with each
-tile counted at its own 3.74 mW (tile-3 sign-off).
+The static IR drop of run top-6's sign-off is 0.97% on VDD and 0.91% on
+VSS, against the top's
+share of 2%. With the tile's own drop (tile-5, 0.26% and 0.25%) the sums
+are 1.23% and 1.16% against 3%. The power of the workload at the typical corner is 124.0 mW
+(top-6 sign-off), with each tile counted at its own 3.75 mW (tile-5
+sign-off).
 
 Each window SRAM is assumed to draw 3 mW, which is the figure that
 sign-off's power and IR-drop checks take for it (36 mW for the 12). The
@@ -390,31 +391,32 @@ The core clock enters on ``clk`` on the west edge (M4, y = 79.98 um),
 just above the keep-out, and runs at 1.042 GHz (959.6 ps). ``cfg_clk``
 enters on the east edge with the register port and runs at 100 MHz. The
 insertion delays below were measured by ``make clock-report``
-(``scripts/clock_report.tcl``) on the final databases of run tile-3 and
-run top-5, with the extracted wires and without derates. Skew is the
+(``scripts/clock_report.tcl``) on the final databases of run tile-5 and
+run top-6, with the extracted wires and without derates. Skew is the
 spread of the arrivals within a group.
 
 ========================  =====  ======  ==============================  =======
 Group                     Pins   Corner  Insertion delay min, mean, max  Skew
 ========================  =====  ======  ==============================  =======
-tile registers (tile-3)   7,884  SS      259.8, 273.1, 284.3 ps          24.6 ps
-tile registers (tile-3)   7,884  FF      133.7, 142.6, 152.0 ps          18.4 ps
-top registers on clk      4,402  SS      449.5, 486.2, 544.5 ps          95.0 ps
-top registers on clk      4,402  FF      292.9, 322.7, 353.0 ps          60.2 ps
-top registers on cfg_clk  89     SS      132.0, 138.2, 141.4 ps          9.4 ps
-top registers on cfg_clk  89     FF      72.7, 76.0, 78.3 ps             5.5 ps
-tile clock pins in top    12     SS      234.2, 242.4, 255.3 ps          21.2 ps
-tile clock pins in top    12     FF      156.7, 167.1, 181.6 ps          24.9 ps
-SRAM clock pins in top    12     SS      494.6, 536.8, 585.5 ps          90.9 ps
-SRAM clock pins in top    12     FF      318.6, 348.4, 368.8 ps          50.3 ps
+tile registers (tile-5)   7,908  SS      257.8, 270.7, 284.5 ps          26.7 ps
+tile registers (tile-5)   7,908  FF      138.1, 144.7, 152.9 ps          14.9 ps
+top registers on clk      4,114  SS      562.6, 590.3, 633.6 ps          71.0 ps
+top registers on clk      4,114  FF      305.6, 342.2, 375.1 ps          69.5 ps
+top registers on cfg_clk  89     SS      146.0, 149.2, 151.4 ps          5.4 ps
+top registers on cfg_clk  89     FF      71.2, 74.7, 76.4 ps             5.2 ps
+tile clock pins in top    12     SS      331.7, 352.1, 390.5 ps          58.8 ps
+tile clock pins in top    12     FF      194.6, 207.7, 221.0 ps          26.4 ps
+SRAM clock pins in top    12     SS      509.1, 542.0, 618.4 ps          109.4 ps
+SRAM clock pins in top    12     FF      284.9, 305.1, 332.3 ps          47.4 ps
 ========================  =====  ======  ==============================  =======
 
 A tile's registers see the top's delay to the tile's clock pin plus the
-tile's own, which at SS adds up to between 494.0 and 539.6 ps, within the
-spread of the top's own registers. The chip's clock tree can therefore
-take the mean of the top's registers, 486.2 ps at SS and 322.7 ps at FF,
-as the block's insertion delay. The top's figures are those of run top-5
-and are not signed off.
+tile's own, which at SS adds up to between 602.4 and 661.2 ps (with the
+tile's mean), within 30 ps of the spread of the top's own registers. The
+SRAM clock pins sit behind a delay cell and a buffer each, which hold the
+SRAM's read data at the slow corner. The chip's clock tree can take the
+mean of the top's registers, 590.3 ps at SS and 342.2 ps at FF, as the
+block's insertion delay.
 
 8. Resets
 =========
@@ -446,13 +448,13 @@ gives what each reset does at the ports.
 Every register of the block is on a scan chain, except the two flops of
 each reset synchronizer and the first stage of each handshake
 synchronizer, six flops in all. The chains are listed below, with their
-lengths in the netlists of run tile-3 and run top-5.
+lengths in the netlists of run tile-5 and run top-6.
 
 ======  ========================  =======  =====  ========
 Chain   Registers                 Clock    Flops  Polarity
 ======  ========================  =======  =====  ========
-2k + c  chain *c* of tile *k*     clk      3,942  true
-24      the top's own registers   clk      4,399  inverted
+2k + c  chain *c* of tile *k*     clk      3,954  true
+24      the top's own registers   clk      4,111  inverted
 25      the register port's side  cfg_clk  86     true
 ======  ========================  =======  =====  ========
 
@@ -463,10 +465,8 @@ register shifts. Each stage is an ASAP7 scan flop that drives only its
 inverted output, so a chain of odd length delivers the complement of what
 was shifted in. The tile chains pass only buffers between the ports and
 the tile pins. The flush through every chain was simulated on the placed
-netlists of runs tile-3 and top-4 (run record "Scan shift and reset
-simulations"). The top's chains 24 and 25 have each grown by two flops
-since (the reset flops of commit bb537f7) and have not been flushed on
-run top-5.
+netlists of runs tile-5 and top-6 (``make scan-shift-tile scan-shift-top``,
+every chain passed).
 
 10. Port budgets of the top
 ===========================
@@ -547,7 +547,8 @@ owner and survivor copies at the export, specification, section 7).
 The layout tool's repair made no clones at either level. Every repair pass
 in the logs of run tile-3 (floorplan, clock tree and global route) and of
 run top-5 (placement, clock tree, the routed repair and the clock slew
-fix) reports no cloned gates, and neither final netlist holds an instance
+fix) reports no cloned gates; runs tile-5 and top-6 were not searched
+again, and neither final netlist holds an instance
 named as a clone or copy. The repair inserts and sizes buffers only.
 
 The specification (section 7) calls the prediction registers cloned: the
