@@ -3,15 +3,16 @@
 Fruiteater-TMC is the track-to-muon correlator of a level-1 muon trigger
 ASIC, in ASAP7 at 1.042 GHz. Twelve lane tiles (`tmc_tile`) each take one
 30-degree lane of tracks, propagate every track to four muon stations, score
-it against the stubs held for the lane, resolve shared stubs and compute an
+it against the stubs held for the lane, resolve shared stubs, compare their
+stub slots with the previous lane's to cancel duplicates, and compute an
 isolation sum. The top (`tmc_top`) holds the tiles, one 256 x 128 window
-SRAM per lane, the stub distribution, the cancellation of duplicates between
-neighbouring lanes, the register port and the 64-bit muon stream, which
-carries the first 24 muons of every 26-cycle crossing at a fixed latency.
+SRAM per lane, the stub distribution, the register port and the 64-bit muon
+stream, which carries the first 24 muons of every 26-cycle crossing at a
+fixed latency.
 
 ![Top, routed](doc/images/tmc_top.png)
 
-The picture is the routed top (520.56 x 326.16 um, run top-5), drawn by
+The picture is the routed top (520.56 x 326.16 um, run top-6), drawn by
 `scripts/layout_picture.sh` from its final DEF. The tiles stand in three
 rows, the middle row mirrored north to south, with the PLL keep-out at the
 southwest corner; the vertical wires over the tiles are the top's M7, and
@@ -19,77 +20,67 @@ the lighter bands across them the tiles' M6 corridors.
 
 ![Lane tile, routed](doc/images/tmc_tile.png)
 
-The routed lane tile (85.70 x 92.38 um, run tile-3), drawn the same way.
+The routed lane tile (85.70 x 92.38 um, run tile-5), drawn the same way.
 
 ## Status
 
 The figures below come from the runs named beside them; the run table in
 `runs/` gives each run's commit. The RTL was frozen at commit `bd3eead`
-(latency 43, specification section 10) and changed once since, in the top
-only, for a review case (reset stages, commit `bb537f7`). The tile's
-layout is run tile-3, rebuilt and signed off again at commit `b0b6765`.
-The top's layout is run top-5, built at commits `b9457dc` to `6a535ed`,
-on which the top's sign-off and flat timing were run; the newest figures
-are those of commit `6a535ed`.
+(latency 43, specification section 10) and changed twice since: two plain
+flops after each reset synchronizer (commit `bb537f7`, design review row
+DR-15), and the duplicate check of each lane pair moved from a unit of the
+top into the tile of the pair's lane (k + 1) mod 12 (commit `5c0e12e`,
+DR-18), because the top's channels could not route the pair units. The
+tile's layout is run tile-5 (commit `7661923`), the top's run top-6
+(commit `825355d`); both were built from an empty folder in a clean
+checkout, and the sign-off runs below read those builds.
 
-The lane tile is signed off: a full sign-off run on its routed layout gives
-SIGNOFF PASS (run record "Lane tile sign-off"). The top is routed to GDS
-and has its hand-off views, and a full sign-off run has been made on it in
-both modes (run record "Top sign-off", section on run top-5). That run gives
-SIGNOFF FAIL: 23 checks pass (equivalence, gate-level simulation,
-crossings, power, IR drop and the timing corners among them), routing, DRC
-and LVS fail at the router's seven shorts, the record check failed against
-run top-4's figures (since refreshed), and slack, slew and clock slew stay
-open. The design is therefore **not signed off**. Run top-5 is
-worse than run top-4, the last layout of the RTL before the reset stages:
-its global route after the clock tree overflowed by 28,566 tracks against
-12,657, so most of the routed repair's changes did not route and setup
-stayed 117 ps short, and the router left seven shorts at the strip's west
-edge. Run top-4's layout, which sign-off found 8.2 ps short of setup with
-no router fault, cannot be rebuilt from this RTL.
+Both levels pass the machine's sign-off on these builds, with its release
+bars (`signoff run --release`, commit `08236d5`): SIGNOFF PASS for
+`tmc_tile` (27 checks) and for `tmc_top` (29 checks), in both modes, with
+setup at SS +5.3 ps and +57.2 ps and hold at FF +12.9 ps and +2.6 ps. The flat timing of the whole block meets every mode and
+corner (func SS setup +24.5 ps, FF hold +6.8 ps), and the project's own
+checks pass (scan shift through every chain, reset from X, reset
+assertion, IR sum, the top's target check). The design is nevertheless
+**not signed off by `make signoff`**: the flow stops by design where the
+top's global route after the clock tree ends with overflow, and it ends
+with 35 tracks (at most 2 on any gcell edge); the layout above was routed
+on with the diagnostic setting `ALLOW_OVERFLOW=1`, and the detailed
+router closed it with no violation. The tile's target check reports its
+utilization as an open miss (61.2% of the frozen core against 60%, since
+the duplicate check moved in; `signoff/target_misses.txt`). The hand-off
+folder (`make handoff`) was built from these layouts (commit `08236d5`).
 
 Closed: the specification and interface (`doc/`), the bit-exact model and
 its vectors, the full RTL of both levels at `STUBS_PER_STATION` = 3, the
-self-checking testbench (12 runs of 15 tests, bit-exact, latency 43 on
-every crossing), coverage in CI, the constraints of both levels and modes,
-both levels to GDS and hand-off views, the lane tile's sign-off, the scan
-shift through every chain, the four-state reset check, the reset assertion
-check, the flat timing and IR-sum scripts, the target and SLVT checks, and
-RTL freeze.
+self-checking testbench (12 runs of 16 tests, bit-exact, latency 43 on
+every crossing), coverage and mutants in CI, the constraints of both levels
+and modes, both levels to GDS and hand-off views (`make handoff`), the
+stage table (`make stage-table`), flat timing met in every mode and
+corner, the scan shift through every chain, the four-state reset check,
+the reset assertion check, the IR sum, and the SLVT share.
 
-Open (each stands in `signoff/pending` with its figure, run top-5):
-- Top setup at the slow corner misses by 117.4 ps on 193 ends (tile 5's
-  duplicate bus to the pair unit of lanes 4 and 5), the muon output by
-  156.8 ps, and fast-corner hold by 2.0 ps on two stub port registers.
-- 137 pins of long repair-buffered nets exceed the 320 ps slew limit at
-  the slow corner (worst 473.5 ps) and one output exceeds its capacitance
-  limit.
-- 15 of 4,491 register clock pins exceed the 60 ps clock slew at the
-  typical corner (worst 66.2 ps, down from 260.9 ps in run top-4 since the
-  SRAM clock pins got buffers of their own).
-- The router left 7 shorts and 8 end-of-line faults at the strip's west
-  edge, which fail routing and LVS, and DRC finds 2 M4 spacing faults
-  there.
-- Sign-off's mutation run leaves one survivor: an inverted table-read
-  decode in tile 4, which is not the read lane, so that tile's extra
-  SRAM reads while stopped reach no port. The other survivor, a stuck
-  steal term of slot 7 for track 22 in tile 6, is caught since the new
-  `slot_sweep` test has every slot of every lane owned by a sent muon of
-  an early and of a late track (CI at commit `05e416e`: mutants 100% and
-  95.0%).
-- Next: spread the strip's small cells at its west edge, find why the
-  channels fill after the clock tree (global route 28,566 tracks of
-  overflow against 12,657 in run top-4, and 39,315 with run top-4's
-  regions on this netlist), and judge each layout at that global route
-  before detailed routing.
-
-The five cases of a second review of the plan are closed (design review
-rows DR-13 to DR-17, run record "Second review cases"): four were already
-handled by the design and now have directed runs (`table_busy`,
-`run_control`, the extended `reset_core` and `reset_cfg`, and the existing
-duplicate runs), each seen to fail on a mutant with the fault; the reset
-case was fixed in the RTL (two plain flops after each reset synchronizer,
-commit `bb537f7`, top only) and is held by `make reset-assert`.
+Open:
+- The top's global route after the clock tree ends with 35 tracks of
+  overflow (north channel's east end and beside the muon collection), so
+  `make signoff` stops at `grt-top`. Thirteen trials of regions, blockages,
+  padding and router settings are recorded (run record "Top, duplicate
+  check in the tiles", sections 3 and 5); none reached zero.
+- Tile utilization is 61.2% of the core frozen at RTL freeze, against the
+  60% target (design review DR-21): the outline stays frozen and the
+  function cannot be cut.
+- The requirements place duplicate cancellation at the top; its comparison
+  now stands in the tiles (DR-18, DR-22).
+- The lane and stub port registers take about 2,300 hold cells at FF: the
+  stock tree clocks them about 60 ps after the mean arrival there, on a
+  wire-dominated branch to the north edge. The clock tree is the stock one;
+  no own trunk was built.
+- The routed repair changed about 1.6% of the top's cells (resizing and
+  336 hold cells), above the 1% aimed at.
+- Release 1.0: both levels pass `signoff run --release` (commit `08236d5`),
+  and the hand-off folder was built from that layout, but no release was
+  declared, because `make signoff` does not yet pass from a clean
+  checkout.
 
 ## Targets and results
 
@@ -99,27 +90,29 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.042 GHz (0.9596 ns) | tile met (sign-off); top misses at SS, see setup | tile-3, top-5 |
-| Setup at SS | slack at least 0 | tile +19.0 ps (sign-off); top -117.4 ps on 193 ends, output -156.8 ps (sign-off); flat timing -197.0 ps | tile sign-off, top sign-off (top-5) |
-| Hold at SS and FF | slack at least 0 | tile +12.5 ps at FF (sign-off); top met at SS, -2.0 ps at FF on 2 stub port registers (sign-off); flat timing +26.1 ps at SS, -25.6 ps at FF | tile sign-off, top sign-off (top-5) |
-| Flat timing across the hierarchy | every mode at SS and FF | func SS setup -197.0 ps (386 ends), func and shift FF hold -25.6 ps (483 ends), shift SS met; 217 nets unannotated at the router's faults | `make flat-timing`, top-5 |
+| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-5, top-6 sign-off |
+| Setup at SS | slack at least 0 | tile +5.3 ps; top +57.2 ps; flat +24.5 ps | tile-5, top-6 sign-off; `make flat-timing` |
+| Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +2.6 ps; flat +6.8 ps (FF) | tile-5, top-6 sign-off; `make flat-timing` |
+| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-6 |
+| Global route after the tree | no overflow (flow gate) | 35 tracks, at most 2 on a gcell edge; detailed route 0 violations | `make grt-top`, top-6 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
-| Muons bit-exact against the model | all runs | 12 of 12 runs (15 tests) | `tb/run_bench.sh` |
-| Tile size (estimate) | 24,000 cells | 22,420 cells at `STUBS_PER_STATION` = 3 | trial synthesis, tile-3 |
-| Top's own size (estimate) | 16,000 cells | 23,369 cells (12 pair units about 11,100) | top sign-off (top-5), size |
-| SLVT share | at most 32% at each level | tile 6.3%, top 15.2% | `scripts/vt_share.py`, tile-3, top-5 |
-| Tile utilization | 60% | 60.0% synthesized cells (63.0% placed) | `scripts/check_targets.sh`, tile-3 |
-| Channels between tiles | at most 12 um | 11.928 um widest | top-5 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-5 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.22%, VSS 0.24%; top VDD 1.01%, VSS 0.97%; sum VDD 1.23%, VSS 1.21% | tile sign-off, top sign-off (top-5), `make ir-sum` |
-| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile and top sign-off |
-| Mutants | 26 of 30, 14 of 20 | tile 86.7% and 85.0%; top 100% and 95.0% | sign-off, mutants (top: CI at `05e416e`) |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | sign-off, coverage |
-| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | run record "Scan shift and reset simulations" |
-| Control outputs after reset | none unknown | none unknown, top and tile | run record "Scan shift and reset simulations" |
+| Muons bit-exact against the model | all runs | 12 of 12 runs (16 tests) | `tb/run_bench.sh`, sign-off bench |
+| Tile size (estimate) | 24,000 cells | 23,121 cells at `STUBS_PER_STATION` = 3 | tile-5 synthesis |
+| Top's own size (estimate) | 16,000 cells | 12,469 cells | top-6 sign-off, size |
+| SLVT share | at most 32% at each level | tile 9.0%, top 11.2% | `scripts/vt_share.py`, tile-5, top-6 |
+| Tile utilization | 60% | 61.2% of the frozen core (miss, DR-21) | `scripts/check_targets.sh`, tile-5 |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-6 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-6 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.97%, VSS 0.91%; sum VDD 1.23%, VSS 1.16% | tile-5, top-6 sign-off, `make ir-sum` |
+| Power | (reported) | tile 3.75 mW; top 124.0 mW, tiles and 3 mW per SRAM included | tile-5, top-6 sign-off |
+| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-6 sign-off |
+| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-6 sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-6 sign-off |
+| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-6 |
+| Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-6 |
 | Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL (routing, DRC and LVS at 7 router shorts, record; setup, slew and clock slew open) | tile sign-off, top sign-off (top-5) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the release bars; `make signoff` stops at the top's global route (35 tracks of overflow) | tile-5, top-6 sign-off at `08236d5` |
 
 ## Repository
 
@@ -149,14 +142,17 @@ versions and the step each one runs are listed in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the tile's layout through global placement, its equivalence with the RTL, early sign-off of both levels and the target check |
-| `tb/run_bench.sh` | the twelve testbench runs (fifteen tests) on the RTL |
+| `tb/run_bench.sh` | the twelve testbench runs (sixteen tests) on the RTL |
 | `make reset-assert` | the check that every reset synchronizer feeds two plain flops before any logic |
 | `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush through every chain of a placed level |
 | `make reset-x` | the four-state reset check of the top and the tile |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make views` | both levels to GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make grt-top` | the top through its global route after the clock tree; stops if that route ends with overflow (`ALLOW_OVERFLOW=1` routes on, for diagnosis) |
+| `make handoff` | the hand-off folder of both levels with its manifest (after `make views`) |
+| `make stage-table`, `make clock-report` | the stage table in `doc/` and the clock insertion report from the final databases |
 | `make flat-timing` | both levels' final netlists timed flat, each tile copy with its own parasitics, in both modes at SS and FF |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off and the project's own checks (scan shift, reset from X, reset assertion, flat timing, IR sum, target checks) |
+| `make signoff` | every level from a clean checkout to GDS, then the full sign-off and the project's own checks (scan shift, reset from X, reset assertion, flat timing, IR sum, target checks); it stops at the top's global route while that ends with overflow |
 | `make ir-sum` | the two levels' sign-off IR drops added for each rail (after `make signoff`) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
