@@ -49,3 +49,7 @@ followed by + carries the trial's own change, which its record gives.
   the duplicate check moved into the tiles, the tile's pins and the top's
   regions trial by trial, down to 35 tracks of overflow, and the routed,
   repaired and signed-off top.
+* ``top_7.rst``: where run top-6's 35 tracks of global-route overflow lie
+  (the north channel's east end), twelve trials and the router's own spread
+  there, the tile built for area (run tile-6, utilization 61.0%) and the
+  top built on it (run top-7).

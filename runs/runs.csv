@@ -68,3 +68,19 @@ tile-5,825355d,tmc_tile,sign-off,+5.3,0,+12.9,,0,7533.5,top_6.rst
 top-6,fab62b5,tmc_top,sign-off,+57.2,0,+2.6,35,0,167259.0,top_6.rst
 tile-5,08236d5,tmc_tile,sign-off (release bars),+5.3,0,+12.9,,0,7533.5,top_6.rst
 top-6,08236d5,tmc_top,sign-off (release bars),+57.2,0,+2.6,35,0,167259.0,top_6.rst
+top-7-c23,d4f8b98+,tmc_top,clock tree,+31.1,0,,53,,167259.0,top_7.rst
+top-7-c24,d4f8b98+,tmc_top,clock tree,+19.3,0,,1367,,167259.0,top_7.rst
+top-7-c25,d4f8b98+,tmc_top,global route,,,,4752,,167259.0,top_7.rst
+top-7-c26,d4f8b98+,tmc_top,clock tree,+19.0,0,,513,,167259.0,top_7.rst
+top-7-c27,d4f8b98+,tmc_top,clock tree,+25.6,0,,3612,,167259.0,top_7.rst
+top-7-c28,d4f8b98+,tmc_top,global route,,,,3907,,167259.0,top_7.rst
+top-7-c29,d4f8b98+,tmc_top,global route,,,,3369,,167259.0,top_7.rst
+top-7-c30,d4f8b98+,tmc_top,global route,,,,38,,167259.0,top_7.rst
+top-7-c31,d4f8b98+,tmc_top,global route,,,,82,,167259.0,top_7.rst
+top-7-c32,d4f8b98+,tmc_top,global route,,,,31,,167259.0,top_7.rst
+top-7-c33,d4f8b98+,tmc_top,global route,,,,78,,167259.0,top_7.rst
+top-7-c34,d4f8b98+,tmc_top,global route,,,,46,,167259.0,top_7.rst
+tile-6-high,d4f8b98+,tmc_tile,final views,-13.5,-77.1,+3.2,,,7533.5,top_7.rst
+tile-6,e077f7e,tmc_tile,final views,+15.1,0,+7.2,,,7533.5,top_7.rst
+top-7,e077f7e,tmc_top,final views,+1.4,0,+5.7,50,,167259.0,top_7.rst
+tile-6,e077f7e,tmc_tile,sign-off,+11.5,0,+7.9,,0,7533.5,top_7.rst
