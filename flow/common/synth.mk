@@ -26,7 +26,6 @@ TOP_SYNTH_CMD    = SYNTH_TOP=tmc_top \
                    SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
                    SYNTH_THREADS=$(THREADS) \
                    SYNTH_EFFORT=$(SYNTH_EFFORT) \
-                   SYNTH_GOAL=$(TOP_SYNTH_GOAL) \
                    taskset -c $(TOP_CPUS) $(SYNTH_CMD) > $(TOP_SYNTH)/synth.log 2>&1
 
 # A tile view made for another STUBS_PER_STATION has the wrong dup_* buses.

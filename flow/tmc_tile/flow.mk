@@ -55,7 +55,6 @@ TILE_SYNTH_CMD   = SYNTH_TOP=tmc_tile \
                    SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
                    SYNTH_THREADS=$(THREADS) \
                    SYNTH_EFFORT=$(SYNTH_EFFORT) \
-                   SYNTH_GOAL=$(TILE_SYNTH_GOAL) \
                    $(TILE_RUN) $(SYNTH_CMD) > $(TILE_SYNTH)/synth.log 2>&1
 
 synth-tile:
