@@ -57,7 +57,7 @@ close $unscanned
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if { [llength $gates] } { set_dont_touch $gates }
 
-synthesize -effort [setting SYNTH_EFFORT medium] -goal [setting SYNTH_GOAL balanced] -stages $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # Results
 write_netlist -flat $out/$top.v

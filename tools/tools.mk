@@ -18,12 +18,6 @@ EQUIV_EXE        ?= eqcheck
 # The script reads its inputs from SYNTH_* variables in the environment.
 SYNTH_CMD        = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 SYNTH_EFFORT     ?= medium
-# The tile is built for area, which leaves its timing as the balanced build
-# had it: its cells at the balanced goal filled 61.2% of the frozen core,
-# against the floorplan's 60% within one point (run record "Top, global
-# route overflow at the channel's east end").
-TILE_SYNTH_GOAL  ?= area
-TOP_SYNTH_GOAL   ?= balanced
 
 # ----------------------------------------------------------------------------
 # Layout
