@@ -159,3 +159,9 @@ done
   fi
 } > "$summary"
 cat "$summary"
+
+# A miss in any mode or corner fails the check.
+if [ -n "$misses" ]; then
+  echo "flat_timing: FAIL: timing missed, see $summary" >&2
+  exit 1
+fi
