@@ -3,18 +3,18 @@ tmc_tile,bench_latency_cycles,43
 tmc_tile,bench_latency_spread_cycles,0
 tmc_tile,bench_muons,384
 tmc_tile,bench_tracks_per_crossing,288
-tmc_tile,cell_area_um2,5111.68
+tmc_tile,cell_area_um2,5131.82
 tmc_tile,core_area_um2,7533.46
 tmc_tile,die_area_um2,7916.99
 tmc_tile,excepted_endpoints,0
 tmc_tile,exceptions,2
-tmc_tile,hold_slack_ns,0.007941
+tmc_tile,hold_slack_ns,0.012876
 tmc_tile,period_ns,0.9596
-tmc_tile,power_mw,3.78154
-tmc_tile,setup_slack_ns,0.011537
-tmc_tile,synth_cells,22781
+tmc_tile,power_mw,3.75129
+tmc_tile,setup_slack_ns,0.005257
+tmc_tile,synth_cells,23121
 tmc_tile,timed_endpoints,33272
-tmc_tile,wire_length_um,180303
+tmc_tile,wire_length_um,179565
 tmc_top,bench_latency_cycles,43
 tmc_top,bench_latency_spread_cycles,0
 tmc_top,bench_muons,384
