@@ -51,5 +51,6 @@ followed by + carries the trial's own change, which its record gives.
   repaired and signed-off top.
 * ``top_7.rst``: where run top-6's 35 tracks of global-route overflow lie
   (the north channel's east end), twelve trials and the router's own spread
-  there, the tile built for area (run tile-6, utilization 61.0%) and the
-  top built on it (run top-7).
+  there, and the tile built for area (run tile-6, utilization 61.0%) with
+  the top built on it (run top-7), whose flat timing missed by 23.2 ps, so
+  neither was kept.

@@ -19,8 +19,9 @@ run top-6's top netlist and tile views unless it says otherwise (3 to 4
 minutes each), and was judged there. The overflow is the global router's
 final count after the tree.
 
-It also records the attempts on the tile's utilization, and the run made
-from the one that was kept (run tile-6 and run top-7, section 6).
+It also records the attempts on the tile's utilization, and the runs built
+through both levels from one of them (runs tile-6 and top-7, section 6),
+which were not kept.
 
 2. Where the 35 tracks lie
 ==========================
@@ -170,11 +171,46 @@ area goal                  22,781      4,014.6        61.0%        +15.1 ps     
 The slacks are the flow's final views on the layout's own extraction. At
 high effort the duplicate check's inputs (``dup_prev_quality`` to
 ``u_dedup.cancel_a``) missed setup by 13.5 ps, and that build was not
-taken. The area goal was taken (commits 5bad819 and e077f7e): run tile-6.
+taken. The area goal was built through both levels (commits 5bad819 and
+e077f7e), from an empty folder in a clean checkout, which gave the same
+layouts to the byte as the trial's folder: run tile-6 and run top-7.
 
-Run top-7 is the top built on run tile-6's views (commit e077f7e). Its
-global route after the tree ends with 50 tracks of overflow (M2 15, M4 27,
-M6 8), so the gate still stops it, and it was routed with
-``ALLOW_OVERFLOW=1``. Its final views: setup +1.4 ps at SS (the north
-band's stage to tile 0, about 400 um), hold +5.7 ps at FF. Its sign-off is
-given in the run table and the README.
+Run tile-6 passed the sign-off command (SIGNOFF PASS, 27 checks): setup
++11.5 ps at SS, hold +7.9 ps at FF, IR drop 0.30%, mutants 90.0% and
+85.0%, coverage 100% of lines and branches, 22,781 synthesized cells,
+61.0% utilization (the target check passed with no open row).
+
+Run top-7 is the top built on run tile-6's views. Its global route after
+the tree ends with 50 tracks of overflow (M2 15, M4 27, M6 8), so the gate
+still stops it; it was routed with ``ALLOW_OVERFLOW=1``. Its final views
+gave setup +1.4 ps at SS and hold +5.7 ps at FF; the sign-off command's
+timing read +5.3 ps and +6.8 ps. The project's own checks passed (scan
+shift through every chain, reset from X, reset assertion, both target
+checks; SLVT share 8.8% and 15.6%), but the flat timing of both levels
+missed setup in the func mode at SS:
+
+======  ======  ==========  ==========  =======  ==========
+Mode    Corner  Setup WNS   Setup TNS   Failing  Hold WNS
+======  ======  ==========  ==========  =======  ==========
+func    SS      -23.2 ps    -24.5 ps    2        +18.5 ps
+func    FF      +222.1 ps   0           0        +10.6 ps
+shift   SS      +8.0 ps     0           0        +18.5 ps
+shift   FF      +460.0 ps   0           0        +10.6 ps
+======  ======  ==========  ==========  =======  ==========
+
+Both failing ends are stub slots of tile 0 (``u_stub_buf``), fed from the
+north band's broadcast stage about 400 um east through 14 repeaters; the
+same path read +1.4 ps on the tile's timing view, so the view is about
+25 ps kinder than flat timing on this input, as run top-6 showed (its
+hierarchical +57.2 ps against +24.5 ps flat). The top's routed repair
+aims at 5 ps on the views and ended short of it there.
+
+Run top-6 on run tile-5 met flat timing everywhere, so it stays the
+layout of the project, and the area goal was taken back (commits baefaec
+and 579abcf); the tile's utilization (61.2%) is listed open again. The
+flat timing script printed the miss but ended with status 0, so a miss
+did not fail ``make signoff``; it now fails (checked on run top-7's
+netlists).
+
+Not done: a routed repair of the top with a margin for the views'
+optimism on paths into the tiles, which run top-7 would need.

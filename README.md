@@ -57,18 +57,33 @@ self-checking testbench (12 runs of 16 tests, bit-exact, latency 43 on
 every crossing), coverage and mutants in CI, the constraints of both levels
 and modes, both levels to GDS and hand-off views (`make handoff`), the
 stage table (`make stage-table`), flat timing met in every mode and
-corner, the scan shift through every chain, the four-state reset check,
-the reset assertion check, the IR sum, and the SLVT share.
+corner (the check fails on a miss since commit `d3ce1ca`; before, it only
+printed it), the scan shift through every chain, the four-state reset
+check, the reset assertion check, the IR sum, and the SLVT share.
 
 Open:
 - The top's global route after the clock tree ends with 35 tracks of
-  overflow (north channel's east end and beside the muon collection), so
-  `make signoff` stops at `grt-top`. Thirteen trials of regions, blockages,
-  padding and router settings are recorded (run record "Top, duplicate
-  check in the tiles", sections 3 and 5); none reached zero.
-- Tile utilization is 61.2% of the core frozen at RTL freeze, against the
-  60% target (design review DR-21): the outline stays frozen and the
-  function cannot be cut.
+  overflow, so `make signoff` stops at `grt-top`. The tracks lie at the
+  north channel's east end, where all of the channel's traffic to and from
+  the strip passes between tiles 3 and 4, and beside the muon collection.
+  Thirteen trials of regions, blockages, padding and router settings (run
+  record "Top, duplicate check in the tiles") and twelve more of gap rows,
+  the stub router's registers and stages, wire estimates, supply stripe
+  pitch, the table read lane and region density (run record "Top, global
+  route overflow at the channel's east end") gave 24 to 4,752 tracks, none
+  zero; on one placement the router itself gives 24 to 823 tracks for a
+  one-point change of its margins. A zero with margin needs about a tenth
+  less demand across that cut, a change of the plan that was not made. The
+  overflow is no check of the sign-off command, so `signoff/pending` holds
+  no row for it.
+- Tile utilization is 61.2% of the core frozen at RTL freeze, against 60%
+  within one point (design review DR-21). Two synthesis settings were
+  built: high effort (60.7%, but the tile missed setup by 13.5 ps) and the
+  area goal (61.0%; the tile signed off, run tile-6, but the top built on
+  it missed flat timing by 23.2 ps, run top-7); neither was kept.
+- The tile's timing view is about 25 to 30 ps kinder than flat timing on
+  paths into the tile (runs top-6 and top-7); the top's routed repair
+  keeps no margin for it.
 - The requirements place duplicate cancellation at the top; its comparison
   now stands in the tiles (DR-18, DR-22).
 - The lane and stub port registers take about 2,300 hold cells at FF: the
@@ -77,10 +92,6 @@ Open:
   no own trunk was built.
 - The routed repair changed about 1.6% of the top's cells (resizing and
   336 hold cells), above the 1% aimed at.
-- Release 1.0: both levels pass `signoff run --release` (commit `08236d5`),
-  and the hand-off folder was built from that layout, but no release was
-  declared, because `make signoff` does not yet pass from a clean
-  checkout.
 
 ## Targets and results
 
