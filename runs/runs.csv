@@ -84,3 +84,6 @@ tile-6-high,d4f8b98+,tmc_tile,final views,-13.5,-77.1,+3.2,,,7533.5,top_7.rst
 tile-6,e077f7e,tmc_tile,final views,+15.1,0,+7.2,,,7533.5,top_7.rst
 top-7,e077f7e,tmc_top,final views,+1.4,0,+5.7,50,,167259.0,top_7.rst
 tile-6,e077f7e,tmc_tile,sign-off,+11.5,0,+7.9,,0,7533.5,top_7.rst
+top-7,e077f7e,tmc_top,sign-off (stopped in DRC),+5.3,0,+6.8,50,,167259.0,top_7.rst
+top-7,e077f7e,tmc_top,flat timing,-23.2,-24.5,+10.6,,,167259.0,top_7.rst
+top-7-c35,e077f7e+,tmc_top,flat timing,+4.4,0,-3.0,50,,167259.0,top_7.rst

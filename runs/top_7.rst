@@ -212,5 +212,27 @@ flat timing script printed the miss but ended with status 0, so a miss
 did not fail ``make signoff``; it now fails (checked on run top-7's
 netlists).
 
-Not done: a routed repair of the top with a margin for the views'
-optimism on paths into the tiles, which run top-7 would need.
+The sign-off run of run top-7 was stopped during its DRC check, to free
+the machine for the release runs; the 25 checks that had ended passed (its
+timing: setup +5.3 ps at SS, hold +6.8 ps at FF).
+
+A third attempt (c35) kept the area-goal tile and gave the top's routed
+repair that margin: in its session only, the tiles' clock pins took 55 ps
+of setup uncertainty in place of the constraints' 30 ps, so that paths
+into the tiles were repaired to 25 ps beyond the views (``tools/eco_top.tcl``
+in the trial's folder, not committed). The final views then read setup
++32.5 ps at SS, and the flat timing:
+
+======  ======  ==========  ==========  =======  ==========  =======
+Mode    Corner  Setup WNS   Setup TNS   Failing  Hold WNS    Failing
+======  ======  ==========  ==========  =======  ==========  =======
+func    SS      +4.4 ps     0           0        +17.1 ps    0
+func    FF      +232.7 ps   0           0        -3.0 ps     2
+shift   SS      +130.4 ps   0           0        +17.1 ps    0
+shift   FF      +498.8 ps   0           0        -3.0 ps     2
+======  ======  ==========  ==========  =======  ==========  =======
+
+Flat setup was met, but two ends missed hold at FF by 3.0 ps, and the
+repair's log counted 7,118 pins at or over a slew or load limit after its
+kept round. It was not taken in this run: its hold ends, the limits and a
+sign-off of both levels remain to be done.

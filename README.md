@@ -36,20 +36,47 @@ tile's layout is run tile-5 (commit `7661923`), the top's run top-6
 checkout, and the sign-off runs below read those builds.
 
 Both levels pass the machine's sign-off on these builds, with its release
-bars (`signoff run --release`, commit `08236d5`): SIGNOFF PASS for
-`tmc_tile` (27 checks) and for `tmc_top` (29 checks), in both modes, with
-setup at SS +5.3 ps and +57.2 ps and hold at FF +12.9 ps and +2.6 ps. The flat timing of the whole block meets every mode and
-corner (func SS setup +24.5 ps, FF hold +6.8 ps), and the project's own
-checks pass (scan shift through every chain, reset from X, reset
-assertion, IR sum, the top's target check). The design is nevertheless
-**not signed off by `make signoff`**: the flow stops by design where the
+bars (`signoff run --release` at commit `4c4d235`, 2026-12-20, lock
+included): SIGNOFF PASS for `tmc_tile` (28 checks) and for `tmc_top` (30
+checks), in both modes, with setup at SS +5.3 ps and +57.2 ps and hold at
+FF +12.9 ps and +2.6 ps. The flat timing of the whole block meets every
+mode and corner (func SS setup +24.5 ps, FF hold +6.8 ps), and the
+project's own checks pass (scan shift through every chain, reset from X,
+reset assertion, IR sum, the top's target check). The design is
+nevertheless **not signed off**: `make signoff` stops by design where the
 top's global route after the clock tree ends with overflow, and it ends
 with 35 tracks (at most 2 on any gcell edge); the layout above was routed
-on with the diagnostic setting `ALLOW_OVERFLOW=1`, and the detailed
-router closed it with no violation. The tile's target check reports its
-utilization as an open miss (61.2% of the frozen core against 60%, since
-the duplicate check moved in; `signoff/target_misses.txt`). The hand-off
-folder (`make handoff`) was built from these layouts (commit `08236d5`).
+on with the diagnostic setting `ALLOW_OVERFLOW=1`, and the detailed router
+closed it with no violation. The tile's target check reports its
+utilization as an open miss (61.2% of the frozen core against 60% within
+one point; `signoff/target_misses.txt`).
+
+## Release 1.0
+
+Release 1.0 is commit `4c4d235`: the layouts of runs tile-5 and top-6
+(unchanged in every design, constraint, flow and tool file since commit
+`825355d`). It is released under the hand-off issue's rule for targets
+still missed after three attempts, and it is **not a signed-off release**:
+
+- `make signoff` stops at the top's global route after the clock tree,
+  35 tracks of overflow (cause: the north channel's cut between tiles 3
+  and 4, where all of the channel's traffic to and from the strip passes;
+  run records "Top, duplicate check in the tiles" and "Top, global route
+  overflow at the channel's east end").
+- Tile utilization is 61.2% against 60% within one point (cause: the
+  duplicate check moved into the frozen tile, DR-18, DR-21; three
+  attempts in the second run record, section 6).
+
+Neither is a check of the sign-off command, so `signoff/pending` holds no
+row for them (the command fails a row whose check passes); they stand here,
+in the open list and, for the utilization, in `signoff/target_misses.txt`.
+
+Verdicts of the release run (`signoff run --release`, commit `4c4d235`,
+2026-12-20, on the clean build of those layouts): `tmc_tile` SIGNOFF PASS,
+28 checks; `tmc_top` SIGNOFF PASS, 30 checks; the gate-level runs of both
+show the workload bit-exact against the model at latency 43. The hand-off
+folder is what `make handoff` builds from that commit and build
+(`build/handoff`, manifest naming commit `4c4d235`, tree clean).
 
 Closed: the specification and interface (`doc/`), the bit-exact model and
 its vectors, the full RTL of both levels at `STUBS_PER_STATION` = 3, the
@@ -77,10 +104,13 @@ Open:
   overflow is no check of the sign-off command, so `signoff/pending` holds
   no row for it.
 - Tile utilization is 61.2% of the core frozen at RTL freeze, against 60%
-  within one point (design review DR-21). Two synthesis settings were
-  built: high effort (60.7%, but the tile missed setup by 13.5 ps) and the
-  area goal (61.0%; the tile signed off, run tile-6, but the top built on
-  it missed flat timing by 23.2 ps, run top-7); neither was kept.
+  within one point (design review DR-21). Three attempts were built: high
+  effort synthesis (60.7%, but the tile missed setup by 13.5 ps); the area
+  goal (61.0%; the tile signed off, run tile-6, but the top built on it
+  missed flat timing by 23.2 ps, run top-7); and the area goal with the
+  top's routed repair keeping 25 ps more on paths into the tiles (flat
+  setup +4.4 ps, but two ends 3.0 ps short of hold at FF and the limits
+  not checked). None was kept; the third is the way on.
 - The tile's timing view is about 25 to 30 ps kinder than flat timing on
   paths into the tile (runs top-6 and top-7); the top's routed repair
   keeps no margin for it.
@@ -105,14 +135,14 @@ uncertainty.
 | Setup at SS | slack at least 0 | tile +5.3 ps; top +57.2 ps; flat +24.5 ps | tile-5, top-6 sign-off; `make flat-timing` |
 | Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +2.6 ps; flat +6.8 ps (FF) | tile-5, top-6 sign-off; `make flat-timing` |
 | Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-6 |
-| Global route after the tree | no overflow (flow gate) | 35 tracks, at most 2 on a gcell edge; detailed route 0 violations | `make grt-top`, top-6 |
+| Global route after the tree | no overflow (flow gate) | 35 tracks, at most 2 on a gcell edge; detailed route 0 violations (miss; 25 trials in two run records) | `make grt-top`, top-6 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs (16 tests) | `tb/run_bench.sh`, sign-off bench |
 | Tile size (estimate) | 24,000 cells | 23,121 cells at `STUBS_PER_STATION` = 3 | tile-5 synthesis |
 | Top's own size (estimate) | 16,000 cells | 12,469 cells | top-6 sign-off, size |
 | SLVT share | at most 32% at each level | tile 9.0%, top 11.2% | `scripts/vt_share.py`, tile-5, top-6 |
-| Tile utilization | 60% | 61.2% of the frozen core (miss, DR-21) | `scripts/check_targets.sh`, tile-5 |
+| Tile utilization | 60% | 61.2% of the frozen core (miss, DR-21; three attempts, run record "Top, global route overflow at the channel's east end") | `scripts/check_targets.sh`, tile-5 |
 | Channels between tiles | at most 12 um | 11.928 um widest | top-6 |
 | Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-6 |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.97%, VSS 0.91%; sum VDD 1.23%, VSS 1.16% | tile-5, top-6 sign-off, `make ir-sum` |
@@ -123,7 +153,7 @@ uncertainty.
 | Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-6 |
 | Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-6 |
 | Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the release bars; `make signoff` stops at the top's global route (35 tracks of overflow) | tile-5, top-6 sign-off at `08236d5` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the release bars (28 and 30 checks); `make signoff` stops at the top's global route (35 tracks of overflow) | tile-5, top-6 sign-off at `4c4d235` |
 
 ## Repository
 
