@@ -54,6 +54,11 @@ export SCAN_CHAINS           = {clk scan_in[24] scan_out[24]} {cfg_clk scan_in[2
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
 
+# The repeaters of the southern broadcast stages' feeds and of the
+# duplicate exchange of lanes 3 and 4 are kept to their paths before the
+# placement's legalization.
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_TOP_DIR)/feeds.tcl
+
 # The port registers' hold against the mean clock arrival takes a few
 # thousand delay cells at the fast corner; the constraints' 10 ps hold
 # uncertainty is margin enough. The platform's weak cells stay barred,
@@ -78,6 +83,9 @@ export PRE_CTS_TCL           = $(FLOW_TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL          = $(FLOW_TOP_DIR)/post_cts.tcl
 export SRAM_CLOCK_DELAY      = HB4xp67_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
+# A delay cell that drives a tile's leaf net, which also takes the SRAM's
+# clock after the tree, is swapped for this buffer.
+export SRAM_LEAF_BUFFER      = BUFx12f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -98,7 +98,7 @@ TOP_PLACE_CMD    = mkdir -p $(TOP_PLACE)/reports && \
 place-top: floorplan-top
 	@$(STAGE) $(TOP_STAMPS)/place.stamp "$(TOP_PLACE_CMD)" \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_SDC) $(TOP_FLOW_FILES) \
-	  $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/place_report.tcl \
+	  $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/place_report.tcl $(FLOW_TOP)/feeds.tcl \
 	  $(FLOW_TOP)/checks.tcl $(FLOW_TOP)/picture.tcl
 	@cat $(TOP_PLACE)/reports/checks.txt
 
@@ -150,7 +150,17 @@ TOP_VIEW         = $(TOP_RUN) env DESIGN=tmc_top OUT=$(TOP_FINAL) SDC=$(TOP_VIEW
                      ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
                      $(PNR_RUN) -threads $(THREADS) $(FLOW_COMMON)/views.tcl
 
-# Before the final report, clock nets whose register pins the routed repair
+# Before the final report, nets that the routed repair left over their
+# library's slew or load limit at the slow corner get a strong buffer after
+# their driver; the stage stops at more than a touch-up's worth.
+SLEW_FIX_BUFFER  := BUFx12f_ASAP7_75t_R
+SLEW_FIX_LIMIT   := 50
+TOP_SLEW_FIX     = $(TOP_ORFS_MAKE) CORNERS=slow run RUN_SCRIPT=$(TOOLS_DIR)/slew_fix.tcl \
+                     RUN_LOG_NAME_STEM=6_0_slew_fix SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \
+                     SLEW_FIX_SDC=$(TOP_VIEW_SDC) SLEW_FIX_BUFFER=$(SLEW_FIX_BUFFER) \
+                     SLEW_FIX_LIMIT=$(SLEW_FIX_LIMIT)
+
+# Then clock nets whose register pins the routed repair
 # left over the clock slew limit at the typical corner (60 ps at sign-off)
 # get a strong buffer after their driver.
 CLOCK_SLEW_PS    := 50
@@ -178,6 +188,7 @@ TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hol
 TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
                    sed '/^ *set_driving_cell .*get_ports  *{*clk[ }]/d' $(TOP_FLOW_SDC) > $(TOP_VIEW_SDC) && \
                    $(TOP_ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc && \
+                   $(TOP_SLEW_FIX) && \
                    $(TOP_CLOCK_SLEW) && \
                    $(TOP_HOLD_FIX) && \
                    $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOOLS_DIR)/final_report.tcl RUN_LOG_NAME_STEM=6_report \
@@ -196,6 +207,6 @@ TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
 
 final-top: eco-top
 	@$(STAGE) $(TOP_STAMPS)/final.stamp "$(TOP_FINAL_CMD)" \
-	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl $(TOOLS_DIR)/clock_slew.tcl \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl $(TOOLS_DIR)/slew_fix.tcl $(TOOLS_DIR)/clock_slew.tcl \
 	  $(TOOLS_DIR)/hold_fix.tcl $(TOOLS_DIR)/final_report.tcl \
 	  $(TILE_VIEWS)/tmc_tile.gds $(TILE_VIEWS)/tmc_tile_slow.lib $(FLOW_COMMON)/views.tcl

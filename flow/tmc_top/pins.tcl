@@ -41,14 +41,15 @@ namespace eval ::floorplan {
   # East edge: stub links, register port, scan and resets
   # ==========================================================================
 
-  # The stub router stands in the east strip, beside the north row. Links 2
-  # and 3 (stations 2 and 3) feed the north channel and the south band, and
-  # enter level with the north channel; links 0 and 1 feed the north band
-  # and the south channel, and enter above them, beside the north row.
-  set north_channel [expr {[lindex $row_y 0] - $channel / 2}]
+  # The stub router stands in the east strip, beside the north row, and the
+  # links enter beside it: links 2 and 3 (stations 2 and 3, the north
+  # channel and the south band) from the strip's south edge up, links 0 and
+  # 1 (the north band and the south channel) above them. The north
+  # channel's east end, under the strip, is left to the southern stages'
+  # feeds, which turn down there.
+  set strip_low [expr {[lindex $row_y 0] + $row_halo}]
   set link_span 40.0
-  foreach {links low} [list {2 3} [expr {$north_channel - 5.0}] \
-                             {0 1} [expr {$north_channel - 5.0 + $link_span}]] {
+  foreach {links low} [list {2 3} $strip_low {0 1} [expr {$strip_low + $link_span}]] {
     set names {}
     foreach link $links {
       for {set word [expr {2 * $link}]} {$word < 2 * $link + 2} {incr word} {
@@ -62,10 +63,10 @@ namespace eval ::floorplan {
   }
 
   # Register port above the links, test and resets just below them
-  set links_top [expr {$north_channel - 5.0 + 2 * $link_span}]
+  set links_top [expr {$strip_low + 2 * $link_span}]
   pin_region [port_names cfg_*] right:[span $links_top $die_h]
   pin_region [concat [port_names scan_*] [port_names rst_n]] \
-    right:[span [expr {$north_channel - 25.0}] [expr {$north_channel - 5.0}]]
+    right:[span [expr {$strip_low - 20.0}] $strip_low]
 
   # ==========================================================================
   # South and west edges: muon stream and clock

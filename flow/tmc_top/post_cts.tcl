@@ -17,6 +17,23 @@ foreach iterm $::sram_clock_pins {
     error "post_cts: u_tile_$lane has no clock net"
   }
   $iterm connect $leaf
+  # The leaf net now also carries the SRAM's clock, some 130 um away. Where
+  # the tree drove a tile's leaf with a delay cell to balance it, that cell
+  # becomes a strong buffer: behind HB1xp67 the clock pins of tiles 5 and 6
+  # saw 419 ps of slew at SS (run record "Top, the southern feeds and the
+  # duplicate exchange of lanes 3 and 4"). Moving the SRAM's delay cell and
+  # buffer to the tile's clock pin instead kept the leaf short but clocked
+  # the tile earlier than its SRAM by the wire, and took about 2,900 more
+  # hold buffers on the SRAMs' write data.
+  set driver [[$leaf getFirstOutput] getInst]
+  if {[string match HB* [[$driver getMaster] getName]]} {
+    set strong [[ord::get_db] findMaster $::env(SRAM_LEAF_BUFFER)]
+    if {$strong eq "NULL"} {
+      error "post_cts: no master $::env(SRAM_LEAF_BUFFER)"
+    }
+    puts "post_cts: [$driver getName] ([[$driver getMaster] getName]) on [$leaf getName] becomes $::env(SRAM_LEAF_BUFFER)"
+    $driver swapMaster $strong
+  }
   lappend sram_clock_loads [list $lane "$name/[[$iterm getMTerm] getName]"]
   puts "post_cts: $name on [$leaf getName]"
 }

@@ -184,18 +184,19 @@ namespace eval ::floorplan {
   # Stub stages and strip logic
   # ==========================================================================
 
-  # Each broadcast stage stands at the east end of its space, next to the
-  # stub router in the strip, so that only its own output runs along the
-  # space. The north band's and north channel's stages take the strip's
-  # west edge. The south band's stage stands under the strip but west of
-  # the gap at the east edge, so that its inputs drop over the east tiles
-  # on M7 and leave that gap to the muon stream and the test ports. The
-  # south channel's stage serves eight tiles along the whole of the middle
-  # and south rows; from their east end its far pins missed setup by 8 ps
-  # (run top-4). It stands over the east pair of SRAMs instead, where the
-  # channel carries the least besides the broadcast (run top-5).
-  variable south_stage_x [expr {[lindex $row_x 1] + $row_w - $tile_w / 2}]
-  variable south_channel_x [expr {[lindex $row_x 1] + ([lindex $sram_dx 2] + [lindex $sram_dx 3] + $sram_w) / 2}]
+  # The northern stages stand at the strip's west edge, next to the stub
+  # router, so that only a stage's own output runs west along its space.
+  # The southern stages stand at the east end of theirs, under the strip,
+  # at two thirds of the others' density, and their feeds drop straight
+  # down over the east part of tiles 4 and 5 on M7 (feeds.tcl keeps their
+  # repeaters to the stages' columns). The north channel's east end,
+  # between tiles 3 and 4, is then left to the north channel's own traffic:
+  # the feeds to the south channel's stage over the east SRAM pair and to
+  # the south band's stage took 178 of the 586 route guides there, where
+  # 35 tracks of overflow were left (run top-6). A column of all four stages
+  # at the strip's west edge crowded the south channel where the duplicate
+  # exchange of lanes 5 and 6 passes (run record "Top, the southern feeds
+  # and the duplicate exchange of lanes 3 and 4").
   variable stage_reach $strip_x
   foreach {unit space} {u_stub_band_n north_band u_stub_channel_n north_channel
                         u_stub_channel_s south_channel u_stub_band_s south_band} {
@@ -206,14 +207,14 @@ namespace eval ::floorplan {
       set box [list [expr {$strip_x + $row_halo}] [lindex $box 1] \
         [expr {$strip_x + $row_halo + $length}] [lindex $box 3]]
       set box [clear_of $box $unit_boxes east]
-      if {[lindex $box 1] < $rows_h} {
+      if {$space eq "north_channel"} {
         set stage_reach [expr {max($stage_reach, [lindex $box 2])}]
       }
-    } elseif {$space eq "south_channel"} {
-      set box [space_box $space $south_channel_x $insts 2.0]
-      set box [clear_of $box $unit_boxes west]
     } else {
-      set box [space_box $space $south_stage_x $insts 2.0]
+      set box [space_box $space $strip_x $insts 3.0]
+      set length [expr {[lindex $box 2] - [lindex $box 0]}]
+      set box [list [expr {$south_end - $row_halo - $length}] [lindex $box 1] \
+        [expr {$south_end - $row_halo}] [lindex $box 3]]
       set box [clear_of $box $unit_boxes west]
     }
     make_region [string range $unit 2 end] $box $insts
@@ -247,17 +248,26 @@ namespace eval ::floorplan {
   # Muon collection
   # The survivor counts, first slots and row words of the north and middle
   # rows all came to the strip along the north channel, whose east end then
-  # overflowed most. The collection stands at the middle of the rows in the
-  # north channel instead, beside the middle row's OR stage, and only the
-  # merged word runs east to the stream's registers.
+  # overflowed most; the collection then stood in the north channel at the
+  # middle of the rows, beside the middle row's OR stage, where the north
+  # channel's broadcast and the candidates of the rows' east halves pass,
+  # and that cut overflowed next (86 tracks). It stands in the gap between
+  # tiles 8 and 7 of the middle row instead, halfway up: the middle row's
+  # OR stage is at the gap's north mouth, the south row's is at the same
+  # column in the south band, the counts and first slots of all three rows
+  # reach it along the gap, and only the merged word runs east to the
+  # stream's registers.
   set collect_insts {}
   foreach inst [unit_insts "^\\\\?u_mu_out\[./\]"] {
     if {$inst ni $port_regs} {
       lappend collect_insts $inst
     }
   }
-  set middle [expr {[lindex $row_x 1] + ([lindex $tile_dx 1] + $tile_w + [lindex $tile_dx 2]) / 2}]
-  set box [clear_of [space_box north_channel $middle $collect_insts 2.0] $unit_boxes east]
+  set gap_x1 [expr {[lindex $row_x 1] + [lindex $tile_dx 1] + $tile_w + $row_halo + $halo}]
+  set gap_x2 [expr {[lindex $row_x 1] + [lindex $tile_dx 2] - $row_halo - $halo}]
+  set length [expr {2.0 * [cell_area $collect_insts] / ($gap_x2 - $gap_x1)}]
+  set top [expr {[lindex $row_y 1] + ($tile_h + $length) / 2}]
+  set box [list $gap_x1 [expr {$top - $length}] $gap_x2 $top]
   make_region mu_out $box $collect_insts
   lappend unit_boxes $box
 
