@@ -17,32 +17,43 @@ source $::env(SUPPLY_RC_TCL)
 
 set margin      $::env(HOLD_FIX_MARGIN_PS)
 set scan_margin $::env(HOLD_FIX_SCAN_MARGIN_PS)
+set port_margin $::env(HOLD_FIX_PORT_MARGIN_PS)
 set limit       $::env(HOLD_FIX_LIMIT)
 set delay_cell  $::env(HOLD_FIX_CELL)
 
 # Scan-in pins get the wider margin: a scan hop between registers whose
 # clocks lie far apart reads up to 12 ps worse at sign-off than here, and
-# it has the shift period's setup to spare.
-proc narrow_ends {margin scan_margin} {
+# it has the shift period's setup to spare. Output ports get a margin of
+# their own: their budgets count from the mean clock arrival, which in flat
+# timing lies among the tiles' registers, and the muon outputs read 1.1 ps
+# short of hold there where this stage's 3 ps had been kept (run record
+# "Top, the southern feeds and the duplicate exchange of lanes 3 and 4").
+proc narrow_ends {margin scan_margin port_margin} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set_propagated_clock [all_clocks]
   set ends [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max [expr {max($margin, $scan_margin)}]] {
+                  -slack_max [expr {max($margin, $scan_margin, $port_margin)}]] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    set bound [expr {[string match */SI $name] ? $scan_margin : $margin}]
+    if {[string match */SI $name]} {
+      set bound $scan_margin
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set bound $port_margin
+    } else {
+      set bound $margin
+    }
     if {[get_property $path slack] < $bound} {
       dict set ends $name $pin
     }
   }
   set worst [worst_slack -min]
-  puts [format "hold_fix: worst hold slack %.1f ps, %d ends under %.1f ps (scan-in %.1f ps)" \
-    $worst [dict size $ends] $margin $scan_margin]
+  puts [format "hold_fix: worst hold slack %.1f ps, %d ends under %.1f ps (scan-in %.1f ps, ports %.1f ps)" \
+    $worst [dict size $ends] $margin $scan_margin $port_margin]
   return $ends
 }
 
-set ends [narrow_ends $margin $scan_margin]
+set ends [narrow_ends $margin $scan_margin $port_margin]
 if {[dict size $ends] > $limit} {
   error "hold_fix: [dict size $ends] ends under the margin, more than the $limit this stage is for"
 }
@@ -78,7 +89,7 @@ if {[dict size $ends]} {
   detailed_route
   filler_placement $::env(FILL_CELLS)
   check_placement
-  narrow_ends $margin $scan_margin
+  narrow_ends $margin $scan_margin $port_margin
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
