@@ -177,12 +177,14 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
 # finds more ends than a final touch-up should change.
 HOLD_FIX_MARGIN_PS := 3
 HOLD_FIX_SCAN_MARGIN_PS := 15
+HOLD_FIX_PORT_MARGIN_PS := 10
 HOLD_FIX_LIMIT   := 300
 HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R
 TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hold_fix.tcl \
                      RUN_LOG_NAME_STEM=6_0_hold_fix SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \
                      HOLD_FIX_SDC=$(TOP_VIEW_SDC) HOLD_FIX_MARGIN_PS=$(HOLD_FIX_MARGIN_PS) \
                      HOLD_FIX_SCAN_MARGIN_PS=$(HOLD_FIX_SCAN_MARGIN_PS) \
+                     HOLD_FIX_PORT_MARGIN_PS=$(HOLD_FIX_PORT_MARGIN_PS) \
                      HOLD_FIX_LIMIT=$(HOLD_FIX_LIMIT) HOLD_FIX_CELL=$(HOLD_FIX_CELL)
 
 TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
