@@ -25,9 +25,10 @@ set delay_cell  $::env(HOLD_FIX_CELL)
 # clocks lie far apart reads up to 12 ps worse at sign-off than here, and
 # it has the shift period's setup to spare. Output ports get a margin of
 # their own: their budgets count from the mean clock arrival, which in flat
-# timing lies among the tiles' registers, and the muon outputs read 1.1 ps
-# short of hold there where this stage's 3 ps had been kept (run record
-# "Top, the southern feeds and the duplicate exchange of lanes 3 and 4").
+# timing lies among the tiles' registers, about 33 ps later at FF than among
+# the top's own, and the muon outputs read 1.1 ps short of hold there with
+# +32.1 ps here (run record "Top, the southern feeds and the duplicate
+# exchange of lanes 3 and 4").
 proc narrow_ends {margin scan_margin port_margin} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set_propagated_clock [all_clocks]
