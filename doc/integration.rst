@@ -8,11 +8,11 @@ Fruiteater-TMC integration notes
 
 The correlator is delivered as one hard block, ``tmc_top``, which holds 12
 lane tiles and 12 window SRAMs. The lane tile's layout (run tile-5) gives
-SIGNOFF PASS. The top's layout (run top-6) passes every check of its
-sign-off run, but its global route after the clock tree ends with 35
-tracks of overflow, where the flow stops by design, so ``make signoff`` does
-not reach it and the block is not signed off (README). Every figure of the
-top below comes from run top-6 unless another run is named. ``make handoff`` copies the
+SIGNOFF PASS. The top's layout (run top-8) was routed on from a global
+route after the clock tree that ends with 5 tracks of overflow, where the
+flow stops by design, so ``make signoff`` does not reach it and the block
+is not signed off (README). Every figure of the top below comes from run
+top-8 unless another run is named. ``make handoff`` copies the
 views of both levels (GDS, LEF, Liberty at SS, TT and FF, final netlist,
 SPEF and the constraints of each mode) into one folder with a manifest of
 their checksums and the commit.
@@ -265,8 +265,12 @@ band for the lane port registers and the north row's stub half, the
 south band for the south row's stub half, muon OR and the muon port
 registers. The
 middle and south rows end 11.064 um short of the east edge. That gap is
-kept free of cells, for the ``mu_*`` pins and the strip's feeds to the
-south spaces.
+kept free of cells, for the ``mu_*`` pins, the muon stream and the test
+ports. The broadcast stages of the north band and the north channel stand
+at the strip's west edge, those of the south channel and the south band
+at the east end of their spaces, so that the strip's feeds to them drop
+straight down over tiles 4 and 5 on M7, and the muon collection stands in
+the gap between tiles 8 and 7 of the middle row.
 
 3.3 Channel wiring
 ------------------
@@ -282,26 +286,28 @@ Each space carries one half of the stub broadcast, which two rows share in
 the row channels, the duplicate exports between the neighbouring tiles
 whose pins face it,
 and the muon words of the rows whose south pins face it. The nets that
-cross each space at cuts every 40 um after placement (run top-6 of the run
+cross each space at cuts every 40 um after placement (run top-8 of the run
 records) are given below, counted by the flow's placement checks.
 
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 Space          40    80    120   160   200   240   280   320   360   400   440
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-north band     145   487   290   391   423   419   411   333   396   333   270
-north channel  75    294   260   261   369   478   430   298   363   281   509
-south channel  0     167   324   316   388   406   418   446   405   260   411
-south band     --    0     76    160   204   210   277   271   281   199   347
+north band     154   477   301   395   419   416   411   335   391   203   208
+north channel  78    297   266   266   369   472   427   355   361   366   481
+south channel  0     157   325   315   393   412   415   441   406   272   394
+south band     --    0     77    167   204   209   276   263   282   197   281
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The north band offers 922 tracks, each row channel 765 and the south band
 693; after the router's margins 80.7% of them are usable, and no cut uses
-more than 82% of those (north channel at 440 um, where the strip meets the
-rows). The global route after the clock tree ends with 35 tracks of
-overflow, at most 2 on any gcell edge, at the north channel's east end and
-beside the muon collection, and detailed routing clears it with no
-violation left. The congestion map below marks the gcell edges on which
-the placement checks' global route overflows, over the macro outlines.
+more than 78% of those (north channel at 440 um, where the strip meets the
+rows). The global route after the clock tree ends with 5 tracks of
+overflow, one on each of five gcell edges: three at the strip's south
+edge, where the southern stages' feeds turn down, one in the north
+channel at x = 416 um and one in the north band at x = 81.5 um; detailed
+routing clears it with no violation left. The congestion map below marks
+the gcell edges on which the placement checks' global route overflows,
+over the macro outlines.
 
 .. image:: images/tmc_top_congestion.png
    :width: 100%
@@ -313,7 +319,7 @@ The block is a 520.560 x 326.160 um rectangle (169,786 um2). Its
 southwest corner holds a 70 x 70 um keep-out for the chip's PLL, in which
 the layout has no cells and no wires on M1 to M7, the signal layers of the
 block. The supply mesh on M8 and M9 passes over it. The abstract of run
-top-6 obstructs the whole outline on M1 to M9, the keep-out included, so a
+top-8 obstructs the whole outline on M1 to M9, the keep-out included, so a
 PLL placed in the keep-out needs the abstract opened on M1 to M7 over it.
 That has not been done.
 
@@ -328,7 +334,7 @@ section 9).
 5. Pins
 =======
 
-The pin sides and layers are listed below, from the abstract of run top-6.
+The pin sides and layers are listed below, from the abstract of run top-8.
 Positions are the spans of the pin centres along their edge, from the
 southwest corner of the block.
 
@@ -337,11 +343,11 @@ Pins                                    Edge   Layer  Span (um)
 ======================================  =====  =====  ==================================
 ``trk_data``, ``trk_valid``             north  M5     x = 0.78 to 509.48, each lane above
                                                       its tile
-``trk_sof``                             north  M5     x = 466.48
-``stb_data``, ``stb_valid``             east   M4     y = 208.43 to 288.40
-``cfg_*`` (clock, reset, port)          east   M4     y = 288.49 to 314.51
-``scan_en``, ``scan_in``, ``scan_out``  east   M4     y = 188.46 to 208.33
-``rst_n``                               east   M4     y = 208.24
+``trk_sof``                             north  M5     x = 448.33
+``stb_data``, ``stb_valid``             east   M4     y = 221.48 to 301.36
+``cfg_*`` (clock, reset, port)          east   M4     y = 301.45 to 313.55
+``scan_en``, ``scan_in``, ``scan_out``  east   M4     y = 201.42 to 221.39
+``rst_n``                               east   M4     y = 209.87
 ``mu_data``, ``mu_valid``               south  M5     x = 511.50 to 517.64
 ``clk``                                 west   M4     y = 79.98
 ``VDD``, ``VSS``                        face   M9     21 straps each across the height
@@ -371,11 +377,11 @@ Sign-off feeds each pad at up to three points 5 um apart on the M9 strap
 of its own net under the pad, which is the hook-up the chip's bump layer
 must provide.
 
-The static IR drop of run top-6's sign-off is 0.97% on VDD and 0.91% on
+The static IR drop of run top-8's sign-off is 0.97% on VDD and 0.90% on
 VSS, against the top's
 share of 2%. With the tile's own drop (tile-5, 0.26% and 0.25%) the sums
-are 1.23% and 1.16% against 3%. The power of the workload at the typical corner is 124.0 mW
-(top-6 sign-off), with each tile counted at its own 3.75 mW (tile-5
+are 1.23% and 1.15% against 3%. The power of the workload at the typical corner is 123.9 mW
+(top-8 sign-off), with each tile counted at its own 3.75 mW (tile-5
 sign-off).
 
 Each window SRAM is assumed to draw 3 mW, which is the figure that
@@ -392,7 +398,7 @@ just above the keep-out, and runs at 1.042 GHz (959.6 ps). ``cfg_clk``
 enters on the east edge with the register port and runs at 100 MHz. The
 insertion delays below were measured by ``make clock-report``
 (``scripts/clock_report.tcl``) on the final databases of run tile-5 and
-run top-6, with the extracted wires and without derates. Skew is the
+run top-8, with the extracted wires and without derates. Skew is the
 spread of the arrivals within a group.
 
 ========================  =====  ======  ==============================  =======
@@ -400,22 +406,22 @@ Group                     Pins   Corner  Insertion delay min, mean, max  Skew
 ========================  =====  ======  ==============================  =======
 tile registers (tile-5)   7,908  SS      257.8, 270.7, 284.5 ps          26.7 ps
 tile registers (tile-5)   7,908  FF      138.1, 144.7, 152.9 ps          14.9 ps
-top registers on clk      4,114  SS      562.6, 590.3, 633.6 ps          71.0 ps
-top registers on clk      4,114  FF      305.6, 342.2, 375.1 ps          69.5 ps
-top registers on cfg_clk  89     SS      146.0, 149.2, 151.4 ps          5.4 ps
-top registers on cfg_clk  89     FF      71.2, 74.7, 76.4 ps             5.2 ps
-tile clock pins in top    12     SS      331.7, 352.1, 390.5 ps          58.8 ps
-tile clock pins in top    12     FF      194.6, 207.7, 221.0 ps          26.4 ps
-SRAM clock pins in top    12     SS      509.1, 542.0, 618.4 ps          109.4 ps
-SRAM clock pins in top    12     FF      284.9, 305.1, 332.3 ps          47.4 ps
+top registers on clk      4,114  SS      623.4, 642.8, 681.4 ps          58.0 ps
+top registers on clk      4,114  FF      349.4, 361.2, 378.6 ps          29.2 ps
+top registers on cfg_clk  89     SS      163.1, 166.2, 168.0 ps          4.9 ps
+top registers on cfg_clk  89     FF      77.1, 81.5, 84.3 ps             7.3 ps
+tile clock pins in top    12     SS      378.0, 404.3, 423.8 ps          45.7 ps
+tile clock pins in top    12     FF      227.8, 239.0, 251.6 ps          23.8 ps
+SRAM clock pins in top    12     SS      558.6, 594.9, 621.0 ps          62.4 ps
+SRAM clock pins in top    12     FF      323.4, 337.2, 359.7 ps          36.3 ps
 ========================  =====  ======  ==============================  =======
 
 A tile's registers see the top's delay to the tile's clock pin plus the
-tile's own, which at SS adds up to between 602.4 and 661.2 ps (with the
-tile's mean), within 30 ps of the spread of the top's own registers. The
+tile's own, which at SS adds up to between 648.7 and 694.5 ps (with the
+tile's mean), within 15 ps of the spread of the top's own registers. The
 SRAM clock pins sit behind a delay cell and a buffer each, which hold the
 SRAM's read data at the slow corner. The chip's clock tree can take the
-mean of the top's registers, 590.3 ps at SS and 342.2 ps at FF, as the
+mean of the top's registers, 642.8 ps at SS and 361.2 ps at FF, as the
 block's insertion delay.
 
 8. Resets
@@ -448,7 +454,7 @@ gives what each reset does at the ports.
 Every register of the block is on a scan chain, except the two flops of
 each reset synchronizer and the first stage of each handshake
 synchronizer, six flops in all. The chains are listed below, with their
-lengths in the netlists of run tile-5 and run top-6.
+lengths in the netlists of run tile-5 and run top-8.
 
 ======  ========================  =======  =====  ========
 Chain   Registers                 Clock    Flops  Polarity
@@ -465,7 +471,7 @@ register shifts. Each stage is an ASAP7 scan flop that drives only its
 inverted output, so a chain of odd length delivers the complement of what
 was shifted in. The tile chains pass only buffers between the ports and
 the tile pins. The flush through every chain was simulated on the placed
-netlists of runs tile-5 and top-6 (``make scan-shift-tile scan-shift-top``,
+netlists of runs tile-5 and top-8 (``make scan-shift-tile scan-shift-top``,
 every chain passed).
 
 10. Port budgets of the top
@@ -547,8 +553,9 @@ owner and survivor copies at the export, specification, section 7).
 The layout tool's repair made no clones at either level. Every repair pass
 in the logs of run tile-3 (floorplan, clock tree and global route) and of
 run top-5 (placement, clock tree, the routed repair and the clock slew
-fix) reports no cloned gates; runs tile-5 and top-6 were not searched
-again, and neither final netlist holds an instance
+fix) reports no cloned gates; the repair tables in the logs of run top-8
+(clock tree, routed repair) show no cloned gate either, run tile-5's logs
+were not searched again, and neither final netlist holds an instance
 named as a clone or copy. The repair inserts and sizes buffers only.
 
 The specification (section 7) calls the prediction registers cloned: the
