@@ -39,8 +39,8 @@ views: final-tile final-top
 # make them, because a flow setting changed since the last build would have
 # views rebuild the layouts. Run make views handoff to rebuild them first.
 HANDOFF_DIR      ?= $(BUILD)/handoff
-TILE_LAYOUT_RUN  ?= run tile-5, SIGNOFF PASS at commit 4c4d235
-TOP_LAYOUT_RUN   ?= run top-6, SIGNOFF PASS at commit 4c4d235; make signoff stops at its global route (35 tracks of overflow)
+TILE_LAYOUT_RUN  ?= run tile-5, SIGNOFF PASS at commit 0dce0fe
+TOP_LAYOUT_RUN   ?= run top-8, SIGNOFF PASS at commit 0dce0fe; make signoff stops at its global route (5 tracks of overflow)
 
 handoff:
 	OUT=$(HANDOFF_DIR) TILE_VIEWS=$(TILE_FINAL) TOP_VIEWS=$(TOP_FINAL) \

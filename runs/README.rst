@@ -54,3 +54,7 @@ followed by + carries the trial's own change, which its record gives.
   there, and the tile built for area (run tile-6, utilization 61.0%) with
   the top built on it (run top-7), whose flat timing missed by 23.2 ps, so
   neither was kept.
+* ``top_8.rst``: the southern stages' feeds, the duplicate exchange of
+  lanes 3 and 4, the muon collection and the stub links, 36 trials down to
+  5 tracks of global-route overflow, and the routed top on that floorplan
+  (run top-8) with its routed repair's margin for flat timing.

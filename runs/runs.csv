@@ -87,3 +87,44 @@ tile-6,e077f7e,tmc_tile,sign-off,+11.5,0,+7.9,,0,7533.5,top_7.rst
 top-7,e077f7e,tmc_top,sign-off (stopped in DRC),+5.3,0,+6.8,50,,167259.0,top_7.rst
 top-7,e077f7e,tmc_top,flat timing,-23.2,-24.5,+10.6,,,167259.0,top_7.rst
 top-7-c35,e077f7e+,tmc_top,flat timing,+4.4,0,-3.0,50,,167259.0,top_7.rst
+top-8-d1,6c67750+,tmc_top,clock tree,+19.3,0,,1612,,167259.0,top_8.rst
+top-8-d2,6c67750+,tmc_top,clock tree,+20.3,0,,103,,167259.0,top_8.rst
+top-8-d3,6c67750+,tmc_top,clock tree,+29.9,0,,63,,167259.0,top_8.rst
+top-8-d4,6c67750+,tmc_top,clock tree,+35.2,0,,10,,167259.0,top_8.rst
+top-8-d5,6c67750+,tmc_top,clock tree,+30.2,0,,323,,167259.0,top_8.rst
+top-8-d6,6c67750+,tmc_top,clock tree,+38.6,0,,29,,167259.0,top_8.rst
+top-8-d7,6c67750+,tmc_top,clock tree,+32.9,0,,14,,167259.0,top_8.rst
+top-8-d8,6c67750+,tmc_top,clock tree,+20.3,0,,28,,167259.0,top_8.rst
+top-8-d9,6c67750+,tmc_top,clock tree,+32.5,0,,28,,167259.0,top_8.rst
+top-8-d10,6c67750+,tmc_top,clock tree,+20.0,0,,1437,,167259.0,top_8.rst
+top-8-d11,6c67750+,tmc_top,clock tree,+34.0,0,,29,,167259.0,top_8.rst
+top-8-d12,6c67750+,tmc_top,clock tree,+28.5,0,,19,,167259.0,top_8.rst
+top-8-d13,6c67750+,tmc_top,clock tree,+35.2,0,,16,,167259.0,top_8.rst
+top-8-d14,6c67750+,tmc_top,clock tree,+18.2,0,,17,,167259.0,top_8.rst
+top-8-d15,6c67750+,tmc_top,clock tree,+21.9,0,,12,,167259.0,top_8.rst
+top-8-d16,6c67750+,tmc_top,clock tree,+33.5,0,,118,,167259.0,top_8.rst
+top-8-d17,6c67750+,tmc_top,clock tree,+18.7,0,,14,,167259.0,top_8.rst
+top-8-d18,6c67750+,tmc_top,clock tree,+20.7,0,,5,,167259.0,top_8.rst
+top-8-d19,6c67750+,tmc_top,clock tree,+21.7,0,,4,,167259.0,top_8.rst
+top-8-d20,6c67750+,tmc_top,clock tree,+20.7,0,,873,,167259.0,top_8.rst
+top-8-d21,6c67750+,tmc_top,clock tree,+26.8,0,,73,,167259.0,top_8.rst
+top-8-d22,6c67750+,tmc_top,clock tree,+24.2,0,,7,,167259.0,top_8.rst
+top-8-d23,6c67750+,tmc_top,clock tree,+20.3,0,,27309,,167259.0,top_8.rst
+top-8-d24,6c67750+,tmc_top,clock tree,+20.6,0,,19542,,167259.0,top_8.rst
+top-8-d25,6c67750+,tmc_top,clock tree,+20.0,0,,20263,,167259.0,top_8.rst
+top-8-d26,6c67750+,tmc_top,clock tree,+48.6,0,,65,,167259.0,top_8.rst
+top-8-d27,6c67750+,tmc_top,clock tree,+18.5,0,,111,,167259.0,top_8.rst
+top-8-d28,6c67750+,tmc_top,clock tree,+27.7,0,,72,,167259.0,top_8.rst
+top-8-d30,6c67750+,tmc_top,clock tree,+31.5,0,,1,,167259.0,top_8.rst
+top-8-d31,6c67750+,tmc_top,clock tree,+17.5,0,,83,,167259.0,top_8.rst
+top-8-d32,6c67750+,tmc_top,clock tree,+28.7,0,,15,,167259.0,top_8.rst
+top-8-d33,6c67750+,tmc_top,clock tree,+31.5,0,,2,,167259.0,top_8.rst
+top-8-d35,6c67750+,tmc_top,clock tree,+28.7,0,,6,,167259.0,top_8.rst
+top-8-d36,6c67750+,tmc_top,clock tree,+24.5,0,,120,,167259.0,top_8.rst
+top-8-d37,6c67750+,tmc_top,clock tree,+30.3,0,,3,,167259.0,top_8.rst
+top-8,75fbdb9,tmc_top,clock tree,+22.0,0,,5,,167259.0,top_8.rst
+top-8,0dce0fe,tmc_top,routed,,,,5,0,167259.0,top_8.rst
+top-8,0dce0fe,tmc_top,final views,+20.5,0,+15.0,5,0,167259.0,top_8.rst
+top-8,0dce0fe,tmc_top,flat timing,+13.6,0,+13.3,5,,167259.0,top_8.rst
+tile-5,0dce0fe,tmc_tile,sign-off,+5.3,0,+12.9,,0,7533.5,top_8.rst
+top-8,0dce0fe,tmc_top,sign-off,+28.7,0,+4.4,5,0,167259.0,top_8.rst
