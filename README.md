@@ -12,11 +12,13 @@ fixed latency.
 
 ![Top, routed](doc/images/tmc_top.png)
 
-The picture is the routed top (520.56 x 326.16 um, run top-6), drawn by
+The picture is the routed top (520.56 x 326.16 um, run top-8), drawn by
 `scripts/layout_picture.sh` from its final DEF. The tiles stand in three
 rows, the middle row mirrored north to south, with the PLL keep-out at the
-southwest corner; the vertical wires over the tiles are the top's M7, and
-the lighter bands across them the tiles' M6 corridors.
+southwest corner; the vertical wires over the tiles are the top's M7 (among
+them the stub feeds that drop over tiles 4 and 5 on the east side), and
+the lighter bands across them the tiles' M6 corridors. The grey box in the
+gap between tiles 8 and 7 is the muon collection.
 
 ![Lane tile, routed](doc/images/tmc_tile.png)
 
@@ -31,31 +33,35 @@ flops after each reset synchronizer (commit `bb537f7`, design review row
 DR-15), and the duplicate check of each lane pair moved from a unit of the
 top into the tile of the pair's lane (k + 1) mod 12 (commit `5c0e12e`,
 DR-18), because the top's channels could not route the pair units. The
-tile's layout is run tile-5 (commit `7661923`), the top's run top-6
-(commit `825355d`); both were built from an empty folder in a clean
-checkout, and the sign-off runs below read those builds.
+tile's layout is run tile-5 (commit `7661923`, rebuilt unchanged at
+`0dce0fe`), the top's run top-8 (commit `0dce0fe`, run record "Top, the
+southern feeds and the duplicate exchange of lanes 3 and 4"). Both were
+built from an empty folder in a clean checkout of commit `75fbdb9`; the
+later commits up to `0dce0fe` change only the top's final stage, which ran
+again in the same build, and the sign-off runs below read that build.
 
-Both levels pass the machine's sign-off on these builds, with its release
-bars (`signoff run --release` at commit `4c4d235`, 2026-12-20, lock
-included): SIGNOFF PASS for `tmc_tile` (28 checks) and for `tmc_top` (30
-checks), in both modes, with setup at SS +5.3 ps and +57.2 ps and hold at
-FF +12.9 ps and +2.6 ps. The flat timing of the whole block meets every
-mode and corner (func SS setup +24.5 ps, FF hold +6.8 ps), and the
-project's own checks pass (scan shift through every chain, reset from X,
-reset assertion, IR sum, the top's target check). The design is
-nevertheless **not signed off**: `make signoff` stops by design where the
-top's global route after the clock tree ends with overflow, and it ends
-with 35 tracks (at most 2 on any gcell edge); the layout above was routed
-on with the diagnostic setting `ALLOW_OVERFLOW=1`, and the detailed router
-closed it with no violation. The tile's target check reports its
-utilization as an open miss (61.2% of the frozen core against 60% within
-one point; `signoff/target_misses.txt`).
+Both levels pass the machine's sign-off on this build, with its release
+bars (`signoff run --release` at commit `0dce0fe`, 2026-12-21, lock and
+record included): SIGNOFF PASS for `tmc_tile` (28 checks) and for
+`tmc_top` (30 checks), in both modes, with setup at SS +5.3 ps and
++28.7 ps and hold at FF +12.9 ps and +4.4 ps. The
+flat timing of the whole block meets every mode and corner (func SS setup
++13.6 ps, FF hold +13.3 ps), and the project's own checks pass (scan shift
+through every chain, reset from X, reset assertion, IR sum, the top's
+target check; the tile's target check lists its utilization open). The
+design is nevertheless **not signed off**: `make signoff` from an empty
+build folder stops by design where the top's global route after the clock
+tree ends with overflow, and it ends with 5 tracks (one on each of five
+gcell edges; 35 on run top-6). The layout above was routed on with the
+diagnostic setting `ALLOW_OVERFLOW=1`, and the detailed router closed it
+with no violation.
 
 ## Release 1.0
 
 Release 1.0 is commit `4c4d235`: the layouts of runs tile-5 and top-6
 (unchanged in every design, constraint, flow and tool file since commit
-`825355d`). It is released under the hand-off issue's rule for targets
+`825355d`; the top's layout of run top-8, above, came after it and is not
+released). It is released under the hand-off issue's rule for targets
 still missed after three attempts, and it is **not a signed-off release**:
 
 - `make signoff` stops at the top's global route after the clock tree,
@@ -86,23 +92,27 @@ and modes, both levels to GDS and hand-off views (`make handoff`), the
 stage table (`make stage-table`), flat timing met in every mode and
 corner (the check fails on a miss since commit `d3ce1ca`; before, it only
 printed it), the scan shift through every chain, the four-state reset
-check, the reset assertion check, the IR sum, and the SLVT share.
+check, the reset assertion check, the IR sum, and the SLVT share. For run
+top-8 also: the track budget at placement (no cut over 78% of its usable
+tracks, against the 90% asked for), the routed repair as a touch-up (0.6%
+of the top's cells), and the clock slew at the tiles' and SRAMs' clock
+pins.
 
 Open:
-- The top's global route after the clock tree ends with 35 tracks of
-  overflow, so `make signoff` stops at `grt-top`. The tracks lie at the
-  north channel's east end, where all of the channel's traffic to and from
-  the strip passes between tiles 3 and 4, and beside the muon collection.
-  Thirteen trials of regions, blockages, padding and router settings (run
-  record "Top, duplicate check in the tiles") and twelve more of gap rows,
-  the stub router's registers and stages, wire estimates, supply stripe
-  pitch, the table read lane and region density (run record "Top, global
-  route overflow at the channel's east end") gave 24 to 4,752 tracks, none
-  zero; on one placement the router itself gives 24 to 823 tracks for a
-  one-point change of its margins. A zero with margin needs about a tenth
-  less demand across that cut, a change of the plan that was not made. The
-  overflow is no check of the sign-off command, so `signoff/pending` holds
-  no row for it.
+- The top's global route after the clock tree ends with 5 tracks of
+  overflow (run top-8; 35 on run top-6), so `make signoff` stops at
+  `grt-top`. Each of the five is one track over the router's margin on one
+  gcell edge, with raw tracks free: three at the strip's south edge, where
+  both southern broadcast stages' feeds turn down, one in the north channel
+  at x = 416 um and one in the north band at x = 81.5 um. The southern
+  feeds were taken off the north channel's east end, the exchange of lanes
+  3 and 4 out of the south channel's cut beside tiles 4 and 5, and the muon
+  collection out of the north channel; 36 trials of this floorplan (run
+  record "Top, the southern feeds and the duplicate exchange of lanes 3
+  and 4") gave 1 to 27,309 tracks, the last few moving with every change,
+  and the one with 1 track cost about 2,900 more hold buffers on the SRAMs'
+  write data and was not kept. The overflow is no check of the sign-off
+  command, so `signoff/pending` holds no row for it.
 - Tile utilization is 61.2% of the core frozen at RTL freeze, against 60%
   within one point (design review DR-21). Three attempts were built: high
   effort synthesis (60.7%, but the tile missed setup by 13.5 ps); the area
@@ -110,18 +120,23 @@ Open:
   missed flat timing by 23.2 ps, run top-7); and the area goal with the
   top's routed repair keeping 25 ps more on paths into the tiles (flat
   setup +4.4 ps, but two ends 3.0 ps short of hold at FF and the limits
-  not checked). None was kept; the third is the way on.
-- The tile's timing view is about 25 to 30 ps kinder than flat timing on
-  paths into the tile (runs top-6 and top-7); the top's routed repair
-  keeps no margin for it.
+  not checked). None was kept; with run top-8's routed repair margins the
+  area-goal tile has not been tried again.
+- The tile's timing view reads about 25 to 30 ps kinder than flat timing
+  on paths into the tile, and the port budgets, which count from the mean
+  clock arrival, read about 30 ps apart too (the mean lies among the
+  tiles' registers in flat timing). Run top-8 meets flat timing through
+  margins, not by making the views agree: its routed repair keeps 35 ps
+  more setup on paths into the tiles and the port registers, and its final
+  hold touch-up 40 ps on output ports.
 - The requirements place duplicate cancellation at the top; its comparison
   now stands in the tiles (DR-18, DR-22).
-- The lane and stub port registers take about 2,300 hold cells at FF: the
-  stock tree clocks them about 60 ps after the mean arrival there, on a
-  wire-dominated branch to the north edge. The clock tree is the stock one;
-  no own trunk was built.
-- The routed repair changed about 1.6% of the top's cells (resizing and
-  336 hold cells), above the 1% aimed at.
+- The lane and stub port registers take about 2,550 hold cells at FF on
+  run top-8 (2,177 and 375): the tree clocks them after the top's mean
+  arrival there, the reference of their input budgets, on a wire-dominated
+  branch to the north edge (in flat timing the mean moves about 33 ps
+  later, among the tiles' registers). The clock tree is the stock one; no
+  own trunk was built.
 
 ## Targets and results
 
@@ -131,29 +146,30 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-5, top-6 sign-off |
-| Setup at SS | slack at least 0 | tile +5.3 ps; top +57.2 ps; flat +24.5 ps | tile-5, top-6 sign-off; `make flat-timing` |
-| Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +2.6 ps; flat +6.8 ps (FF) | tile-5, top-6 sign-off; `make flat-timing` |
-| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-6 |
-| Global route after the tree | no overflow (flow gate) | 35 tracks, at most 2 on a gcell edge; detailed route 0 violations (miss; 25 trials in two run records) | `make grt-top`, top-6 |
+| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-5, top-8 sign-off |
+| Setup at SS | slack at least 0 | tile +5.3 ps; top +28.7 ps; flat +13.6 ps | tile-5, top-8 sign-off; `make flat-timing` |
+| Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +4.4 ps; flat +13.3 ps (FF) | tile-5, top-8 sign-off; `make flat-timing` |
+| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-8 |
+| Global route after the tree | no overflow (flow gate) | 5 tracks, one on each of five gcell edges; detailed route 0 violations (miss; 61 trials in three run records) | `make grt-top`, top-8 |
+| Routed repair | a touch-up, under 1% of the top's cells (aim) | 0.6% (61 cells added, 136 resized of 32,465) | top-8 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs (16 tests) | `tb/run_bench.sh`, sign-off bench |
 | Tile size (estimate) | 24,000 cells | 23,121 cells at `STUBS_PER_STATION` = 3 | tile-5 synthesis |
-| Top's own size (estimate) | 16,000 cells | 12,469 cells | top-6 sign-off, size |
-| SLVT share | at most 32% at each level | tile 9.0%, top 11.2% | `scripts/vt_share.py`, tile-5, top-6 |
+| Top's own size (estimate) | 16,000 cells | 12,469 cells | top-8 sign-off, size |
+| SLVT share | at most 32% at each level | tile 9.0%, top 11.0% | `scripts/vt_share.py`, tile-5, top-8 |
 | Tile utilization | 60% | 61.2% of the frozen core (miss, DR-21; three attempts, run record "Top, global route overflow at the channel's east end") | `scripts/check_targets.sh`, tile-5 |
-| Channels between tiles | at most 12 um | 11.928 um widest | top-6 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-6 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.97%, VSS 0.91%; sum VDD 1.23%, VSS 1.16% | tile-5, top-6 sign-off, `make ir-sum` |
-| Power | (reported) | tile 3.75 mW; top 124.0 mW, tiles and 3 mW per SRAM included | tile-5, top-6 sign-off |
-| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-6 sign-off |
-| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-6 sign-off |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-6 sign-off |
-| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-6 |
-| Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-6 |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-8 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-8 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.97%, VSS 0.90%; sum VDD 1.23%, VSS 1.15% | tile-5, top-8 sign-off, `make ir-sum` |
+| Power | (reported) | tile 3.75 mW; top 123.9 mW, tiles and 3 mW per SRAM included | tile-5, top-8 sign-off |
+| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-8 sign-off |
+| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-8 sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-8 sign-off |
+| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-8 |
+| Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-8 |
 | Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the release bars (28 and 30 checks); `make signoff` stops at the top's global route (35 tracks of overflow) | tile-5, top-6 sign-off at `4c4d235` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the release bars (28 and 30 checks); `make signoff` stops at the top's global route (5 tracks of overflow) | tile-5, top-8 sign-off at `0dce0fe` |
 
 ## Repository
 
