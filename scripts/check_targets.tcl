@@ -9,17 +9,20 @@ set level     $::env(LEVEL)
 set failures  0
 set checks    0
 
-# Misses that stand open with their reason (signoff/target_misses.txt, one
-# "LEVEL:CHECK reason" a line) are reported as OPEN and not counted; a
-# listed check that passes fails, so that the list stays true.
+# Misses that stand open with their reason are the project's rows of
+# signoff/pending ("LEVEL.CHECK reason", a key without a colon; keys with a
+# colon are the sign-off command's). A listed check is reported as OPEN and
+# not counted; a listed check that passes fails, so that the list stays true.
 set open_misses [dict create]
-set misses_file signoff/target_misses.txt
+set misses_file signoff/pending
 if { [file exists $misses_file] } {
   set file [open $misses_file]
   foreach line [split [read $file] \n] {
-    if { [string trim $line] eq "" || [string match "#*" [string trim $line]] } { continue }
-    if { ![regexp {^(\S+):(\S+)\s+(.+)$} $line -> miss_level miss_check reason] } {
-      puts "FAIL  target_misses                unparsed line: $line"
+    set line [string trim $line]
+    if { $line eq "" || [string match "#*" $line] } { continue }
+    if { [string first : [lindex [split $line] 0]] >= 0 } { continue }
+    if { ![regexp {^([a-z_]+)\.(\S+)\s+(.+)$} $line -> miss_level miss_check reason] } {
+      puts "FAIL  pending                      unparsed line: $line"
       incr failures
       continue
     }
