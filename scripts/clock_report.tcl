@@ -38,15 +38,64 @@ proc register_pins {clock} {
   return $found
 }
 
+# The tap above a clock pin, through leaf trees and clock gates
+proc tap_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } { return "" }
+    set inst [[$net getFirstOutput] getInst]
+    if { [string match clk_tap_* [$inst getName]] } { return [$inst getName] }
+    set next ""
+    foreach candidate [$inst getITerms] {
+      set mterm [$candidate getMTerm]
+      if { [$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} } {
+        if { $next eq "" || [$mterm getName] eq "CLK" } { set next $candidate }
+      }
+    }
+    if { $next eq "" } { return "" }
+    set iterm $next
+  }
+  return ""
+}
+
 set groups {}
+set taps {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
-  lappend groups "registers on $name" [register_pins $name]
+  set pins [register_pins $name]
+  lappend groups "registers on $name" $pins
+  if { $name ne "clk" } { continue }
+  foreach pin $pins {
+    set tap [tap_of $pin]
+    if { $tap ne "" } { dict lappend taps $tap $pin }
+  }
+}
+
+# With the designed tree, the lane and stub port registers are reported
+# apart (their taps lead the others), and each tap as a group of its own.
+if { [dict size $taps] } {
+  set lane {}
+  set stub {}
+  set other {}
+  dict for {tap pins} $taps {
+    if { [string match clk_tap_band_* $tap] } {
+      lappend lane {*}$pins
+    } elseif { [string match clk_tap_port_* $tap] } {
+      lappend stub {*}$pins
+    } else {
+      lappend other {*}$pins
+    }
+  }
+  lappend groups "lane port registers" $lane "stub port registers" $stub "other registers on clk" $other
 }
 set tiles [get_pins -quiet u_tile_*/clk]
 set rams  [get_pins -quiet u_ram_*/clk]
 if { [llength $tiles] } { lappend groups "tile clock pins" $tiles }
 if { [llength $rams] } { lappend groups "SRAM clock pins" $rams }
+dict for {tap pins} $taps {
+  lappend groups [string range $tap 8 end] $pins
+}
 
 # ----------------------------------------------------------------------------
 # Arrival of the rising edge at each pin
@@ -57,7 +106,7 @@ puts $report [format "%-22s %s" "design" [[ord::get_db_block] getName]]
 puts $report [format "%-22s %s" "corner" $::env(CORNER)]
 puts $report [format "%-22s %s" "database" $::env(ODB)]
 puts $report ""
-puts $report [format "%-22s %6s %9s %9s %9s %9s" group pins "min ps" "mean ps" "max ps" "skew ps"]
+puts $report [format "%-32s %6s %9s %9s %9s %9s" group pins "min ps" "mean ps" "max ps" "skew ps"]
 
 foreach {group pins} $groups {
   if { ![llength $pins] } {
@@ -76,7 +125,7 @@ foreach {group pins} $groups {
     if { $high eq "" || $arrival > $high } { set high $arrival ; set worst_pin [get_full_name $pin] }
     set sum [expr { $sum + $arrival }]
   }
-  puts $report [format "%-22s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $pins] \
+  puts $report [format "%-32s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $pins] \
     $low [expr { $sum / [llength $pins] }] $high [expr { $high - $low }]]
 }
 

@@ -76,16 +76,45 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The SRAMs are left out of the tree and hung on their tiles' leaf nets
-# after it; the tree balances the tiles' clock pins by the insertion delay
-# of their timing views.
+# clock_tree.tcl places the trunk from the port, the spines along the
+# channels and bands, a driver at each tile's clock pin and the taps of the
+# register groups; the tree builder makes only the leaf trees under the
+# taps. The SRAMs are left out and hung on their tiles' drivers after it,
+# and clock_balance.tcl then evens out taps and tiles at the slow corner.
 export PRE_CTS_TCL           = $(FLOW_TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL          = $(FLOW_TOP_DIR)/post_cts.tcl
+export CLOCK_ROOT_BUFFER     = BUFx24_ASAP7_75t_R
+export CLOCK_SPINE_BUFFER    = BUFx16f_ASAP7_75t_R
+export CLOCK_SPINE_SPACING   = 100
+export CLOCK_SPINE_EDGE      = 35
+export CLOCK_TILE_BUFFER     = BUFx12f_ASAP7_75t_R
+export CLOCK_TAP_BUFFER      = BUFx12f_ASAP7_75t_R
+export CLOCK_BAND_TAPS       = 5
+export CLOCK_LEAF_ARGS       =
 export SRAM_CLOCK_DELAY      = HB4xp67_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
-# A delay cell that drives a tile's leaf net, which also takes the SRAM's
-# clock after the tree, is swapped for this buffer.
-export SRAM_LEAF_BUFFER      = BUFx12f_ASAP7_75t_R
+
+# Balance: the tiles' own insertion delay at the slow corner comes with
+# their views. Delay cells are listed with a first estimate of their delay
+# into a tree cell at the slow corner, in ps; the trim cells are the sizes
+# that a tap or tile driver may take for the last few ps, fastest first.
+export TILE_CLOCK_FILE       = $(TILE_VIEWS)/tmc_tile_clock_slow.txt
+export CLOCK_PORT_LEAD_PS    = 30
+export CLOCK_BALANCE_TOLERANCE_PS = 4
+export CLOCK_BALANCE_ROUNDS  = 12
+export CLOCK_DELAY_CELLS     = BUFx4f_ASAP7_75t_R 30 BUFx3_ASAP7_75t_R 33 BUFx2_ASAP7_75t_R 38 \
+                               HB1xp67_ASAP7_75t_R 46 HB2xp67_ASAP7_75t_R 66 HB3xp67_ASAP7_75t_R 86 \
+                               HB4xp67_ASAP7_75t_R 95
+export CLOCK_TRIM_CELLS      = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                               BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+
+# The port registers' lead leaves their hold short by about one delay cell
+# at the fast corner, from the derates on clock paths that share only the
+# root with the budgets' reference register. Their input buffers may take
+# these sizes, listed with their delay at the fast corner, in ps.
+export PORT_HOLD_PORTS       = trk_* stb_*
+export PORT_HOLD_CELLS       = BUFx2_ASAP7_75t_R 12 HB1xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R 22 \
+                               HB3xp67_ASAP7_75t_R 30 HB4xp67_ASAP7_75t_R 38
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -17,23 +17,6 @@ foreach iterm $::sram_clock_pins {
     error "post_cts: u_tile_$lane has no clock net"
   }
   $iterm connect $leaf
-  # The leaf net now also carries the SRAM's clock, some 130 um away. Where
-  # the tree drove a tile's leaf with a delay cell to balance it, that cell
-  # becomes a strong buffer: behind HB1xp67 the clock pins of tiles 5 and 6
-  # saw 419 ps of slew at SS (run record "Top, the southern feeds and the
-  # duplicate exchange of lanes 3 and 4"). Moving the SRAM's delay cell and
-  # buffer to the tile's clock pin instead kept the leaf short but clocked
-  # the tile earlier than its SRAM by the wire, and took about 2,900 more
-  # hold buffers on the SRAMs' write data.
-  set driver [[$leaf getFirstOutput] getInst]
-  if {[string match HB* [[$driver getMaster] getName]]} {
-    set strong [[ord::get_db] findMaster $::env(SRAM_LEAF_BUFFER)]
-    if {$strong eq "NULL"} {
-      error "post_cts: no master $::env(SRAM_LEAF_BUFFER)"
-    }
-    puts "post_cts: [$driver getName] ([[$driver getMaster] getName]) on [$leaf getName] becomes $::env(SRAM_LEAF_BUFFER)"
-    $driver swapMaster $strong
-  }
   lappend sram_clock_loads [list $lane "$name/[[$iterm getMTerm] getName]"]
   puts "post_cts: $name on [$leaf getName]"
 }
@@ -64,4 +47,50 @@ foreach entry $sram_clock_loads {
 set_dont_touch [get_cells $sram_clock_cells]
 puts "post_cts: SRAM clock cells $sram_clock_cells"
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Port input buffers
+# The lane and stub port registers lead the mean arrival, but their clock
+# paths share only the root with the budgets' reference register, so the
+# derates still leave them short of hold at the fast corner by about one
+# delay cell. Each such port's input buffer takes the size that covers its
+# shortfall, in place of a hold buffer of its own. The constraints are read
+# again first, since the budgets' reference register moved with the tree.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set hold_cells $::env(PORT_HOLD_CELLS)
+set sized 0
+foreach pattern $::env(PORT_HOLD_PORTS) {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set current [[$buffer getMaster] getName]
+    if {![dict exists $hold_cells $current]} {
+      continue
+    }
+    set short [expr {$::env(HOLD_SLACK_MARGIN) - [get_property [get_pins [$buffer getName]/Y] slack_min]}]
+    if {$short <= 0} {
+      continue
+    }
+    set pick $current
+    foreach {cell delay} $hold_cells {
+      set pick $cell
+      if {$delay - [dict get $hold_cells $current] >= $short} {
+        break
+      }
+    }
+    if {$pick ne $current} {
+      $buffer swapMaster [[ord::get_db] findMaster $pick]
+      incr sized
+    }
+  }
+}
+puts "post_cts: $sized port input buffers sized for hold"
 source [file join [file dirname [info script]] .. common post_cts.tcl]

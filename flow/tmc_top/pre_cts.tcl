@@ -18,3 +18,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+
+source [file join [file dirname [info script]] clock_tree.tcl]
