@@ -49,12 +49,20 @@ handoff:
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
-# The project's own checks run after the command, whatever its verdict, and
-# the target fails if any of them failed.
+# The two levels are judged side by side, each on its own cores, with
+# SIGNOFF_ARGS (--record writes runs/signoff.csv). The project's own checks
+# run after the command, whatever its verdict, and the target fails if any
+# of them failed.
+SIGNOFF_ARGS     ?=
+SIGNOFF_JOBS     ?= 6
 signoff: views
-	@status=0; \
-	 $(SIGNOFF) run signoff/tmc_tile.toml --out $(SIGNOFF_OUT)/tmc_tile || status=1; \
-	 $(SIGNOFF) run signoff/tmc_top.toml --out $(SIGNOFF_OUT)/tmc_top || status=1; \
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	 $(SIGNOFF) run signoff/tmc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_tile \
+	   > $(SIGNOFF_OUT)/tmc_tile.log 2>&1 & tile=$$!; \
+	 $(SIGNOFF) run signoff/tmc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_top \
+	   > $(SIGNOFF_OUT)/tmc_top.log 2>&1 & top=$$!; \
+	 wait $$tile || status=1; cat $(SIGNOFF_OUT)/tmc_tile.log; \
+	 wait $$top || status=1; cat $(SIGNOFF_OUT)/tmc_top.log; \
 	 $(MAKE) -k scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum || status=1; \
 	 scripts/check_targets.sh tmc_tile || status=1; \
 	 scripts/check_targets.sh tmc_top || status=1; \

@@ -406,6 +406,45 @@ pT map banks, the ownership table and the parameters are gated. Every
 register is on a scan chain except the first stages of the synchronizers,
 and each chain stays in one clock domain.
 
+The core clock is distributed by a tree of the block's own, laid out from
+the floorplan. Its root buffer stands beside the ``clk`` pin, west of the
+middle row. A trunk of repeaters about 100 um apart runs up to the south
+channel and east along it to the empty column between the middle row's
+second and third tiles. There it splits north to the north channel, south
+to the south band and east along the south channel, and each of these runs
+on east and west in repeaters. The north channel west of the column is
+fed up the space west of the middle row instead, the shorter way to the
+western tiles, and the strip east of the north row has a node of its own
+at its west side. Each tile's clock pin has a strong driver of its own
+beside it, and each SRAM takes its clock from its tile's driver through a
+delay cell and a buffer (section 7). The top's registers hang on taps,
+which stand beside their spine node: five along the north band for the
+lane port registers, one for the stub port registers, and for the clock
+gates and the remaining registers one each per node they are nearest to.
+The leaf trees under the taps are built by the tree builder.
+
+Delay cells ahead of the taps and the tile drivers then bring each group
+to its arrival at SS, as listed below. Aim is the arrival set by the
+latest group, which is a tile (its clock pin plus the tile's own insertion
+delay, as its timing view gives it). A tile's registers are aimed at the
+mean arrival of the top's registers, which is the reference of the port
+budgets, so that flat timing sees the same mean.
+
+=============================  ===================================  ==========
+Group                          Arrival at SS                        Tolerance
+=============================  ===================================  ==========
+top registers (each tap)       aim                                  5 ps
+lane and stub port registers   aim less 40 ps                       5 ps
+tile registers (each tile)     mean of the top's registers          5 ps
+=============================  ===================================  ==========
+
+The port registers lead so that their hold against the inputs' zero
+minimum delay needs less delay on their input paths, within the 48 ps
+that port registers may lie from the mean. The lead does not cover the
+derates on clock paths that share only the root with the budgets'
+reference register, so each lane and stub input buffer is sized for the
+rest of its hold.
+
 9. Floorplan
 ============
 

@@ -226,7 +226,10 @@ foreach group [$block getGroups] {
 # Global route
 # ============================================================================
 
+# The router writes its report only where edges lack tracks, so it starts
+# empty: a route without overflow leaves it so.
 source $::env(FASTROUTE_TCL)
+close [open $::reports/congestion.rpt w]
 global_route -allow_congestion -verbose -congestion_report_file $::reports/congestion.rpt
 
 # Overflow of the route by area: the router's report lists each gcell edge

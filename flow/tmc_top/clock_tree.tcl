@@ -76,6 +76,44 @@ proc clock_tree::nearest_node {point {excluded {}}} {
   return $best
 }
 
+# The node that feeds a tile's driver: the nearest, except that a tile east
+# of the north row whose pin faces the north channel is fed from the south
+# channel's spine, up over the tile, because the north channel's east end
+# is the top's most crowded cut (one track over on three gcell edges there
+# with the tile fed along it).
+proc clock_tree::tile_node {x y} {
+  variable nodes
+  upvar strip_xlo strip_xlo north_channel_y north_channel_y south_channel_y south_channel_y
+  if {$x > $strip_xlo && abs($y - $north_channel_y) < abs($y - $south_channel_y) && $y < $north_channel_y} {
+    return [south_channel_node [list $x $y]]
+  }
+  return [nearest_node [list $x $y] strip]
+}
+
+# Registers in the north channel east of the north row hang on the strip's
+# node, above them, for the same reason.
+proc clock_tree::sink_node {point} {
+  upvar strip_xlo strip_xlo middle_top middle_top north_bottom north_bottom
+  lassign $point x y
+  if {$x > $strip_xlo && $y > $middle_top && $y < $north_bottom} {
+    return strip
+  }
+  return [nearest_node $point]
+}
+
+proc clock_tree::south_channel_node {point} {
+  variable nodes
+  set best {}
+  dict for {name node} [dict filter $nodes key center*] {
+    set d [distance $point [dict get $node at]]
+    if {$best eq "" || $d < $best_distance} {
+      set best $name
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan by query
 # ----------------------------------------------------------------------------
@@ -289,14 +327,12 @@ foreach iterm [$clock_net getITerms] {
   } else {
     set kind registers
   }
-  dict lappend groups ${kind}_[clock_tree::nearest_node $point] $iterm
+  dict lappend groups ${kind}_[clock_tree::sink_node $point] $iterm
 }
 
-# The strip's branch hangs on the nearest node that drives no tile: the
-# tiles' arrival sets the aim of the whole tree, and the strip's taps are
-# delayed anyway.
-set tile_nodes [lmap {tile entry} $tile_drivers {clock_tree::nearest_node [lrange $entry 1 2] strip}]
-dict set clock_tree::nodes strip parent [clock_tree::nearest_node $strip_at [concat strip $tile_nodes]]
+# The strip's branch, too, rises from the south channel's spine over tile
+# 4 rather than along the north channel's east end.
+dict set clock_tree::nodes strip parent [clock_tree::south_channel_node $strip_at]
 
 # ----------------------------------------------------------------------------
 # Buffers and nets
@@ -333,7 +369,7 @@ foreach group [lsort [dict keys $groups]] {
       }
     }
   }
-  set node [clock_tree::nearest_node $at]
+  set node [clock_tree::sink_node $at]
   set tap [clock_tree::add_buffer clk_tap_$group $tap_cell {*}[dict get $clock_tree::nodes $node at]]
   set net [[clock_tree::signal_pin $tap OUTPUT] getNet]
   foreach iterm $sinks {
@@ -352,7 +388,7 @@ dict for {tile entry} $tile_drivers {
   $iterm disconnect
   $iterm connect [[clock_tree::signal_pin $driver OUTPUT] getNet]
   lappend tree_cells $driver
-  dict lappend attach [clock_tree::nearest_node [list $x $y] strip] [clock_tree::signal_pin $driver INPUT]
+  dict lappend attach [clock_tree::tile_node $x $y] [clock_tree::signal_pin $driver INPUT]
   puts [format "clock_tree: driver %-25s at %7.2f %7.2f" [$driver getName] $x $y]
 }
 

@@ -175,11 +175,14 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
 # fast corner get a delay cell each, scan-in pins within 15 ps (sign-off read
 # one scan hop between two rows' OR stages 0.3 ps short on run top-6, which
 # the layout's own extraction reads 11.7 ps long). The stage stops if it
-# finds more ends than a final touch-up should change.
+# finds more ends than a final touch-up should change. With the designed
+# tree, about 280 scan-in pins of the stub stages and the register port
+# come here under 15 ps (trial k6 of the run record "Top, a clock tree of
+# its own"), against the 5 ps that the repair after the tree holds.
 HOLD_FIX_MARGIN_PS := 3
 HOLD_FIX_SCAN_MARGIN_PS := 15
 HOLD_FIX_PORT_MARGIN_PS := 40
-HOLD_FIX_LIMIT   := 300
+HOLD_FIX_LIMIT   := 500
 HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R
 TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hold_fix.tcl \
                      RUN_LOG_NAME_STEM=6_0_hold_fix SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \

@@ -46,10 +46,13 @@ namespace eval ::floorplan {
   # channel and the south band) from the strip's south edge up, links 0 and
   # 1 (the north band and the south channel) above them. The north
   # channel's east end, under the strip, is left to the southern stages'
-  # feeds, which turn down there.
+  # feeds, which turn down there. The links start 5 um above the strip's
+  # south edge: the stub receiver's bottom rows, where the feeds turn,
+  # overflowed there by one track on several gcell edges.
   set strip_low [expr {[lindex $row_y 0] + $row_halo}]
   set link_span 40.0
-  foreach {links low} [list {2 3} $strip_low {0 1} [expr {$strip_low + $link_span}]] {
+  set links_low [expr {$strip_low + 5.0}]
+  foreach {links low} [list {2 3} $links_low {0 1} [expr {$links_low + $link_span}]] {
     set names {}
     foreach link $links {
       for {set word [expr {2 * $link}]} {$word < 2 * $link + 2} {incr word} {
@@ -63,7 +66,7 @@ namespace eval ::floorplan {
   }
 
   # Register port above the links, test and resets just below them
-  set links_top [expr {$strip_low + 2 * $link_span}]
+  set links_top [expr {$links_low + 2 * $link_span}]
   pin_region [port_names cfg_*] right:[span $links_top $die_h]
   pin_region [concat [port_names scan_*] [port_names rst_n]] \
     right:[span [expr {$strip_low - 20.0}] $strip_low]

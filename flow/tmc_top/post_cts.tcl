@@ -54,43 +54,47 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # paths share only the root with the budgets' reference register, so the
 # derates still leave them short of hold at the fast corner by about one
 # delay cell. Each such port's input buffer takes the size that covers its
-# shortfall, in place of a hold buffer of its own. The constraints are read
-# again first, since the budgets' reference register moved with the tree.
+# shortfall, in place of a hold buffer of its own, in two passes, since the
+# estimates are not exact. The constraints are read again first, since the
+# budgets' reference register moved with the tree.
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set hold_cells $::env(PORT_HOLD_CELLS)
-set sized 0
-foreach pattern $::env(PORT_HOLD_PORTS) {
-  foreach bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set loads [[$bterm getNet] getITerms]
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    set current [[$buffer getMaster] getName]
-    if {![dict exists $hold_cells $current]} {
-      continue
-    }
-    set short [expr {$::env(HOLD_SLACK_MARGIN) - [get_property [get_pins [$buffer getName]/Y] slack_min]}]
-    if {$short <= 0} {
-      continue
-    }
-    set pick $current
-    foreach {cell delay} $hold_cells {
-      set pick $cell
-      if {$delay - [dict get $hold_cells $current] >= $short} {
-        break
+set sized {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  foreach pattern $::env(PORT_HOLD_PORTS) {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
       }
-    }
-    if {$pick ne $current} {
-      $buffer swapMaster [[ord::get_db] findMaster $pick]
-      incr sized
+      set loads [[$bterm getNet] getITerms]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set buffer [[lindex $loads 0] getInst]
+      set current [[$buffer getMaster] getName]
+      if {![dict exists $hold_cells $current]} {
+        continue
+      }
+      set short [expr {$::env(HOLD_SLACK_MARGIN) - [get_property [get_pins [$buffer getName]/Y] slack_min]}]
+      if {$short <= 0} {
+        continue
+      }
+      set pick $current
+      foreach {cell delay} $hold_cells {
+        set pick $cell
+        if {$delay - [dict get $hold_cells $current] >= $short} {
+          break
+        }
+      }
+      if {$pick ne $current} {
+        $buffer swapMaster [[ord::get_db] findMaster $pick]
+        dict set sized [$buffer getName] $pick
+      }
     }
   }
 }
+set sized [dict size $sized]
 puts "post_cts: $sized port input buffers sized for hold"
 source [file join [file dirname [info script]] .. common post_cts.tcl]
