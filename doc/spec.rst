@@ -424,19 +424,22 @@ gates and the remaining registers one each per node they are nearest to.
 The leaf trees under the taps are built by the tree builder.
 
 Delay cells ahead of the taps and the tile drivers then bring each group
-to its arrival at SS, as listed below. Aim is the arrival set by the
-latest group, which is a tile (its clock pin plus the tile's own insertion
-delay, as its timing view gives it). A tile's registers are aimed at the
-mean arrival of the top's registers, which is the reference of the port
-budgets, so that flat timing sees the same mean.
+to its arrival, as listed below, at SS and FF together: wire, delay cells
+and the tiles' own trees do not scale alike between the corners, so each
+group's error is the mean of its two errors, the FF one scaled to SS.
+Aim is the arrival set by the latest group at each corner. A tile's
+registers are reached through its clock pin and the tile's own insertion
+delay, as its timing views give it, and are aimed at the mean arrival of
+the top's registers, which is the reference of the port budgets, so that
+flat timing sees the same mean.
 
-=============================  ===================================  ==========
-Group                          Arrival at SS                        Tolerance
-=============================  ===================================  ==========
-top registers (each tap)       aim                                  5 ps
-lane and stub port registers   aim less 40 ps                       5 ps
-tile registers (each tile)     mean of the top's registers          5 ps
-=============================  ===================================  ==========
+=============================  ====================================  ==========
+Group                          Arrival                               Tolerance
+=============================  ====================================  ==========
+top registers (each tap)       aim                                   5 ps
+lane and stub port registers   aim less 40 ps at SS (scaled at FF)   5 ps
+tile registers (each tile)     mean of the top's registers           5 ps
+=============================  ====================================  ==========
 
 The port registers lead so that their hold against the inputs' zero
 minimum delay needs less delay on their input paths, within the 48 ps

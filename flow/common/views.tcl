@@ -24,20 +24,23 @@ puts $report [format "%-24s %8.1f ps" "total negative setup" [total_negative_sla
 close $report
 report_checks -path_delay min_max -group_path_count 5 -digits 1 > $out/timing_${corner}_paths.txt
 
-# Mean clock arrival at the block's registers, derates included as the view
-# has them, for the tree of the level above to balance against
+# Mean clock arrival at the block's registers, late and early, derates
+# included as the view has them, for the tree of the level above to
+# balance against
 if { [llength [get_clocks -quiet clk]] } {
-  set sum 0.0
+  set late 0.0
+  set early 0.0
   set count 0
   foreach pin [all_registers -clock clk -clock_pins] {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    set late [expr { $late + [get_property $pin arrival_max_rise] }]
+    set early [expr { $early + [get_property $pin arrival_min_rise] }]
     incr count
   }
   if { $count == 0 } {
     error "views: no registers on clk"
   }
   set file [open $out/${design}_clock_$corner.txt w]
-  puts $file [format %.1f [expr { $sum / $count }]]
+  puts $file [format "%.1f %.1f" [expr { $late / $count }] [expr { $early / $count }]]
   close $file
 }
 

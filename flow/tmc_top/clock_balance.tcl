@@ -2,12 +2,15 @@
 # clock_balance.tcl : delay cells ahead of early taps and tile drivers
 # ============================================================================
 
-# Every group of the core clock is brought to one arrival at the slow
-# corner: the registers under each tap, and each tile's registers, reached
-# through its clock pin and its own insertion delay. The lane and stub port
-# registers are aimed earlier by CLOCK_PORT_LEAD_PS, so that their hold
-# against the inputs' zero minimum delay needs no delay cells. The tiles are
-# aimed at the mean of the top's registers, the reference of the port
+# Every group of the core clock is brought to one arrival: the registers
+# under each tap, and each tile's registers, reached through its clock pin
+# and its own insertion delay. Groups are judged at both corners, because
+# wire, delay cells and the tiles' own trees do not scale alike between
+# them: balanced at the slow corner alone, the lane port taps spread over
+# 55 ps at the fast one (trial k6). The lane and stub port registers are
+# aimed earlier by CLOCK_PORT_LEAD_PS at the slow corner, so that their
+# hold against the inputs' zero minimum delay needs less delay. The tiles
+# are aimed at the mean of the top's registers, the reference of the port
 # budgets, so that flat timing sees the same mean.
 namespace eval clock_balance {
   variable block [ord::get_db_block]
@@ -42,6 +45,16 @@ proc clock_balance::tap_of {iterm} {
   return ""
 }
 
+# A cell's delay as each kind of group counts it, in ps at the slow corner
+proc clock_balance::effective {estimate kind ratio} {
+  lassign $estimate slow fast
+  switch $kind {
+    registers { return $slow }
+    port      { return [expr {$fast / $ratio}] }
+    default   { return [expr {($slow + $fast / $ratio) / 2}] }
+  }
+}
+
 # A delay cell between a tree cell's input and the net that drives it
 proc clock_balance::delay_before {inst cell round} {
   variable block
@@ -72,11 +85,21 @@ proc clock_balance::delay_before {inst cell round} {
 # ----------------------------------------------------------------------------
 # Arrivals by group
 # ----------------------------------------------------------------------------
-set tile_insertion [string trim [exec cat $::env(TILE_CLOCK_FILE)]]
-if {![string is double -strict $tile_insertion] || $tile_insertion <= 0} {
-  error "clock_balance: no tile insertion delay in $::env(TILE_CLOCK_FILE)"
+# The tile's mean insertion, late at the slow corner and early at the fast
+# one, as its views give them
+proc clock_balance::tile_insertion {file index} {
+  set values [string trim [exec cat $file]]
+  set value [lindex $values $index]
+  if {[llength $values] != 2 || ![string is double -strict $value] || $value <= 0} {
+    error "clock_balance: no tile insertion delay in $file"
+  }
+  return $value
 }
+lassign $::env(TILE_CLOCK_FILES) slow_file fast_file
+set tile_slow [clock_balance::tile_insertion $slow_file 0]
+set tile_fast [clock_balance::tile_insertion $fast_file 1]
 set lead $::env(CLOCK_PORT_LEAD_PS)
+set port_bound $::env(CLOCK_PORT_BOUND_PS)
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
 
 # Delay cells with their delay at the slow corner into a tree cell, in ps
@@ -94,13 +117,18 @@ proc clock_balance::arrivals {} {
     if {$tap eq ""} {
       error "clock_balance: no tap above [get_full_name $pin]"
     }
-    dict lappend groups $tap [get_property $pin arrival_max_rise]
+    dict lappend groups $tap [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
   set means {}
   dict for {tap values} $groups {
-    set sum 0.0
-    foreach value $values { set sum [expr {$sum + $value}] }
-    dict set means $tap [list [expr {$sum / [llength $values]}] [llength $values]]
+    set slow 0.0
+    set fast 0.0
+    foreach value $values {
+      set slow [expr {$slow + [lindex $value 0]}]
+      set fast [expr {$fast + [lindex $value 1]}]
+    }
+    set count [llength $values]
+    dict set means $tap [list [expr {$slow / $count}] [expr {$fast / $count}] $count]
   }
   return $means
 }
@@ -109,14 +137,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The aim is set in the first round and kept, so that a cell that delays
+# The aims are set in the first round and kept, so that a cell that delays
 # more than its estimate leaves its own group late rather than raising the
-# others. Estimates are then the mean of what each kind of cell measured,
-# and the newest cell of a group that ends late, or early by less than a
-# cell, is resized to come nearest the aim.
+# others. The estimates are then the mean of what each kind of cell
+# measured at each corner.
 set estimates {}
 foreach {cell delay} $delay_cells {
-  dict set estimates $cell $delay
+  dict set estimates $cell [list $delay [expr {$delay / 2.0}]]
 }
 set trim_cells $::env(CLOCK_TRIM_CELLS)
 set added {}
@@ -130,70 +157,128 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   dict for {group names} $added {
     foreach name $names {
       set cell [[[$clock_balance::block findInst $name] getMaster] getName]
-      dict lappend measured $cell [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set output [get_pins $name/Y]
+      set input [get_pins $name/A]
+      dict lappend measured $cell [list \
+        [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+        [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]]
     }
   }
   dict for {cell delays} $measured {
-    dict set estimates $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set slow [expr {[tcl::mathop::+ {*}[lmap delay $delays {lindex $delay 0}]] / [llength $delays]}]
+    set fast [expr {[tcl::mathop::+ {*}[lmap delay $delays {lindex $delay 1}]] / [llength $delays]}]
+    dict set estimates $cell [list $slow $fast]
   }
-  set sizes [lmap {cell delay} [lsort -stride 2 -index 1 -real $estimates] {set cell}]
-  puts "clock_balance: round $round delay estimates [lmap cell $sizes {format {%s %.1f} $cell [dict get $estimates $cell]}]"
+  set sizes [lsort -command {apply {{a b} {
+    upvar estimates estimates
+    expr {[lindex [dict get $estimates $a] 0] < [lindex [dict get $estimates $b] 0] ? -1 : 1}
+  }}} [dict keys $estimates]]
+  puts "clock_balance: round $round delay estimates [lmap cell $sizes {format {%s %.1f/%.1f} $cell {*}[dict get $estimates $cell]}]"
   set means [clock_balance::arrivals]
 
-  # The latest group sets the aim, the port groups lead ahead of it, and
-  # the tiles are aimed at the mean of the top's registers.
+  # Each group at both corners: late at the slow one, early at the fast
+  # one. The other registers' taps are judged at the slow corner, where
+  # setup binds between them. The port taps are judged at the fast one,
+  # where their lead serves hold, aimed at the mean of all the top's
+  # registers less the lead scaled to that corner, but delayed further
+  # where they would lie more than CLOCK_PORT_BOUND_PS ahead of the mean at
+  # the slow corner (port registers must stay within 48 ps of it at every
+  # corner). The tiles are aimed at the mean at both corners, and judged by
+  # the mean of the two errors.
   set registers 0
   set port_registers 0
-  set latest -1e9
+  set sum_slow 0.0
+  set sum_fast 0.0
+  set groups {}
   dict for {tap entry} $means {
-    lassign $entry mean count
-    set port [expr {[string match clk_tap_band_* $tap] || [string match clk_tap_port_* $tap]}]
+    lassign $entry slow fast count
+    set kind [expr {[string match clk_tap_band_* $tap] || [string match clk_tap_port_* $tap] ? "port" : "registers"}]
     incr registers $count
-    if {$port} {
+    if {$kind eq "port"} {
       incr port_registers $count
     }
-    set latest [expr {max($latest, $mean + ($port ? $lead : 0))}]
+    set sum_slow [expr {$sum_slow + $slow * $count}]
+    set sum_fast [expr {$sum_fast + $fast * $count}]
+    dict set groups $tap [list $kind $slow $fast]
   }
-  set port_share [expr {double($port_registers) / $registers}]
-  set tiles {}
+  set mean_slow [expr {$sum_slow / $registers}]
+  set mean_fast [expr {$sum_fast / $registers}]
   foreach pin [get_pins u_tile_*/clk] {
-    set arrival [expr {[get_property $pin arrival_max_rise] + $tile_insertion}]
+    set slow [expr {[get_property $pin arrival_max_rise] + $tile_slow}]
+    set fast [expr {[get_property $pin arrival_min_rise] + $tile_fast}]
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    dict set tiles [[$driver getInst] getName] $arrival
-    set latest [expr {max($latest, $arrival + $lead * $port_share)}]
-  }
-  if {$aim eq ""} {
-    set aim $latest
+    dict set groups [[$driver getInst] getName] [list tile $slow $fast]
   }
 
-  set early {}
-  dict for {tap entry} $means {
-    lassign $entry mean count
-    set port [expr {[string match clk_tap_band_* $tap] || [string match clk_tap_port_* $tap]}]
-    dict set early $tap [expr {$aim - ($port ? $lead : 0) - $mean}]
+  # The aim of the other registers is set in the first round by the latest
+  # of them, or by the latest tile less the mean's distance from the aim.
+  if {$aim eq ""} {
+    set ratio [expr {$mean_fast / $mean_slow}]
+    set aim_offset [expr {double($port_registers) / $registers * $lead}]
+    set aim -1e9
+    dict for {name entry} $groups {
+      lassign $entry kind slow fast
+      if {$kind eq "registers"} {
+        set aim [expr {max($aim, $slow)}]
+      } elseif {$kind eq "tile"} {
+        set aim [expr {max($aim, $slow + $aim_offset)}]
+      }
+    }
   }
-  dict for {driver arrival} $tiles {
-    dict set early $driver [expr {$aim - $lead * $port_share - $arrival}]
+  set aim_offset [expr {$aim - $mean_slow}]
+  set early {}
+  set errors {}
+  dict for {name entry} $groups {
+    lassign $entry kind slow fast
+    set early_slow [expr {$mean_slow - $slow}]
+    set early_fast [expr {$mean_fast - $fast}]
+    switch $kind {
+      registers {
+        set early_slow [expr {$aim - $slow}]
+        set short $early_slow
+      }
+      port {
+        set early_fast [expr {$early_fast - $lead * $ratio}]
+        set short [expr {max($early_fast / $ratio, $early_slow - $port_bound)}]
+      }
+      tile {
+        set short [expr {($early_slow + $early_fast / $ratio) / 2}]
+      }
+    }
+    dict set early $name $short
+    dict set errors $name [list $kind $early_slow $early_fast]
   }
 
   set changes 0
   set picks {}
   dict for {name short} $early {
-    puts [format "clock_balance: round %d %-32s %6.1f ps early" $round $name $short]
-    if {abs($short) < $tolerance || [dict exists $settled $name]} {
+    lassign [dict get $errors $name] kind early_slow early_fast
+    puts [format "clock_balance: round %d %-32s %6.1f ps early (slow %6.1f, fast %6.1f)" \
+      $round $name $short $early_slow $early_fast]
+    if {abs($short) < $tolerance} {
       continue
     }
     set pick ""
+    set smallest ""
     foreach cell $sizes {
-      if {[dict get $estimates $cell] <= $short} {
+      set delay [clock_balance::effective [dict get $estimates $cell] $kind $ratio]
+      if {$delay <= $short && ($pick eq "" || $delay > $pick_delay)} {
         set pick $cell
+        set pick_delay $delay
+      }
+      if {$smallest eq "" || $delay < $smallest_delay} {
+        set smallest $cell
+        set smallest_delay $delay
       }
     }
-    if {$pick eq "" && $short > [dict get $estimates [lindex $sizes 0]] / 2} {
-      set pick [lindex $sizes 0]
+    if {$pick eq "" && $short > $smallest_delay / 2} {
+      set pick $smallest
     }
     if {$pick ne ""} {
       dict set picks $name $pick
+      continue
+    }
+    if {[dict exists $settled $name]} {
       continue
     }
 
@@ -204,7 +289,10 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     # nearer of the two.
     if {[dict exists $added $name]} {
       set adjusted [$clock_balance::block findInst [lindex [dict get $added $name] end]]
-      set ladder $sizes
+      set ladder [lsort -command [list apply {{estimates kind ratio a b} {
+        expr {[clock_balance::effective [dict get $estimates $a] $kind $ratio] <
+              [clock_balance::effective [dict get $estimates $b] $kind $ratio] ? -1 : 1}
+      }} $estimates $kind $ratio] $sizes]
     } else {
       set adjusted [$clock_balance::block findInst $name]
       set ladder $trim_cells
@@ -235,8 +323,8 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
       incr changes
     }
   }
-  puts [format "clock_balance: round %d aim %.1f ps, latest %.1f ps, %d cells resized, %d groups to delay" \
-    $round $aim $latest $changes [dict size $picks]]
+  puts [format "clock_balance: round %d aim %.1f ps, mean %.1f ps slow, %.1f ps fast, %d cells resized, %d groups to delay" \
+    $round $aim $mean_slow $mean_fast $changes [dict size $picks]]
   if {$changes == 0 && [dict size $picks] == 0} {
     break
   }

@@ -101,6 +101,42 @@ proc clock_tree::sink_node {point} {
   return [nearest_node $point]
 }
 
+# Repeaters on a long branch: where it turns from its node's channel, and
+# wherever its upright part crosses another channel or band, since wire
+# that long is slower at the fast corner against the cells than the rest of
+# the tree, and the groups behind it then drift apart between the corners.
+proc clock_tree::bridge {from to name} {
+  variable nodes
+  upvar spacing spacing south_band_y south_band_y south_channel_y south_channel_y \
+    north_channel_y north_channel_y north_band_y north_band_y
+  lassign [dict get $nodes $from at] x0 y0
+  lassign $to x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= 1.25 * $spacing} {
+    return $from
+  }
+  set points {}
+  if {abs($x1 - $x0) > 1.0 && abs($y1 - $y0) > 1.0} {
+    lappend points [list $x1 $y0]
+  }
+  set crossings {}
+  foreach y [list $south_band_y $south_channel_y $north_channel_y $north_band_y] {
+    if {($y - $y0) * ($y - $y1) < 0 && abs($y - $y1) > 1.0} {
+      lappend crossings [list [expr {abs($y - $y0)}] $y]
+    }
+  }
+  foreach crossing [lsort -real -index 0 $crossings] {
+    lappend points [list $x1 [lindex $crossing 1]]
+  }
+  set parent $from
+  set count 0
+  foreach point $points {
+    incr count
+    add_node ${name}_via_$count {*}$point $parent
+    set parent ${name}_via_$count
+  }
+  return $parent
+}
+
 proc clock_tree::south_channel_node {point} {
   variable nodes
   set best {}
@@ -388,7 +424,8 @@ dict for {tile entry} $tile_drivers {
   $iterm disconnect
   $iterm connect [[clock_tree::signal_pin $driver OUTPUT] getNet]
   lappend tree_cells $driver
-  dict lappend attach [clock_tree::tile_node $x $y] [clock_tree::signal_pin $driver INPUT]
+  set node [clock_tree::bridge [clock_tree::tile_node $x $y] [list $x $y] [$driver getName]]
+  dict lappend attach $node [clock_tree::signal_pin $driver INPUT]
   puts [format "clock_tree: driver %-25s at %7.2f %7.2f" [$driver getName] $x $y]
 }
 
@@ -403,6 +440,13 @@ while {$pruned} {
       set clock_tree::nodes [dict remove $clock_tree::nodes $name]
       set pruned 1
     }
+  }
+}
+foreach name [dict keys $clock_tree::nodes] {
+  set parent [dict get $clock_tree::nodes $name parent]
+  if {$parent ne ""} {
+    dict set clock_tree::nodes $name parent \
+      [clock_tree::bridge $parent [dict get $clock_tree::nodes $name at] $name]
   }
 }
 dict for {name node} $clock_tree::nodes {

@@ -94,14 +94,15 @@ export CLOCK_LEAF_ARGS       =
 export SRAM_CLOCK_DELAY      = HB4xp67_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 
-# Balance: the tiles' own insertion delay at the slow corner comes with
-# their views. Delay cells are listed with a first estimate of their delay
+# Balance: the tiles' own insertion delay at the slow and fast corners
+# comes with their views. Delay cells are listed with a first estimate of their delay
 # into a tree cell at the slow corner, in ps; the trim cells are the sizes
 # that a tap or tile driver may take for the last few ps, fastest first.
-export TILE_CLOCK_FILE       = $(TILE_VIEWS)/tmc_tile_clock_slow.txt
+export TILE_CLOCK_FILES      = $(TILE_VIEWS)/tmc_tile_clock_slow.txt $(TILE_VIEWS)/tmc_tile_clock_fast.txt
 export CLOCK_PORT_LEAD_PS    = 40
+export CLOCK_PORT_BOUND_PS   = 40
 export CLOCK_BALANCE_TOLERANCE_PS = 4
-export CLOCK_BALANCE_ROUNDS  = 12
+export CLOCK_BALANCE_ROUNDS  = 16
 export CLOCK_DELAY_CELLS     = BUFx4f_ASAP7_75t_R 30 BUFx3_ASAP7_75t_R 33 BUFx2_ASAP7_75t_R 38 \
                                HB1xp67_ASAP7_75t_R 46 HB2xp67_ASAP7_75t_R 66 HB3xp67_ASAP7_75t_R 86 \
                                HB4xp67_ASAP7_75t_R 95

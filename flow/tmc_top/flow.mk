@@ -109,7 +109,7 @@ cts-top: place-top
 	@$(STAGE) $(TOP_STAMPS)/cts.stamp "$(TOP_ORFS_MAKE) do-cts" \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_SDC) $(TOP_FLOW_FILES) \
 	  $(FLOW_TOP)/pre_cts.tcl $(FLOW_TOP)/clock_tree.tcl $(FLOW_TOP)/post_cts.tcl $(FLOW_TOP)/clock_balance.tcl \
-	  $(FLOW_COMMON)/post_cts.tcl $(TILE_VIEWS)/tmc_tile_clock_slow.txt
+	  $(FLOW_COMMON)/post_cts.tcl $(TILE_VIEWS)/tmc_tile_clock_slow.txt $(TILE_VIEWS)/tmc_tile_clock_fast.txt
 
 # The global route after the tree is where a layout is judged. Detailed
 # routing starts only from a global route without overflow; the diagnostic
