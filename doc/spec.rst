@@ -424,29 +424,38 @@ gates and the remaining registers one each per node they are nearest to.
 The leaf trees under the taps are built by the tree builder.
 
 Delay cells ahead of the taps and the tile drivers then bring each group
-to its arrival, as listed below, at SS and FF together: wire, delay cells
-and the tiles' own trees do not scale alike between the corners, so each
-group's error is the mean of its two errors, the FF one scaled to SS.
-Aim is the arrival set by the latest group at each corner. A tile's
-registers are reached through its clock pin and the tile's own insertion
-delay, as its timing views give it, and are aimed at the mean arrival of
-the top's registers, which is the reference of the port budgets, so that
-flat timing sees the same mean.
+to its arrival, as listed below. Wire, delay cells and the tiles' own
+trees do not scale alike between the corners, so each kind of group is
+judged where it binds: the top's other registers at SS, where setup binds
+between them, the port registers at FF, where their lead serves hold, and
+the tiles at both. Aim is the arrival of the latest of the other
+registers or tiles at SS. A tile's registers are reached through its
+clock pin and the tile's own insertion delay, as its timing views give
+it, and are aimed at the mean arrival of the top's registers, which is
+the reference of the port budgets, so that flat timing sees the same
+mean.
 
-=============================  ====================================  ==========
-Group                          Arrival                               Tolerance
-=============================  ====================================  ==========
-top registers (each tap)       aim                                   5 ps
-lane and stub port registers   aim less 40 ps at SS (scaled at FF)   5 ps
-tile registers (each tile)     mean of the top's registers           5 ps
-=============================  ====================================  ==========
+============================  ========================================
+Group                         Arrival
+============================  ========================================
+other top registers, by tap   aim at SS
+lane and stub port registers  mean less 20 ps at FF, at most 10 ps
+                              ahead of the mean at SS
+tile registers, by tile       mean of the top's registers at SS and FF
+============================  ========================================
+
+The balance ends when every group is within 4 ps of its arrival or no
+delay cell, cell size or tap size brings it nearer; the arrivals of the
+built tree are given in the integration notes.
 
 The port registers lead so that their hold against the inputs' zero
-minimum delay needs less delay on their input paths, within the 48 ps
-that port registers may lie from the mean. The lead does not cover the
-derates on clock paths that share only the root with the budgets'
-reference register, so each lane and stub input buffer is sized for the
-rest of its hold.
+minimum delay needs less delay on their input paths. Their lead is bound
+at SS by the 48 ps (5% of the period) that a port register may lie from
+the mean at any corner: the balance works on estimated wires, and the
+routed lane port taps came out up to 28 ps earlier against the mean than
+estimated, so the bound is 10 ps. The lead does not cover the derates on clock
+paths that share only the root with the budgets' reference register, so
+each lane and stub input buffer is sized for the rest of its hold.
 
 9. Floorplan
 ============

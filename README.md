@@ -73,9 +73,12 @@ still missed after three attempts, and it is **not a signed-off release**:
   duplicate check moved into the frozen tile, DR-18, DR-21; three
   attempts in the second run record, section 6).
 
-Neither is a check of the sign-off command, so `signoff/pending` holds no
-row for them (the command fails a row whose check passes); they stand here,
-in the open list and, for the utilization, in `signoff/target_misses.txt`.
+Neither is a check of the sign-off command. At release 1.0 both were kept
+out of `signoff/pending` (the utilization stood in a separate list of the
+target check), so the release run below passed while the two misses stood
+open: it does not make release 1.0 a signed-off release. Both now stand in
+`signoff/pending` as the project's own rows, under keys without a colon,
+with their figures and causes.
 
 Verdicts of the release run (`signoff run --release`, commit `4c4d235`,
 2026-12-20, on the clean build of those layouts): `tmc_tile` SIGNOFF PASS,
