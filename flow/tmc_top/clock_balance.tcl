@@ -65,7 +65,7 @@ proc clock_balance::delay_before {inst cell round} {
   set input [signal_pin $inst INPUT]
   set name [$inst getName]_delay_$round
   set delay [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   set source [$input getNet]
   set held [$inst isDoNotTouch]

@@ -36,12 +36,13 @@ proc clock_tree::signal_pin {inst direction} {
   error "clock_tree: [$inst getName] has no $direction pin"
 }
 
-# A placed buffer that drives a new clock net of the same name
+# A placed buffer that drives a new clock net. The net is named apart from
+# the cell, since a netlist may not use one name for both.
 proc clock_tree::add_buffer {name cell x y} {
   variable block
   variable dbu
   set inst [odb::dbInst_create $block [master $cell] $name]
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [signal_pin $inst OUTPUT] connect $net
   set width [[$inst getMaster] getWidth]
@@ -493,7 +494,7 @@ global_connect
 set leaf_nets {}
 foreach inst $tree_cells {
   if {[string match clk_tap_* [$inst getName]]} {
-    lappend leaf_nets [$inst getName]
+    lappend leaf_nets [[[clock_tree::signal_pin $inst OUTPUT] getNet] getName]
   }
 }
 foreach inst [$clock_tree::block getInsts] {
