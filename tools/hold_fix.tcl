@@ -32,6 +32,14 @@ set delay_cell  $::env(HOLD_FIX_CELL)
 proc narrow_ends {margin scan_margin port_margin} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set_propagated_clock [all_clocks]
+
+  # The budgets' reference register is chosen by its clock arrival when the
+  # constraints are read, so they are read again with the wires known, and
+  # the wires once more for the loads that they set. Read before the wires,
+  # the designed tree's reference lay 200 ps before the mean at SS.
+  read_sdc $::env(HOLD_FIX_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set ends [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                   -slack_max [expr {max($margin, $scan_margin, $port_margin)}]] {
