@@ -37,6 +37,14 @@ set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 foreach path $tiles { read_spef -path $path $::env(TILE_SPEF) }
 
+# The port budgets' reference register is chosen by its clock arrival when
+# the constraints are read, so they are read again once the wires are
+# known, and the parasitics once more for the loads that they set.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_SPEF)
+foreach path $tiles { read_spef -path $path $::env(TILE_SPEF) }
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
