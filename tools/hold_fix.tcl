@@ -18,6 +18,7 @@ source $::env(SUPPLY_RC_TCL)
 set margin      $::env(HOLD_FIX_MARGIN_PS)
 set scan_margin $::env(HOLD_FIX_SCAN_MARGIN_PS)
 set port_margin $::env(HOLD_FIX_PORT_MARGIN_PS)
+set input_margin $::env(HOLD_FIX_INPUT_MARGIN_PS)
 set limit       $::env(HOLD_FIX_LIMIT)
 set delay_cell  $::env(HOLD_FIX_CELL)
 
@@ -28,8 +29,11 @@ set delay_cell  $::env(HOLD_FIX_CELL)
 # timing lies among the tiles' registers, about 33 ps later at FF than among
 # the top's own, and the muon outputs read 1.1 ps short of hold there with
 # +32.1 ps here (run record "Top, the southern feeds and the duplicate
-# exchange of lanes 3 and 4").
-proc narrow_ends {margin scan_margin port_margin} {
+# exchange of lanes 3 and 4"). Paths from input ports get a margin of their
+# own too: sign-off read three stub port inputs 3.5 ps short of hold at FF
+# that this extraction reads 8.4 ps long (run record "Top, a clock tree of
+# its own").
+proc narrow_ends {margin scan_margin port_margin input_margin} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set_propagated_clock [all_clocks]
 
@@ -42,13 +46,15 @@ proc narrow_ends {margin scan_margin port_margin} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
   set ends [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max [expr {max($margin, $scan_margin, $port_margin)}]] {
+                  -slack_max [expr {max($margin, $scan_margin, $port_margin, $input_margin)}]] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     if {[string match */SI $name]} {
       set bound $scan_margin
     } elseif {[llength [get_ports -quiet $name]]} {
       set bound $port_margin
+    } elseif {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+      set bound $input_margin
     } else {
       set bound $margin
     }
@@ -57,12 +63,12 @@ proc narrow_ends {margin scan_margin port_margin} {
     }
   }
   set worst [worst_slack -min]
-  puts [format "hold_fix: worst hold slack %.1f ps, %d ends under %.1f ps (scan-in %.1f ps, ports %.1f ps)" \
-    $worst [dict size $ends] $margin $scan_margin $port_margin]
+  puts [format "hold_fix: worst hold slack %.1f ps, %d ends under %.1f ps (scan-in %.1f ps, output ports %.1f ps, from input ports %.1f ps)" \
+    $worst [dict size $ends] $margin $scan_margin $port_margin $input_margin]
   return $ends
 }
 
-set ends [narrow_ends $margin $scan_margin $port_margin]
+set ends [narrow_ends $margin $scan_margin $port_margin $input_margin]
 if {[dict size $ends] > $limit} {
   error "hold_fix: [dict size $ends] ends under the margin, more than the $limit this stage is for"
 }
@@ -98,7 +104,7 @@ if {[dict size $ends]} {
   detailed_route
   filler_placement $::env(FILL_CELLS)
   check_placement
-  narrow_ends $margin $scan_margin $port_margin
+  narrow_ends $margin $scan_margin $port_margin $input_margin
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
