@@ -172,9 +172,11 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
                      CLOCK_SLEW_BUFFER=$(CLOCK_SLEW_BUFFER)
 
 # Then the ends that the routed repair left within a few ps of hold at the
-# fast corner get a delay cell each, scan-in pins within 15 ps (sign-off read
-# one scan hop between two rows' OR stages 0.3 ps short on run top-6, which
-# the layout's own extraction reads 11.7 ps long). The stage stops if it
+# fast corner get a delay cell each, scan-in pins and ends reached from
+# input ports within 15 ps (sign-off read one scan hop between two rows' OR
+# stages 0.3 ps short on run top-6, which the layout's own extraction reads
+# 11.7 ps long, and three stub port inputs 3.5 ps short on run top-9, read
+# 8.4 ps long here). The stage stops if it
 # finds more ends than a final touch-up should change. With the designed
 # tree, about 280 scan-in pins of the stub stages and the register port
 # come here under 15 ps (trial k6 of the run record "Top, a clock tree of
@@ -182,6 +184,7 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
 HOLD_FIX_MARGIN_PS := 3
 HOLD_FIX_SCAN_MARGIN_PS := 15
 HOLD_FIX_PORT_MARGIN_PS := 40
+HOLD_FIX_INPUT_MARGIN_PS := 15
 HOLD_FIX_LIMIT   := 500
 HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R
 TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hold_fix.tcl \
@@ -189,6 +192,7 @@ TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hol
                      HOLD_FIX_SDC=$(TOP_VIEW_SDC) HOLD_FIX_MARGIN_PS=$(HOLD_FIX_MARGIN_PS) \
                      HOLD_FIX_SCAN_MARGIN_PS=$(HOLD_FIX_SCAN_MARGIN_PS) \
                      HOLD_FIX_PORT_MARGIN_PS=$(HOLD_FIX_PORT_MARGIN_PS) \
+                     HOLD_FIX_INPUT_MARGIN_PS=$(HOLD_FIX_INPUT_MARGIN_PS) \
                      HOLD_FIX_LIMIT=$(HOLD_FIX_LIMIT) HOLD_FIX_CELL=$(HOLD_FIX_CELL)
 
 TOP_FINAL_CMD    = mkdir -p $(TOP_FINAL) && \
