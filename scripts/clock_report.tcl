@@ -18,6 +18,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# The port budgets' reference register is chosen by its clock arrival when
+# the constraints are read, so they are read again once the wires are
+# known, and the parasitics once more for the loads that they set.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
 # Insertion delay is the tree's own, so the derates of the constraints,
 # which model variation between paths, are taken off.
 unset_timing_derate

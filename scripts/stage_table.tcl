@@ -106,6 +106,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# The port budgets' reference register is chosen by its clock arrival when
+# the constraints are read, so they are read again once the wires are
+# known, and the parasitics once more for the loads that they set.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
 with_output_to_variable annotation { report_parasitic_annotation }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   error "stage_table: unreadable annotation report:\n$annotation"

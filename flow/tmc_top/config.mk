@@ -99,8 +99,8 @@ export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 # into a tree cell at the slow corner, in ps; the trim cells are the sizes
 # that a tap or tile driver may take for the last few ps, fastest first.
 export TILE_CLOCK_FILES      = $(TILE_VIEWS)/tmc_tile_clock_slow.txt $(TILE_VIEWS)/tmc_tile_clock_fast.txt
-export CLOCK_PORT_LEAD_PS    = 40
-export CLOCK_PORT_BOUND_PS   = 10
+export CLOCK_PORT_LEAD_PS    = 0
+export CLOCK_PORT_BOUND_PS   = -10
 export CLOCK_BALANCE_TOLERANCE_PS = 4
 export CLOCK_BALANCE_ROUNDS  = 16
 export CLOCK_DELAY_CELLS     = BUFx4f_ASAP7_75t_R 30 BUFx3_ASAP7_75t_R 33 BUFx2_ASAP7_75t_R 38 \
