@@ -173,19 +173,20 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
 
 # Then the ends that the routed repair left within a few ps of hold at the
 # fast corner get a delay cell each, scan-in pins and ends reached from
-# input ports within 15 ps (sign-off read one scan hop between two rows' OR
+# input ports within 20 ps: sign-off read one scan hop between two rows' OR
 # stages 0.3 ps short on run top-6, which the layout's own extraction reads
-# 11.7 ps long, and three stub port inputs 3.5 ps short on run top-9, read
-# 8.4 ps long here). The stage stops if it
+# 11.7 ps long, and on run top-9 three stub port inputs 3.5 ps short, read
+# 8.4 ps long here, and a scan hop between two lane port taps 2.0 ps short,
+# read 17.7 ps long here. The stage stops if it
 # finds more ends than a final touch-up should change. With the designed
-# tree, about 280 scan-in pins of the stub stages and the register port
-# come here under 15 ps (trial k6 of the run record "Top, a clock tree of
-# its own"), against the 5 ps that the repair after the tree holds.
+# tree about 370 scan-in pins and 250 ends reached from input ports come
+# here under 20 ps (run record "Top, a clock tree of its own"), against
+# the 5 ps that the repair after the tree holds.
 HOLD_FIX_MARGIN_PS := 3
-HOLD_FIX_SCAN_MARGIN_PS := 15
+HOLD_FIX_SCAN_MARGIN_PS := 20
 HOLD_FIX_PORT_MARGIN_PS := 40
-HOLD_FIX_INPUT_MARGIN_PS := 15
-HOLD_FIX_LIMIT   := 500
+HOLD_FIX_INPUT_MARGIN_PS := 20
+HOLD_FIX_LIMIT   := 800
 HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R
 TOP_HOLD_FIX     = $(TOP_ORFS_MAKE) CORNERS=fast run RUN_SCRIPT=$(TOOLS_DIR)/hold_fix.tcl \
                      RUN_LOG_NAME_STEM=6_0_hold_fix SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl \
