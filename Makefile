@@ -39,8 +39,8 @@ views: final-tile final-top
 # make them, because a flow setting changed since the last build would have
 # views rebuild the layouts. Run make views handoff to rebuild them first.
 HANDOFF_DIR      ?= $(BUILD)/handoff
-TILE_LAYOUT_RUN  ?= run tile-5, SIGNOFF PASS at commit 0dce0fe
-TOP_LAYOUT_RUN   ?= run top-8, SIGNOFF PASS at commit 0dce0fe; make signoff stops at its global route (5 tracks of overflow)
+TILE_LAYOUT_RUN  ?= run tile-5, rebuilt unchanged at commit 7d9f9d6
+TOP_LAYOUT_RUN   ?= run top-9, commit 3ec8032; make signoff stops at its global route (3 tracks of overflow)
 
 handoff:
 	OUT=$(HANDOFF_DIR) TILE_VIEWS=$(TILE_FINAL) TOP_VIEWS=$(TOP_FINAL) \
@@ -49,20 +49,17 @@ handoff:
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
-# The two levels are judged side by side, each on its own cores, with
-# SIGNOFF_ARGS (--record writes runs/signoff.csv). The project's own checks
-# run after the command, whatever its verdict, and the target fails if any
-# of them failed.
+# The tile is judged first: the top's check of its levels needs a run of
+# the tile's own on the same GDS, and judged side by side the top found
+# none. SIGNOFF_ARGS passes options (--record writes runs/signoff.csv). The
+# project's own checks run after the command, whatever its verdict, and the
+# target fails if any of them failed.
 SIGNOFF_ARGS     ?=
-SIGNOFF_JOBS     ?= 6
+SIGNOFF_JOBS     ?= 8
 signoff: views
-	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	 $(SIGNOFF) run signoff/tmc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_tile \
-	   > $(SIGNOFF_OUT)/tmc_tile.log 2>&1 & tile=$$!; \
-	 $(SIGNOFF) run signoff/tmc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_top \
-	   > $(SIGNOFF_OUT)/tmc_top.log 2>&1 & top=$$!; \
-	 wait $$tile || status=1; cat $(SIGNOFF_OUT)/tmc_tile.log; \
-	 wait $$top || status=1; cat $(SIGNOFF_OUT)/tmc_top.log; \
+	@status=0; \
+	 $(SIGNOFF) run signoff/tmc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_tile || status=1; \
+	 $(SIGNOFF) run signoff/tmc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_top || status=1; \
 	 $(MAKE) -k scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum || status=1; \
 	 scripts/check_targets.sh tmc_tile || status=1; \
 	 scripts/check_targets.sh tmc_top || status=1; \

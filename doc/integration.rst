@@ -8,11 +8,11 @@ Fruiteater-TMC integration notes
 
 The correlator is delivered as one hard block, ``tmc_top``, which holds 12
 lane tiles and 12 window SRAMs. The lane tile's layout (run tile-5) gives
-SIGNOFF PASS. The top's layout (run top-8) was routed on from a global
-route after the clock tree that ends with 5 tracks of overflow, where the
+SIGNOFF PASS. The top's layout (run top-9) was routed on from a global
+route after the clock tree that ends with 6 tracks of overflow, where the
 flow stops by design, so ``make signoff`` does not reach it and the block
 is not signed off (README). Every figure of the top below comes from run
-top-8 unless another run is named. ``make handoff`` copies the
+top-9 unless another run is named. ``make handoff`` copies the
 views of both levels (GDS, LEF, Liberty at SS, TT and FF, final netlist,
 SPEF and the constraints of each mode) into one folder with a manifest of
 their checksums and the commit.
@@ -286,28 +286,26 @@ Each space carries one half of the stub broadcast, which two rows share in
 the row channels, the duplicate exports between the neighbouring tiles
 whose pins face it,
 and the muon words of the rows whose south pins face it. The nets that
-cross each space at cuts every 40 um after placement (run top-8 of the run
+cross each space at cuts every 40 um after placement (run top-9 of the run
 records) are given below, counted by the flow's placement checks.
 
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 Space          40    80    120   160   200   240   280   320   360   400   440
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-north band     154   477   301   395   419   416   411   335   391   203   208
-north channel  78    297   266   266   369   472   427   355   361   366   481
-south channel  0     157   325   315   393   412   415   441   406   272   394
-south band     --    0     77    167   204   209   276   263   282   197   281
+north band     177   517   316   425   442   412   451   336   390   205   207
+north channel  78    303   278   267   370   441   443   367   363   366   441
+south channel  0     168   337   326   407   431   425   455   415   294   399
+south band     --    0     77    164   203   208   276   260   279   191   280
 =============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The north band offers 922 tracks, each row channel 765 and the south band
 693; after the router's margins 80.7% of them are usable, and no cut uses
-more than 78% of those (north channel at 440 um, where the strip meets the
-rows). The global route after the clock tree ends with 5 tracks of
-overflow, one on each of five gcell edges: three at the strip's south
-edge, where the southern stages' feeds turn down, one in the north
-channel at x = 416 um and one in the north band at x = 81.5 um; detailed
-routing clears it with no violation left. The congestion map below marks
-the gcell edges on which the placement checks' global route overflows,
-over the macro outlines.
+more than 74% of those (south channel at 320 um). The global route after
+the clock tree ends with 3 tracks of overflow, one on each of three gcell
+edges: two in the north channel at x = 416 um and one in the north band
+at x = 281 um; detailed routing clears it with no violation left. The
+congestion map below marks the gcell edges on which the placement
+checks' global route overflows, over the macro outlines.
 
 .. image:: images/tmc_top_congestion.png
    :width: 100%
@@ -319,7 +317,7 @@ The block is a 520.560 x 326.160 um rectangle (169,786 um2). Its
 southwest corner holds a 70 x 70 um keep-out for the chip's PLL, in which
 the layout has no cells and no wires on M1 to M7, the signal layers of the
 block. The supply mesh on M8 and M9 passes over it. The abstract of run
-top-8 obstructs the whole outline on M1 to M9, the keep-out included, so a
+top-9 obstructs the whole outline on M1 to M9, the keep-out included, so a
 PLL placed in the keep-out needs the abstract opened on M1 to M7 over it.
 That has not been done.
 
@@ -334,7 +332,7 @@ section 9).
 5. Pins
 =======
 
-The pin sides and layers are listed below, from the abstract of run top-8.
+The pin sides and layers are listed below, from the layout of run top-9.
 Positions are the spans of the pin centres along their edge, from the
 southwest corner of the block.
 
@@ -343,11 +341,11 @@ Pins                                    Edge   Layer  Span (um)
 ======================================  =====  =====  ==================================
 ``trk_data``, ``trk_valid``             north  M5     x = 0.78 to 509.48, each lane above
                                                       its tile
-``trk_sof``                             north  M5     x = 448.33
-``stb_data``, ``stb_valid``             east   M4     y = 221.48 to 301.36
-``cfg_*`` (clock, reset, port)          east   M4     y = 301.45 to 313.55
+``trk_sof``                             north  M5     x = 448.72
+``stb_data``, ``stb_valid``             east   M4     y = 226.48 to 306.35
+``cfg_*`` (clock, reset, port)          east   M4     y = 306.44 to 314.51
 ``scan_en``, ``scan_in``, ``scan_out``  east   M4     y = 201.42 to 221.39
-``rst_n``                               east   M4     y = 209.87
+``rst_n``                               east   M4     y = 209.39
 ``mu_data``, ``mu_valid``               south  M5     x = 511.50 to 517.64
 ``clk``                                 west   M4     y = 79.98
 ``VDD``, ``VSS``                        face   M9     21 straps each across the height
@@ -377,12 +375,11 @@ Sign-off feeds each pad at up to three points 5 um apart on the M9 strap
 of its own net under the pad, which is the hook-up the chip's bump layer
 must provide.
 
-The static IR drop of run top-8's sign-off is 0.97% on VDD and 0.90% on
-VSS, against the top's
-share of 2%. With the tile's own drop (tile-5, 0.26% and 0.25%) the sums
-are 1.23% and 1.15% against 3%. The power of the workload at the typical corner is 123.9 mW
-(top-8 sign-off), with each tile counted at its own 3.75 mW (tile-5
-sign-off).
+The static IR drop of run top-9's sign-off is 0.94% on VDD and 0.88% on
+VSS, against the top's share of 2%. With the tile's own drop (tile-5,
+0.26% and 0.25%) the sums are 1.19% and 1.13% against 3%. The power of
+the workload at the typical corner is 79.5 mW (top-9 sign-off), with
+each tile counted at its own 3.75 mW (tile-5 sign-off).
 
 Each window SRAM is assumed to draw 3 mW, which is the figure that
 sign-off's power and IR-drop checks take for it (36 mW for the 12). The
@@ -396,33 +393,49 @@ estimates.
 The core clock enters on ``clk`` on the west edge (M4, y = 79.98 um),
 just above the keep-out, and runs at 1.042 GHz (959.6 ps). ``cfg_clk``
 enters on the east edge with the register port and runs at 100 MHz. The
-insertion delays below were measured by ``make clock-report``
+top's core clock tree is the block's own (specification, section 8): a
+root beside the pin, a trunk to the column between tiles 8 and 7, spines
+along the channels and the south band, a driver beside each tile's clock
+pin, and 17 taps whose leaf trees the tree builder makes, with delay
+cells ahead of the taps and drivers to balance them.
+
+The insertion delays below were measured by ``make clock-report``
 (``scripts/clock_report.tcl``) on the final databases of run tile-5 and
-run top-8, with the extracted wires and without derates. Skew is the
-spread of the arrivals within a group.
+run top-9, with the extracted wires and without derates. Skew is the
+spread of the arrivals within a group. A tile's registers are given as
+its clock pins plus the tile's own mean (270.7 ps at SS, 144.7 ps at FF).
 
-========================  =====  ======  ==============================  =======
-Group                     Pins   Corner  Insertion delay min, mean, max  Skew
-========================  =====  ======  ==============================  =======
-tile registers (tile-5)   7,908  SS      257.8, 270.7, 284.5 ps          26.7 ps
-tile registers (tile-5)   7,908  FF      138.1, 144.7, 152.9 ps          14.9 ps
-top registers on clk      4,114  SS      623.4, 642.8, 681.4 ps          58.0 ps
-top registers on clk      4,114  FF      349.4, 361.2, 378.6 ps          29.2 ps
-top registers on cfg_clk  89     SS      163.1, 166.2, 168.0 ps          4.9 ps
-top registers on cfg_clk  89     FF      77.1, 81.5, 84.3 ps             7.3 ps
-tile clock pins in top    12     SS      378.0, 404.3, 423.8 ps          45.7 ps
-tile clock pins in top    12     FF      227.8, 239.0, 251.6 ps          23.8 ps
-SRAM clock pins in top    12     SS      558.6, 594.9, 621.0 ps          62.4 ps
-SRAM clock pins in top    12     FF      323.4, 337.2, 359.7 ps          36.3 ps
-========================  =====  ======  ==============================  =======
+=============================  =====  ======  ==============================  =======
+Group                          Pins   Corner  Insertion delay min, mean, max  Skew
+=============================  =====  ======  ==============================  =======
+tile registers (tile-5)        7,908  SS      257.8, 270.7, 284.5 ps          26.7 ps
+tile registers (tile-5)        7,908  FF      138.1, 144.7, 152.9 ps          14.9 ps
+top registers on clk           4,114  SS      669.2, 708.2, 743.9 ps          74.8 ps
+top registers on clk           4,114  FF      374.6, 399.5, 426.4 ps          51.8 ps
+lane port registers            1,009  SS      696.0, 720.8, 741.6 ps          45.6 ps
+lane port registers            1,009  FF      382.7, 399.6, 409.7 ps          27.1 ps
+stub port registers            216    SS      692.4, 709.4, 721.4 ps          29.0 ps
+stub port registers            216    FF      397.1, 410.3, 422.9 ps          25.8 ps
+strip registers behind gates   926    SS      669.2, 706.5, 743.9 ps          74.8 ps
+top registers on cfg_clk       89     SS      68.6, 168.3, 196.0 ps           127.3 ps
+tile clock pins                12     SS      435.4, 449.1, 469.6 ps          34.2 ps
+tile clock pins                12     FF      242.0, 255.9, 271.8 ps          29.7 ps
+tile registers in the top      12     SS      706.1, 719.8, 740.3 ps          34.2 ps
+tile registers in the top      12     FF      386.7, 400.6, 416.5 ps          29.7 ps
+SRAM clock pins                12     SS      615.3, 631.6, 652.9 ps          37.7 ps
+SRAM clock pins                12     FF      338.2, 352.8, 369.2 ps          31.0 ps
+=============================  =====  ======  ==============================  =======
 
-A tile's registers see the top's delay to the tile's clock pin plus the
-tile's own, which at SS adds up to between 648.7 and 694.5 ps (with the
-tile's mean), within 15 ps of the spread of the top's own registers. The
-SRAM clock pins sit behind a delay cell and a buffer each, which hold the
-SRAM's read data at the slow corner. The chip's clock tree can take the
-mean of the top's registers, 642.8 ps at SS and 361.2 ps at FF, as the
-block's insertion delay.
+Each tap's own leaf tree spreads its registers by 1 to 10 ps, except the
+stub port tap (29 ps) and the strip's clock gates, whose 53 gated leaf
+trees are built one by one and are not balanced against each other; they
+make most of the top's 74.8 ps of skew at SS. The tiles' registers lie
+12 ps after the mean of the top's registers at SS and 1 ps after it at
+FF. The lane port registers lie on the mean at FF and 13 ps after it at
+SS; the farthest port register lies 33.4 ps from the mean, within the
+48 ps that sign-off allows. The chip's clock tree
+can take the mean of the top's registers, 708.2 ps at SS and 399.5 ps at
+FF, as the block's insertion delay.
 
 8. Resets
 =========
@@ -454,7 +467,7 @@ gives what each reset does at the ports.
 Every register of the block is on a scan chain, except the two flops of
 each reset synchronizer and the first stage of each handshake
 synchronizer, six flops in all. The chains are listed below, with their
-lengths in the netlists of run tile-5 and run top-8.
+lengths in the netlists of run tile-5 and run top-9.
 
 ======  ========================  =======  =====  ========
 Chain   Registers                 Clock    Flops  Polarity
@@ -471,7 +484,7 @@ register shifts. Each stage is an ASAP7 scan flop that drives only its
 inverted output, so a chain of odd length delivers the complement of what
 was shifted in. The tile chains pass only buffers between the ports and
 the tile pins. The flush through every chain was simulated on the placed
-netlists of runs tile-5 and top-8 (``make scan-shift-tile scan-shift-top``,
+netlists of runs tile-5 and top-9 (``make scan-shift-tile scan-shift-top``,
 every chain passed).
 
 10. Port budgets of the top
@@ -553,7 +566,7 @@ owner and survivor copies at the export, specification, section 7).
 The layout tool's repair made no clones at either level. Every repair pass
 in the logs of run tile-3 (floorplan, clock tree and global route) and of
 run top-5 (placement, clock tree, the routed repair and the clock slew
-fix) reports no cloned gates; the repair tables in the logs of run top-8
+fix) reports no cloned gates; the repair tables in the logs of runs top-8 and top-9
 (clock tree, routed repair) show no cloned gate either, run tile-5's logs
 were not searched again, and neither final netlist holds an instance
 named as a clone or copy. The repair inserts and sizes buffers only.

@@ -439,8 +439,8 @@ mean.
 Group                         Arrival
 ============================  ========================================
 other top registers, by tap   aim at SS
-lane and stub port registers  mean less 20 ps at FF, at most 10 ps
-                              ahead of the mean at SS
+lane and stub port registers  the mean at FF, at least 10 ps after it
+                              at SS
 tile registers, by tile       mean of the top's registers at SS and FF
 ============================  ========================================
 
@@ -448,14 +448,14 @@ The balance ends when every group is within 4 ps of its arrival or no
 delay cell, cell size or tap size brings it nearer; the arrivals of the
 built tree are given in the integration notes.
 
-The port registers lead so that their hold against the inputs' zero
-minimum delay needs less delay on their input paths. Their lead is bound
-at SS by the 48 ps (5% of the period) that a port register may lie from
-the mean at any corner: the balance works on estimated wires, and the
-routed lane port taps came out up to 28 ps earlier against the mean than
-estimated, so the bound is 10 ps. The lead does not cover the derates on clock
-paths that share only the root with the budgets' reference register, so
-each lane and stub input buffer is sized for the rest of its hold.
+The port registers have taps of their own so that they can be aimed apart
+from the other registers. A lead before the mean would let their hold
+against the inputs' zero minimum delay need less delay, but a port
+register may lie no more than 48 ps (5% of the period) from the mean at
+any corner, and the routed lane port taps came out up to about 40 ps
+earlier against the mean than the balance estimated on placed wires. The
+port taps are therefore aimed at the mean at FF and at least 10 ps after
+it at SS, and each lane and stub input buffer is sized for its hold.
 
 9. Floorplan
 ============

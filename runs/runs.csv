@@ -128,3 +128,29 @@ top-8,0dce0fe,tmc_top,final views,+20.5,0,+15.0,5,0,167259.0,top_8.rst
 top-8,0dce0fe,tmc_top,flat timing,+13.6,0,+13.3,5,,167259.0,top_8.rst
 tile-5,0dce0fe,tmc_tile,sign-off,+5.3,0,+12.9,,0,7533.5,top_8.rst
 top-8,0dce0fe,tmc_top,sign-off,+28.7,0,+4.4,5,0,167259.0,top_8.rst
+top-9-k1b,9c9e3b4+,tmc_top,clock tree,,0,,1008,,167259.0,top_9.rst
+top-9-k1c,9c9e3b4+,tmc_top,clock tree,,0,,2,,167259.0,top_9.rst
+top-9-k1d,9c9e3b4+,tmc_top,clock tree,,0,,6,,167259.0,top_9.rst
+top-9-k1f,9c9e3b4+,tmc_top,clock tree,+23.9,0,,8,,167259.0,top_9.rst
+top-9-k2,9c9e3b4+,tmc_top,clock tree,+17.6,0,,105,,167259.0,top_9.rst
+top-9-k4,5d29d30+,tmc_top,clock tree,+18.1,0,,3,,167259.0,top_9.rst
+top-9-k5,5d29d30+,tmc_top,clock tree,+36.2,0,,3,,167259.0,top_9.rst
+top-9-k6,5d29d30+,tmc_top,clock tree,+21.0,0,,2,,167259.0,top_9.rst
+top-9-k6,5d29d30+,tmc_top,final views,+23.1,0,+10.4,2,,167259.0,top_9.rst
+top-9-k6,5d29d30+,tmc_top,flat timing,+23.1,0,-12.0,2,,167259.0,top_9.rst
+top-9-k7,5d29d30+,tmc_top,clock tree,+18.7,0,,3,,167259.0,top_9.rst
+top-9-k8a,c3e0d74+,tmc_top,clock tree,+5.5,0,,,,167259.0,top_9.rst
+top-9-k8b,c3e0d74+,tmc_top,clock tree,+15.1,0,,,,167259.0,top_9.rst
+top-9-k8c,c3e0d74+,tmc_top,clock tree,+31.0,0,,,,167259.0,top_9.rst
+top-9-k8d,c3e0d74+,tmc_top,clock tree,+34.5,0,,4,,167259.0,top_9.rst
+top-9-k8e,c3e0d74+,tmc_top,clock tree,+18.4,0,,4,,167259.0,top_9.rst
+top-9,d3422c9,tmc_top,global route (stopped),,,,4,,167259.0,top_9.rst
+top-9,46fee2f,tmc_top,flat timing,+20.5,0,+7.0,4,,167259.0,top_9.rst
+top-9,7d9f9d6,tmc_top,global route (stopped),,,,6,,167259.0,top_9.rst
+top-9,7d9f9d6,tmc_top,sign-off (timing only),,,-3.5,6,,167259.0,top_9.rst
+top-9,7d9f9d6,tmc_top,flat timing,+13.1,0,+7.3,6,,167259.0,top_9.rst
+top-9,73ebbd7,tmc_top,sign-off (stopped at clocks),,,,6,,167259.0,top_9.rst
+top-9,e6b948a,tmc_top,global route,,,,3,,167259.0,top_9.rst
+top-9,e6b948a,tmc_top,sign-off (timing only),,,-2.0,3,,167259.0,top_9.rst
+top-9,3ec8032,tmc_top,final views,+26.0,0,+9.3,3,0,167259.0,top_9.rst
+top-9,3ec8032,tmc_top,flat timing,+17.2,0,+9.3,3,,167259.0,top_9.rst

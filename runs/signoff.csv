@@ -19,16 +19,16 @@ tmc_top,bench_latency_cycles,43
 tmc_top,bench_latency_spread_cycles,0
 tmc_top,bench_muons,384
 tmc_top,bench_tracks_per_crossing,288
-tmc_top,cell_area_um2,4308.99
+tmc_top,cell_area_um2,4381.32
 tmc_top,core_area_um2,167259
 tmc_top,die_area_um2,169786
 tmc_top,excepted_endpoints,3808
 tmc_top,exceptions,24
-tmc_top,hold_slack_ns,0.004402
+tmc_top,hold_slack_ns,0.003233
 tmc_top,max_delays_ns,0.9596
 tmc_top,period_ns,0.9596
-tmc_top,power_mw,123.879
-tmc_top,setup_slack_ns,0.028654
+tmc_top,power_mw,79.4538
+tmc_top,setup_slack_ns,0.013119
 tmc_top,synth_cells,12469
 tmc_top,timed_endpoints,37712
-tmc_top,wire_length_um,1.1964e+06
+tmc_top,wire_length_um,1.19124e+06

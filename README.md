@@ -12,7 +12,7 @@ fixed latency.
 
 ![Top, routed](doc/images/tmc_top.png)
 
-The picture is the routed top (520.56 x 326.16 um, run top-8), drawn by
+The picture is the routed top (520.56 x 326.16 um, run top-9), drawn by
 `scripts/layout_picture.sh` from its final DEF. The tiles stand in three
 rows, the middle row mirrored north to south, with the PLL keep-out at the
 southwest corner; the vertical wires over the tiles are the top's M7 (among
@@ -32,37 +32,67 @@ The figures below come from the runs named beside them; the run table in
 flops after each reset synchronizer (commit `bb537f7`, design review row
 DR-15), and the duplicate check of each lane pair moved from a unit of the
 top into the tile of the pair's lane (k + 1) mod 12 (commit `5c0e12e`,
-DR-18), because the top's channels could not route the pair units. The
-tile's layout is run tile-5 (commit `7661923`, rebuilt unchanged at
-`0dce0fe`), the top's run top-8 (commit `0dce0fe`, run record "Top, the
-southern feeds and the duplicate exchange of lanes 3 and 4"). Both were
-built from an empty folder in a clean checkout of commit `75fbdb9`; the
-later commits up to `0dce0fe` change only the top's final stage, which ran
-again in the same build, and the sign-off runs below read that build.
+DR-18), because the top's channels could not route the pair units.
 
-Both levels pass the machine's sign-off on this build, with its release
-bars (`signoff run --release` at commit `0dce0fe`, 2026-12-21, lock and
-record included): SIGNOFF PASS for `tmc_tile` (28 checks) and for
-`tmc_top` (30 checks), in both modes, with setup at SS +5.3 ps and
-+28.7 ps and hold at FF +12.9 ps and +4.4 ps. The
-flat timing of the whole block meets every mode and corner (func SS setup
-+13.6 ps, FF hold +13.3 ps), and the project's own checks pass (scan shift
-through every chain, reset from X, reset assertion, IR sum, the top's
-target check; the tile's target check lists its utilization open). The
-design is nevertheless **not signed off**: `make signoff` from an empty
-build folder stops by design where the top's global route after the clock
-tree ends with overflow, and it ends with 5 tracks (one on each of five
-gcell edges; 35 on run top-6). The layout above was routed on with the
-diagnostic setting `ALLOW_OVERFLOW=1`, and the detailed router closed it
-with no violation.
+The top's core clock tree is now the block's own (specification section
+8, run record "Top, a clock tree of its own"): a root beside `clk`, a
+trunk to the column between tiles 8 and 7, spines along the channels, a
+driver beside each tile's clock pin, and 17 taps whose leaf trees the tree
+builder makes, balanced by delay cells so that the tiles' registers meet
+the top's mean arrival at both corners (+11 ps at SS, +1 ps at FF, where
+the stock tree left them +32 ps and +23 ps late) and the lane and stub
+port registers lead it. The layouts are run tile-5 (rebuilt unchanged) and
+run top-9, both built from an empty folder in a clean checkout of commit
+`7d9f9d6`, the top's final stage again at `73ebbd7`, which changed only
+the final hold touch-up.
+
+`make signoff` from the empty build folder (commit `7d9f9d6`) stopped, as
+it must, where the top's global route after the clock tree ended with
+overflow (6 tracks). Every stage after it, and the top again from its
+floorplan at commit `e6b948a` (its clock settings changed), was built in
+the same folder with the diagnostic setting `ALLOW_OVERFLOW=1`, where the
+global route after the tree ends with 3 tracks (one on each of three
+gcell edges) and detailed routing with no violation. On that build,
+`make signoff ALLOW_OVERFLOW=1 SIGNOFF_ARGS=--record` at commit `3ec8032`
+(2026-12-21) gave SIGNOFF PASS for `tmc_tile` (27 checks) and SIGNOFF FAIL for
+`tmc_top` on its check of levels alone (28 checks passed): that run
+judged the two levels side by side, and the top's check found no run of
+the tile's own on its GDS while the tile's was still going; run again
+alone once the tile's had ended, the check passed (`--only levels`), and
+`make signoff` now judges the tile first. Setup at SS is +5.3 ps and
++13.1 ps, hold at FF +12.9 ps and +3.2 ps. The project checks of that run
+passed: scan shift through every chain, reset from X, reset assertion,
+flat timing of both levels in every mode and corner (func SS setup
++24.1 ps, FF hold +9.3 ps), the IR sum (VDD 1.19%, VSS 1.13%) and both
+target checks, with the tile's utilization listed open.
+The design is nevertheless **not signed off**: the global route gate
+stops `make signoff` from an empty folder, and the tile's utilization is
+61.2%; both stand in `signoff/pending` as the project's rows.
+
+## Release 1.1
+
+Release 1.1 is made from the layouts of run tile-5 and run top-9 in the
+build described above (top at commit `3ec8032`; the later commits change
+documents, the run table, the pending list and the order of `make
+signoff` only). It is released under the requirements' rule for a target
+that three different, well-founded attempts have missed, and it is **not
+a signed-off release**:
+
+- `make signoff` from an empty build folder stops at the top's global
+  route after the clock tree (3 tracks of overflow on this layout).
+- Tile utilization is 61.2% against 60% within one point.
+
+Both stand in `signoff/pending` as the project's rows. The release runs
+(`signoff run --release` on that build, lock and record included, the
+record being `runs/signoff.csv` from the `make signoff` run above) were
+under way when this revision was written; their verdicts, the release
+commit and its hand-off folder follow in the next revision of this file.
 
 ## Release 1.0
 
-Release 1.0 is commit `4c4d235`: the layouts of runs tile-5 and top-6
-(unchanged in every design, constraint, flow and tool file since commit
-`825355d`; the top's layout of run top-8, above, came after it and is not
-released). It is released under the hand-off issue's rule for targets
-still missed after three attempts, and it is **not a signed-off release**:
+Release 1.0 is commit `4c4d235`: the layouts of runs tile-5 and top-6. It
+is released under the hand-off issue's rule for targets still missed
+after three attempts, and it is **not a signed-off release**:
 
 - `make signoff` stops at the top's global route after the clock tree,
   35 tracks of overflow (cause: the north channel's cut between tiles 3
@@ -87,59 +117,57 @@ show the workload bit-exact against the model at latency 43. The hand-off
 folder is what `make handoff` builds from that commit and build
 (`build/handoff`, manifest naming commit `4c4d235`, tree clean).
 
+## Closed and open
+
 Closed: the specification and interface (`doc/`), the bit-exact model and
 its vectors, the full RTL of both levels at `STUBS_PER_STATION` = 3, the
 self-checking testbench (12 runs of 16 tests, bit-exact, latency 43 on
 every crossing), coverage and mutants in CI, the constraints of both levels
 and modes, both levels to GDS and hand-off views (`make handoff`), the
 stage table (`make stage-table`), flat timing met in every mode and
-corner (the check fails on a miss since commit `d3ce1ca`; before, it only
-printed it), the scan shift through every chain, the four-state reset
-check, the reset assertion check, the IR sum, and the SLVT share. For run
-top-8 also: the track budget at placement (no cut over 78% of its usable
-tracks, against the 90% asked for), the routed repair as a touch-up (0.6%
-of the top's cells), and the clock slew at the tiles' and SRAMs' clock
-pins.
+corner, the scan shift through every chain, the four-state reset check,
+the reset assertion check, the IR sum, the SLVT share, the top's own
+clock tree with its balance at both corners (`make clock-report`), and
+the routed repair as a touch-up.
 
-Open:
-- The top's global route after the clock tree ends with 5 tracks of
-  overflow (run top-8; 35 on run top-6), so `make signoff` stops at
-  `grt-top`. Each of the five is one track over the router's margin on one
-  gcell edge, with raw tracks free: three at the strip's south edge, where
-  both southern broadcast stages' feeds turn down, one in the north channel
-  at x = 416 um and one in the north band at x = 81.5 um. The southern
-  feeds were taken off the north channel's east end, the exchange of lanes
-  3 and 4 out of the south channel's cut beside tiles 4 and 5, and the muon
-  collection out of the north channel; 36 trials of this floorplan (run
-  record "Top, the southern feeds and the duplicate exchange of lanes 3
-  and 4") gave 1 to 27,309 tracks, the last few moving with every change,
-  and the one with 1 track cost about 2,900 more hold buffers on the SRAMs'
-  write data and was not kept. The overflow is no check of the sign-off
-  command, so `signoff/pending` holds no row for it.
+Open (each project miss also stands in `signoff/pending`):
+- The top's global route after the clock tree ends with 3 tracks of
+  overflow, one on each of three gcell edges (run top-9; 5 on run top-8,
+  35 on run top-6), so `make signoff` stops at `grt-top`: two in the north
+  channel at x = 416 um and one in the north band at x = 281 um. The
+  designed tree was the third well-founded attempt, after the floorplan
+  trials of runs top-7 and top-8; its trials gave 2 to 8 tracks, each
+  change moving the last few, and the router's 60 rounds in place of 30
+  gave the same.
 - Tile utilization is 61.2% of the core frozen at RTL freeze, against 60%
-  within one point (design review DR-21). Three attempts were built: high
-  effort synthesis (60.7%, but the tile missed setup by 13.5 ps); the area
-  goal (61.0%; the tile signed off, run tile-6, but the top built on it
-  missed flat timing by 23.2 ps, run top-7); and the area goal with the
-  top's routed repair keeping 25 ps more on paths into the tiles (flat
-  setup +4.4 ps, but two ends 3.0 ps short of hold at FF and the limits
-  not checked). None was kept; with run top-8's routed repair margins the
-  area-goal tile has not been tried again.
-- The tile's timing view reads about 25 to 30 ps kinder than flat timing
-  on paths into the tile, and the port budgets, which count from the mean
-  clock arrival, read about 30 ps apart too (the mean lies among the
-  tiles' registers in flat timing). Run top-8 meets flat timing through
-  margins, not by making the views agree: its routed repair keeps 35 ps
-  more setup on paths into the tiles and the port registers, and its final
-  hold touch-up 40 ps on output ports.
+  within one point (design review DR-21). The area-goal tile (61.0%,
+  signed off as run tile-6) was judged again under run top-9's tree: the
+  top's global route after the tree then ended with 84 to 105 tracks
+  (trial k2), against 2 to 8 on the balanced tile, and it was not taken.
+- The lane and stub port registers still take 2,140 and 294 hold cells
+  after the tree (2,176 and 361 on run top-8), and their 1,141 input
+  buffers are sized for hold. Their clock paths share only the root with
+  the budgets' reference register, and the derates on the unshared path
+  take about 40 ps at FF. A lead of their taps before the mean halved the
+  lane port hold cells, but the routed taps came out about 40 ps earlier
+  against the mean than the balance estimated on placed wires, and
+  sign-off then read them up to 58 ps from the mean, where it allows 48;
+  the taps are now aimed at the mean.
+- The repair after the tree, the routed repair and the views read the
+  constraints before the wires, so their budgets' reference register is
+  picked on a clock without wire delay (on the build of commit `7d9f9d6`
+  the final views read setup -36.4 ps and hold -29.9 ps at SS on port
+  paths that sign-off met).
+  The final hold touch-up and flat timing read them again after the wires.
+  The routed repair still keeps 35 ps more setup on paths into the tiles
+  and the port registers, a margin that came from run top-8's views; with
+  the tiles at the mean flat timing and sign-off now agree within about
+  10 ps, but the margin was not taken back.
+- The strip's 53 clock gates each drive a leaf tree of their own, not
+  balanced against each other (669 to 744 ps at SS, most of the top's
+  74.8 ps of skew).
 - The requirements place duplicate cancellation at the top; its comparison
   now stands in the tiles (DR-18, DR-22).
-- The lane and stub port registers take about 2,550 hold cells at FF on
-  run top-8 (2,177 and 375): the tree clocks them after the top's mean
-  arrival there, the reference of their input budgets, on a wire-dominated
-  branch to the north edge (in flat timing the mean moves about 33 ps
-  later, among the tiles' registers). The clock tree is the stock one; no
-  own trunk was built.
 
 ## Targets and results
 
@@ -149,30 +177,30 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-5, top-8 sign-off |
-| Setup at SS | slack at least 0 | tile +5.3 ps; top +28.7 ps; flat +13.6 ps | tile-5, top-8 sign-off; `make flat-timing` |
-| Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +4.4 ps; flat +13.3 ps (FF) | tile-5, top-8 sign-off; `make flat-timing` |
-| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-8 |
-| Global route after the tree | no overflow (flow gate) | 5 tracks, one on each of five gcell edges; detailed route 0 violations (miss; 61 trials in three run records) | `make grt-top`, top-8 |
-| Routed repair | a touch-up, under 1% of the top's cells (aim) | 0.6% (61 cells added, 136 resized of 32,465) | top-8 |
+| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-5, top-9 sign-off |
+| Setup at SS | slack at least 0 | tile +5.3 ps; top +13.1 ps; flat +24.1 ps | tile-5, top-9 sign-off; `make flat-timing` |
+| Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +3.2 ps; flat +9.3 ps (FF) | tile-5, top-9 sign-off; `make flat-timing` |
+| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-9 |
+| Global route after the tree | no overflow (flow gate) | 3 tracks, one on each of three gcell edges; detailed route 0 violations (miss; 74 trials in four run records, the last with the top's own clock tree) | `make grt-top`, top-9 |
+| Routed repair | a touch-up, under 1% of the top's cells (aim) | 0.6% on run top-8; not counted again on run top-9, whose final hold touch-up added 700 delay cells (2.1%) | top-8, top-9 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs (16 tests) | `tb/run_bench.sh`, sign-off bench |
 | Tile size (estimate) | 24,000 cells | 23,121 cells at `STUBS_PER_STATION` = 3 | tile-5 synthesis |
-| Top's own size (estimate) | 16,000 cells | 12,469 cells | top-8 sign-off, size |
-| SLVT share | at most 32% at each level | tile 9.0%, top 11.0% | `scripts/vt_share.py`, tile-5, top-8 |
+| Top's own size (estimate) | 16,000 cells | 12,469 cells | top-9 sign-off, size |
+| SLVT share | at most 32% at each level | tile 9.0%, top 14.3% | `scripts/vt_share.py`, tile-5, top-9 |
 | Tile utilization | 60% | 61.2% of the frozen core (miss, DR-21; three attempts, run record "Top, global route overflow at the channel's east end") | `scripts/check_targets.sh`, tile-5 |
-| Channels between tiles | at most 12 um | 11.928 um widest | top-8 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-8 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.97%, VSS 0.90%; sum VDD 1.23%, VSS 1.15% | tile-5, top-8 sign-off, `make ir-sum` |
-| Power | (reported) | tile 3.75 mW; top 123.9 mW, tiles and 3 mW per SRAM included | tile-5, top-8 sign-off |
-| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-8 sign-off |
-| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-8 sign-off |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-8 sign-off |
-| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-8 |
-| Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-8 |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-9 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-9 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.94%, VSS 0.88%; sum VDD 1.19%, VSS 1.13% | tile-5, top-9 sign-off, `make ir-sum` |
+| Power | (reported) | tile 3.75 mW; top 79.5 mW, tiles and 3 mW per SRAM included | tile-5, top-9 sign-off |
+| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-9 sign-off |
+| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-9 sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-9 sign-off |
+| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-9 |
+| Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-9 |
 | Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the release bars (28 and 30 checks); `make signoff` stops at the top's global route (5 tracks of overflow) | tile-5, top-8 sign-off at `0dce0fe` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (27 checks); top SIGNOFF FAIL on its check of levels alone, which passed when run after the tile's run; `make signoff` stops at the top's global route (3 tracks of overflow) | tile-5, top-9 sign-off at `3ec8032` |
 
 ## Repository
 
