@@ -378,8 +378,9 @@ must provide.
 The static IR drop of run top-9's sign-off is 0.94% on VDD and 0.88% on
 VSS, against the top's share of 2%. With the tile's own drop (tile-5,
 0.26% and 0.25%) the sums are 1.19% and 1.13% against 3%. The power of
-the workload at the typical corner is 79.5 mW (top-9 sign-off), with
-each tile counted at its own 3.75 mW (tile-5 sign-off).
+the workload at the typical corner is 124.5 mW (top-9 sign-off with the
+release bars), with each tile counted at its own 3.75 mW (tile-5
+sign-off).
 
 Each window SRAM is assumed to draw 3 mW, which is the figure that
 sign-off's power and IR-drop checks take for it (36 mW for the 12). The

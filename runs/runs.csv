@@ -154,3 +154,7 @@ top-9,e6b948a,tmc_top,global route,,,,3,,167259.0,top_9.rst
 top-9,e6b948a,tmc_top,sign-off (timing only),,,-2.0,3,,167259.0,top_9.rst
 top-9,3ec8032,tmc_top,final views,+26.0,0,+9.3,3,0,167259.0,top_9.rst
 top-9,3ec8032,tmc_top,flat timing,+17.2,0,+9.3,3,,167259.0,top_9.rst
+tile-5,3ec8032,tmc_tile,sign-off,+5.3,0,+12.9,,0,7533.5,top_9.rst
+tile-5,3ec8032,tmc_tile,sign-off (release bars),+5.3,0,+12.9,,0,7533.5,top_9.rst
+top-9,3ec8032,tmc_top,sign-off (levels judged side by side),+13.1,0,+3.2,3,0,167259.0,top_9.rst
+top-9,3ec8032,tmc_top,sign-off (release bars; record failed on power),+13.1,0,+3.2,3,0,167259.0,top_9.rst

@@ -241,7 +241,7 @@ Level       Verdict           Figures
 ==========  ================  =========================================================
 tmc_tile    SIGNOFF PASS      27 checks; setup +5.3 ps at SS, hold +12.9 ps at FF
 tmc_top     SIGNOFF FAIL      28 checks passed, levels failed; setup +13.1 ps at SS,
-                              hold +3.2 ps at FF, power 79.5 mW, IR 0.94% and 0.88%,
+                              hold +3.2 ps at FF, IR 0.94% and 0.88%,
                               clock slew 31.7 ps, DRC 0 beyond the stock markers
 ==========  ================  =========================================================
 
@@ -255,3 +255,10 @@ from X, reset assertion, flat timing (func SS setup +24.1 ps, FF hold
 tile's utilization listed open. What was not run: the routed repair's
 35 ps margin was not taken back, and the views were not made again after
 the fix of the constraints' reading order.
+
+``signoff run --release`` on the same build afterwards (2026-12-21):
+``tmc_tile`` SIGNOFF PASS, 28 checks; ``tmc_top`` SIGNOFF FAIL on its
+record check alone, 29 checks passed: the ``make signoff`` run had
+recorded the top's power as 79.5 mW while the tile's own run, which gives
+each tile's power, had not yet ended, and the release run reads
+124.5 mW. Its check of levels passed. The record was not written again.

@@ -82,11 +82,15 @@ a signed-off release**:
   route after the clock tree (3 tracks of overflow on this layout).
 - Tile utilization is 61.2% against 60% within one point.
 
-Both stand in `signoff/pending` as the project's rows. The release runs
-(`signoff run --release` on that build, lock and record included, the
-record being `runs/signoff.csv` from the `make signoff` run above) were
-under way when this revision was written; their verdicts, the release
-commit and its hand-off folder follow in the next revision of this file.
+Both stand in `signoff/pending` as the project's rows. Release 1.1 is
+commit `52b5059`. Verdicts of the release runs (`signoff run --release`
+on that build, 2026-12-21, lock and record included, the record being
+`runs/signoff.csv` from the `make signoff` run above): `tmc_tile`
+SIGNOFF PASS, 28 checks; `tmc_top` SIGNOFF FAIL on its record check alone (29 checks passed): the power figure recorded by the `make signoff` run, 79.5 mW, was taken while the tile's own run, which gives each tile's power, had not yet ended, and this run reads 124.5 mW; the record was not written again (open). The gate-level runs of
+both show the workload bit-exact against the model at latency 43. The
+hand-off folder is what `make handoff` built from commit `52b5059` and
+that build (`build/handoff`, manifest naming commit `52b5059`, tree
+clean).
 
 ## Release 1.0
 
@@ -163,6 +167,10 @@ Open (each project miss also stands in `signoff/pending`):
   and the port registers, a margin that came from run top-8's views; with
   the tiles at the mean flat timing and sign-off now agree within about
   10 ps, but the margin was not taken back.
+- `runs/signoff.csv` holds the top's power as the `make signoff` run took
+  it, 79.5 mW, before the tile's own run had given each tile's power; the
+  release run reads 124.5 mW and fails its record check on that figure
+  alone. The record was not written again.
 - The strip's 53 clock gates each drive a leaf tree of their own, not
   balanced against each other (669 to 744 ps at SS, most of the top's
   74.8 ps of skew).
@@ -193,14 +201,14 @@ uncertainty.
 | Channels between tiles | at most 12 um | 11.928 um widest | top-9 |
 | Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-9 |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.94%, VSS 0.88%; sum VDD 1.19%, VSS 1.13% | tile-5, top-9 sign-off, `make ir-sum` |
-| Power | (reported) | tile 3.75 mW; top 79.5 mW, tiles and 3 mW per SRAM included | tile-5, top-9 sign-off |
+| Power | (reported) | tile 3.75 mW; top 124.5 mW, tiles and 3 mW per SRAM included (79.5 mW in the `make signoff` run, taken before the tile's own run had ended) | tile-5, top-9 sign-off with the release bars |
 | Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-9 sign-off |
 | Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-9 sign-off |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-9 sign-off |
 | Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-9 |
 | Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-9 |
 | Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (27 checks); top SIGNOFF FAIL on its check of levels alone, which passed when run after the tile's run; `make signoff` stops at the top's global route (3 tracks of overflow) | tile-5, top-9 sign-off at `3ec8032` |
+| Sign-off | SIGNOFF PASS at every level | with the release bars: tile SIGNOFF PASS (28 checks), top SIGNOFF FAIL on its record check alone (29 checks passed): the power figure recorded by the `make signoff` run, 79.5 mW, was taken while the tile's own run, which gives each tile's power, had not yet ended, and this run reads 124.5 mW; the record was not written again (open); in `make signoff` the top's check of levels failed alone, the levels having been judged side by side; `make signoff` stops at the top's global route (3 tracks of overflow) | tile-5, top-9 sign-off at `3ec8032` |
 
 ## Repository
 
