@@ -206,6 +206,10 @@ own coarse pT::
 The sum always includes the candidate's own contribution, so the
 difference is never negative.
 
+The row depends on the pseudorapidity alone. The candidate buffer stores a
+track's column with its other fields and takes the row again from the
+stored pseudorapidity when the candidate is read out.
+
 5.9 Output order
 ----------------
 
@@ -489,14 +493,18 @@ floorplan section of the integration notes.
 
 The RTL is frozen at commit bd3eead. The figures that the freeze fixes are
 given below. Later RTL changes need a reason from a report, a review or a
-failing test. Two changes have been made since. The first, for row DR-15
+failing test. Three changes have been made since. The first, for row DR-15
 of the design review, added two plain flops after each reset synchronizer
 (commit bb537f7); it touches the top only. The second, for row DR-18,
 moved the duplicate check of lanes *k* and (k + 1) mod 12 from a unit of
 the top into the tile of lane (k + 1) mod 12, after the top's global route
 overflowed at those units (section 6); it adds the ``dup_prev_*`` ports to
-the tile. Neither changes the latency or the outlines below. With the check,
-the tile's synthesized cells fill 61.2% of the frozen core.
+the tile. With the check, the tile's synthesized cells filled 61.2% of the
+frozen core, a miss of the target check. The third, for that miss, stores
+no isolation row in the candidate buffer's 72 entries and takes it from
+the stored pseudorapidity at the read (section 5.8, design review section
+4). It removes 216 flops, and the tile's synthesized cells fill 60.0% of
+the core. None of the three changes the latency or the outlines below.
 
 =============================  ==============================================
 Item                           Value

@@ -24,7 +24,6 @@ module tmc_cand_buf
   input  logic                         in_charge,
   input  logic [7:0]                   in_index,
   input  logic [1:0]                   in_col,
-  input  logic [2:0]                   in_row,
 
   // Quality, cycle 9
   input  logic                         q_valid,
@@ -54,14 +53,17 @@ module tmc_cand_buf
 
   localparam int BANKS      = 3;
   localparam int TRACK_INFO = 10 + PHI_BITS + ETA_BITS + 1 + 8;
-  localparam int ENTRY_BITS = TRACK_INFO + 2 + 3;
+  localparam int ENTRY_BITS = TRACK_INFO + 2;
+  localparam int ETA_LSB    = 2 + 10 + PHI_BITS;
 
-  // Entry fields: index, charge, eta, phi, pt, column, row
+  // Entry fields: index, charge, eta, phi, pt, column. The isolation row
+  // is not stored: it is a function of the stored pseudorapidity alone
+  // and is taken from it again at the read (isolation_row).
   logic [BANKS-1:0][TRACKS-1:0][ENTRY_BITS-1:0]   entry;
   logic [BANKS-1:0][TRACKS-1:0][QUALITY_BITS-1:0] entry_quality;
   logic [ENTRY_BITS-1:0]                          in_entry;
 
-  assign in_entry = {in_index, in_charge, in_eta, in_phi, in_pt, in_col, in_row};
+  assign in_entry = {in_index, in_charge, in_eta, in_phi, in_pt, in_col};
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar e = 0; e < TRACKS; e++) begin : g_entry
@@ -212,8 +214,8 @@ module tmc_cand_buf
     if (advance) begin
       p2_info    <= read_entry[ENTRY_BITS-1 -: TRACK_INFO];
       p2_quality <= read_quality;
-      read_col   <= read_entry[4:3];
-      read_row   <= read_entry[2:0];
+      read_col   <= read_entry[1:0];
+      read_row   <= isolation_row(read_entry[ETA_LSB +: ETA_BITS]);
     end
   end
 

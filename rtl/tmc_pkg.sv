@@ -41,4 +41,20 @@ package tmc_pkg;
     return lanes[ROW_TILES * row + column];
   endfunction
 
+  // Isolation row of a track: the top five bits of its pseudorapidity,
+  // offset by four and held to rows 0 to 7. The track intake bins the
+  // track with it, and the candidate buffer takes the row again from the
+  // stored pseudorapidity when it reads the candidate out.
+  function automatic logic [2:0] isolation_row(input logic [ETA_BITS-1:0] eta);
+    logic signed [5:0] row_raw;
+    row_raw = 6'($signed(eta[ETA_BITS-1 -: 5])) + 6'sd4;
+    if (row_raw < 0) begin
+      return 3'd0;
+    end else if (row_raw > 6'sd7) begin
+      return 3'd7;
+    end else begin
+      return row_raw[2:0];
+    end
+  endfunction
+
 endpackage

@@ -407,7 +407,6 @@ module tmc_tile
     .in_charge  (in_charge),
     .in_index   (in_index),
     .in_col     (in_col),
-    .in_row     (in_row),
     .q_valid    (s9_valid),
     .q_slot     (s9_slot),
     .q_bank     (s9_bank),

@@ -102,7 +102,6 @@ module tmc_trk_in
   // Intake fields
   logic signed [PHI_BITS-1:0]  phi_loc;
   logic signed [5:0]           col_raw;
-  logic signed [5:0]           row_raw;
 
   assign in_valid  = valid_q;
   assign in_slot   = tick;
@@ -117,7 +116,6 @@ module tmc_trk_in
 
   // Isolation bin
   assign col_raw = 6'($signed(phi_loc[13:9])) + 6'sd2;
-  assign row_raw = 6'($signed(eta[11:7])) + 6'sd4;
 
   always_comb begin
     if (col_raw < 0) begin
@@ -128,13 +126,7 @@ module tmc_trk_in
       in_col = col_raw[1:0];
     end
 
-    if (row_raw < 0) begin
-      in_row = 3'd0;
-    end else if (row_raw > 6'sd7) begin
-      in_row = 3'd7;
-    end else begin
-      in_row = row_raw[2:0];
-    end
+    in_row = isolation_row(eta);
   end
 
   // Propagation stage
