@@ -75,7 +75,8 @@ TILE_FLOORPLAN_CMD = $(TILE_SDC_CMD) && \
 floorplan-tile: synth-tile
 	@$(STAGE) $(TILE_STAMPS)/floorplan.stamp "$(TILE_FLOORPLAN_CMD)" \
 	  $(TILE_SYNTH)/tmc_tile.v $(TILE_SYNTH)/tmc_tile.unscanned.txt $(TILE_SDC) $(TILE_FLOW_FILES) \
-	  $(FLOW_TILE)/floorplan.tcl $(FLOW_TILE)/pins.tcl $(FLOW_TILE)/pdn.tcl $(FLOW_COMMON)/scan_swap.tcl
+	  $(FLOW_TILE)/floorplan.tcl $(FLOW_TILE)/pins.tcl $(FLOW_TILE)/pins_frozen.txt $(FLOW_TILE)/pdn.tcl \
+	  $(FLOW_COMMON)/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Placement: first placement, scan stitch, timed placement, legalization

@@ -9,6 +9,47 @@ set die   [$block getDieArea]
 set die_width  [expr { double([$die xMax]) / $dbu }]
 set die_height [expr { double([$die yMax]) / $dbu }]
 
+# ----------------------------------------------------------------------------
+# Frozen pins
+# ----------------------------------------------------------------------------
+# The top's floorplan is built on the tile's pins: the straight exchanges
+# across the channels, the broadcast's columns and the band's ports. The
+# pins placed by interface below move with the tile's netlist, since the
+# pin placer matches them to the cells, at the floorplan and again at
+# placement: an area-goal netlist moved 740 of 1,284 pins by up to a few um
+# and gave the top 84 to 105 tracks of global route overflow in place of
+# 2 to 8 (run record "Lane tile, area recovered at its cause"). With a
+# table set, every signal pin takes its place, layer and size from it, the
+# pins of run tile-5, which the top was floorplanned with.
+proc freeze_pins { } {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
+  }
+}
+
+if { [info exists ::env(TILE_PIN_TABLE)] && $::env(TILE_PIN_TABLE) ne "" } {
+  set file [open $::env(TILE_PIN_TABLE)]
+  set placed 0
+  foreach line [split [read $file] "\n"] {
+    if { [string trim $line] eq "" || [string index $line 0] eq "#" } { continue }
+    if { [llength $line] != 6 } { error "pins: unparsed line in $::env(TILE_PIN_TABLE): $line" }
+    lassign $line name layer x y width height
+    if { [$block findBTerm $name] eq "NULL" } { error "pins: the table's pin $name is not a port of the tile" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $file
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ni {POWER GROUND} } { incr signals }
+  }
+  if { $placed != $signals } { error "pins: the table places $placed pins, the tile has $signals signal ports" }
+  freeze_pins
+  puts "pins: $placed pins from $::env(TILE_PIN_TABLE), held for placement"
+  return
+}
+
 proc port_names { pattern } {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
