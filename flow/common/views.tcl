@@ -11,6 +11,12 @@ set out    $::env(OUT)
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(ODB)
 
+# The budgets' reference register is chosen by its clock arrival when the
+# constraints are read, so the wires are read first, and once more after
+# the constraints for the loads that they set: read before the wires, the
+# designed tree's reference lay 200 ps from the mean (run record "Top, a
+# clock tree of its own").
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

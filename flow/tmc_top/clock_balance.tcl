@@ -133,7 +133,12 @@ proc clock_balance::arrivals {} {
   return $means
 }
 
+# The constraints are read with the wires estimated, since the budgets'
+# reference register is chosen by its clock arrival when they are read.
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -181,10 +181,16 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
 # finds more ends than a final touch-up should change. With the designed
 # tree about 370 scan-in pins and 250 ends reached from input ports come
 # here under 20 ps (run record "Top, a clock tree of its own"), against
-# the 5 ps that the repair after the tree holds.
+# the 5 ps that the repair after the tree holds. Output ports take the
+# same 20 ps as the ends reached from input ports: both count from the
+# budgets' reference register, whose arrival the two extractions read
+# apart by as much. The 40 ps that they once took covered a mean arrival
+# that flat timing found about 33 ps later, among the tiles' registers;
+# with the tiles' registers on the top's mean (1 ps at FF on run top-9)
+# that offset is gone.
 HOLD_FIX_MARGIN_PS := 3
 HOLD_FIX_SCAN_MARGIN_PS := 20
-HOLD_FIX_PORT_MARGIN_PS := 40
+HOLD_FIX_PORT_MARGIN_PS := 20
 HOLD_FIX_INPUT_MARGIN_PS := 20
 HOLD_FIX_LIMIT   := 800
 HOLD_FIX_CELL    := HB1xp67_ASAP7_75t_R

@@ -56,7 +56,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # delay cell. Each such port's input buffer takes the size that covers its
 # shortfall, in place of a hold buffer of its own, in two passes, since the
 # estimates are not exact. The constraints are read again first, since the
-# budgets' reference register moved with the tree.
+# budgets' reference register moved with the tree, with the wires
+# estimated, since the reference is chosen by its clock arrival when they
+# are read.
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set hold_cells $::env(PORT_HOLD_CELLS)
