@@ -3,39 +3,40 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SUPPLY_RC_TCL)
 
 # The SRAM clock pins keep the delayed drivers that the clock tree stage
 # gave them.
 
 # ----------------------------------------------------------------------------
+# Constraints on the extracted wires
+# ----------------------------------------------------------------------------
+# The budgets' reference register is chosen by its clock arrival when the
+# constraints are read. The SDC that the earlier stages wrote names the
+# register chosen on the placed estimate, so the flow's own SDC is read
+# here, once the wires are extracted, and the wires once more for the
+# loads that it sets.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -for_timing
+
+# ----------------------------------------------------------------------------
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
-set_propagated_clock [all_clocks]
-
-# Setup margin where the views read kinder than flat timing. In this
-# session only, the tiles' clock pins and the clock pins of the lane and
-# stub port registers take 35 ps more setup uncertainty than the
-# constraints' 30 ps, so that the repair keeps that much more in hand on
-# the paths into the tiles, whose timing views read about 25 to 30 ps
-# kinder than flat timing, and on the port paths, whose budgets count from
-# the mean clock arrival, which in flat timing lies among the tiles'
-# registers (run records "Top, global route overflow at the channel's east
-# end" and "Top, the southern feeds and the duplicate exchange of lanes 3
-# and 4": flat setup -28.9 ps without this margin, +6.0 ps with it).
-set eco_margin_pins [get_pins u_tile_*/clk]
-foreach cell [get_cells -quiet {u_lane_in.* u_stub_rx.*}] {
-  set pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $pin]} {
-    lappend eco_margin_pins {*}$pin
-  }
-}
-if {[llength $eco_margin_pins] < 12} {
-  error "eco_top: found [llength $eco_margin_pins] clock pins for the setup margin"
-}
-puts "eco_top: [llength $eco_margin_pins] clock pins with 35 ps more setup uncertainty in this session"
-set_clock_uncertainty -setup 65 $eco_margin_pins
+# No margin beyond the constraints' own: the 35 ps of setup uncertainty
+# that this session once added on the tiles' and port registers' clock
+# pins covered views that read kinder than flat timing while the budgets'
+# reference was chosen without wires and the tiles' registers lay 23 to
+# 32 ps after the top's mean (run record "Top, a clock tree of its own");
+# both causes are gone.
 repair_routed_timing -rounds 4 -all_gains -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
@@ -47,7 +48,6 @@ repair_routed_timing -rounds 2 -all_gains -hold_margin 10 -setup_margin 5 \
 # ----------------------------------------------------------------------------
 # Fill and save
 # ----------------------------------------------------------------------------
-unset_clock_uncertainty -setup $eco_margin_pins
 filler_placement $::env(FILL_CELLS)
 check_placement
 

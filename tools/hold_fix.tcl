@@ -25,11 +25,10 @@ set delay_cell  $::env(HOLD_FIX_CELL)
 # Scan-in pins get the wider margin: a scan hop between registers whose
 # clocks lie far apart reads up to 12 ps worse at sign-off than here, and
 # it has the shift period's setup to spare. Output ports get a margin of
-# their own: their budgets count from the mean clock arrival, which in flat
-# timing lies among the tiles' registers, about 33 ps later at FF than among
-# the top's own, and the muon outputs read 1.1 ps short of hold there with
-# +32.1 ps here (run record "Top, the southern feeds and the duplicate
-# exchange of lanes 3 and 4"). Paths from input ports get a margin of their
+# their own: their budgets count from the budgets' reference register, whose
+# arrival the sign-off extraction reads apart from this one by as much as
+# for the input ports below (the flow sets the same figure). Paths from
+# input ports get a margin of their
 # own too: sign-off read three stub port inputs 3.5 ps short of hold at FF
 # that this extraction reads 8.4 ps long (run record "Top, a clock tree of
 # its own").
