@@ -148,3 +148,78 @@ DR-23  ``dup_prev_*`` matches the output ``dup_prev_cancel`` as well   low      
 DR-24  The stage table of the routed tile cannot give cycle 34, which  low       The stage table takes that row from the top's database      ``make stage-table``
        starts in another tile.                                                   with both tiles' timing views.
 =====  ==============================================================  ========  ==========================================================  ==============================================
+
+4. Isolation row taken from the stored pseudorapidity
+=====================================================
+
+With the duplicate check in the tile (row DR-18), the tile's synthesized
+cells filled 61.2% of its frozen core against the target of 60% within one
+point, the miss left open in row DR-21. Commit 8d461e7 therefore stores no
+isolation row in the 72 entries of the candidate buffer (three banks of 24
+tracks). The row is a function of the pseudorapidity alone, so the buffer
+takes it again from the stored pseudorapidity when a candidate is read out,
+through the package function ``isolation_row``, which the track intake now
+uses for its own row as well. The change removes 216 flops, and a trial
+synthesis gave 3,960.8 um2 of cells against 4,034.1 um2 before, about 60.0%
+of the core with the scan flops in place. The change was reviewed against
+the specification and the RTL by working the cases below through it. An
+exhaustive check, a simulation kept outside the project, compared
+``isolation_row`` with the intake code of commit 33fe5fc and with section
+5.8 for all 4,096 pseudorapidity codes, and drove the intake, the pT map and
+the candidate buffer of 33fe5fc and of the change side by side. No fault was
+found. Each severity is that of the failing case had it occurred.
+
+The rows are listed below.
+
+=====  ==============================================================  ========  ==========================================================  ==============================================
+Row    Failing case                                                    Severity  Fix or finding                                              Covered by
+=====  ==============================================================  ========  ==========================================================  ==============================================
+DR-25  A row taken at the read that differs from the row stored        high      No fault. ``isolation_row`` takes the top five bits         exhaustive check of ``isolation_row`` against
+       before, for any of the 4,096 pseudorapidity codes, sums the 3             (``eta[11:7]``) with the same sign extension, offset of 4   the intake code of 33fe5fc and section 5.8,
+       x 3 block around another bin. The codes at risk are the                   and clamps as the intake code it replaces. It gives that    all 4,096 codes, ``random`` and ``workload``
+       negative ones, the clamps to rows 0 and 7 and the edges -513,             code's row and the row of section 5.8 for each code, with   (muons in all eight rows)
+       -512, 511 and 512.                                                        1,536 codes held to row 0 (below -512) and 1,536 to row 7
+                                                                                 (512 and above).
+DR-26  The row bits were the lowest three of the entry word, so        high      No fault. The entry holds index, charge, eta, phi, pt and   exhaustive check (the eta in ``p2_info``
+       removing them moves the other fields down by three bits. A                column in 47 bits. ``p2_info`` is still cut by width from   against the value written, on each read), the
+       slice left at its old place would read the column from pT bits            the top (bits 46 to 2), so ``read_ptc`` (``p2_info[9:2]``)  bench, 12 runs (a mutant with ``ETA_LSB`` one
+       or the row from another field, or shift ``p2_info`` and with              and the output word keep their fields. ``read_col`` takes   bit low fails all 12)
+       it ``read_ptc`` and the muon word.                                        bits 1 and 0, and the row is taken from bits 37 to 26
+                                                                                 (``ETA_LSB`` = 26), which hold the eta.
+DR-27  The row must come from the entry and bank whose other fields    high      No fault. The row is taken from ``read_entry``, the same    exhaustive check (both versions driven alike
+       are read, in all 72 entries, while the next crossing writes               selection of the picked entry in the read bank that feeds   for 12,291 crossings that write each eta code
+       another bank.                                                             ``p2_info``. Each of the 294,912 reads of a bank, entry     into each entry and 3,000 random crossings,
+                                                                                 and eta code gave the row of section 5.8, and the muon      all outputs compared in each of 397,626
+                                                                                 words equal those of the old buffer.                        cycles), ``dr1_banks``
+DR-28  Taking the row after the register or in an added stage would    medium    No fault. ``read_row`` is loaded with ``p2_info`` on        the bench, 12 runs (latency checked on each
+       move ``read_row`` out of cycle 39, where ``tmc_iso`` sums the             ``advance`` at the end of cycle 38, as before, and          crossing that sends a muon), exhaustive check
+       columns around it, or change the latency of 43.                           ``tmc_iso`` uses it in cycle 39. No register is added or    (outputs equal in each cycle)
+                                                                                 moved. When no survivor is picked, the row now reads 4
+                                                                                 instead of 0, but ``p2_valid`` is low and no word is sent.
+DR-29  The clamp now lies between the entry read and ``read_row`` in   low       No fault. Timed on the routed tile of run tile-6 at SS,     run tile-6, routed tile at SS
+       cycle 38, whose worst path in the routed tile (run tile-5)                ``read_row`` has 105.4 ps of setup slack (129.7 ps on run
+       ends at ``p2_info`` with 129.7 ps of slack.                               tile-5), and the cycle's worst end, in ``p2_info``, 88.8
+                                                                                 ps.
+DR-30  Removing flops from the entries could change the resets, clock  medium    No fault. The entries and ``read_row`` had no reset and     ``reset_core``, the bench, 12 runs (entries
+       gates or scan chains that the tile was signed off with.                   have none, each entry keeps its two clock gates with the    written through their clock gates)
+                                                                                 test enable on ``scan_en``, and the tile's ports are
+                                                                                 unchanged. The four-state reset check of ``make reset-x``
+                                                                                 passes at both levels. The tile's chains lose 216 flops,
+                                                                                 so the lengths in the integration notes (section 9) change
+                                                                                 with the next netlist, whose chain file the flush test
+                                                                                 reads.
+DR-31  Another reader of the stored row bits or of the entry width     medium    No fault. Only ``read_row`` read them. The pT map still     exhaustive check (``in_row``, pT map and
+       (the pT map, the model, a constraint or a script) would break             takes ``in_row`` from the intake through the same           isolation sums equal before and after), the
+       or read the wrong bits.                                                   function, and the model takes the row from the track's eta  bench, 12 runs
+                                                                                 at the readout. The stage table script matches
+                                                                                 ``stored_entry`` and ``read_row`` by name, and no
+                                                                                 constraint names the entries.
+DR-32  The vectors hold the clamp edges only weakly. A mutant that     low       No fault in the change, and the exhaustive check covers     exhaustive check (all 4,096 codes)
+       sends codes -640 to -513 to row 7 instead of row 0 passes all             these codes. A track with eta from -640 to -513 can be
+       12 runs, and one that holds the high clamp at row 6 fails only            added to the model's ``limits`` case when the vectors are
+       ``stale_slots``.                                                          next generated.
+DR-33  The package function with early returns must be read alike by   low       No fault seen. Synthesis took it, and neither the bench's   the flow's equivalence check of the placed
+       synthesis, the reference of the equivalence check and both                simulator nor that of the exhaustive check warns on the     netlist of run tile-6 against the RTL
+       simulators.                                                               new lines. The placed netlist of run tile-6 is proved       (equivalent), the bench, 12 runs
+                                                                                 equal to this RTL.
+=====  ==============================================================  ========  ==========================================================  ==============================================
