@@ -18,6 +18,12 @@ namespace eval clock_balance {
 }
 
 proc clock_balance::signal_pin {inst direction} {
+  if {$direction eq "INPUT"} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      return $clock
+    }
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
@@ -29,8 +35,12 @@ proc clock_balance::signal_pin {inst direction} {
   error "clock_balance: [$inst getName] has no $direction clock pin"
 }
 
-# The tap above a register's clock pin, through the leaf tree and gates
+# The group of a register's clock pin: the clock gate nearest above it, or
+# else the tap above it, through the leaf tree. Each gated leaf tree is a
+# group of its own, since the tree builder does not balance gated branches
+# against each other (669 to 744 ps at SS on run top-9).
 proc clock_balance::tap_of {iterm} {
+  set gate ""
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
@@ -38,7 +48,10 @@ proc clock_balance::tap_of {iterm} {
     }
     set inst [[$net getFirstOutput] getInst]
     if {[string match clk_tap_* [$inst getName]]} {
-      return [$inst getName]
+      return [expr {$gate ne "" ? $gate : [$inst getName]}]
+    }
+    if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
     }
     set iterm [signal_pin $inst INPUT]
   }
@@ -49,7 +62,7 @@ proc clock_balance::tap_of {iterm} {
 proc clock_balance::effective {estimate kind ratio} {
   lassign $estimate slow fast
   switch $kind {
-    registers { return $slow }
+    registers - gated { return $slow }
     port      { return [expr {$fast / $ratio}] }
     default   { return [expr {($slow + $fast / $ratio) / 2}] }
   }
@@ -198,6 +211,9 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   dict for {tap entry} $means {
     lassign $entry slow fast count
     set kind [expr {[string match clk_tap_band_* $tap] || [string match clk_tap_port_* $tap] ? "port" : "registers"}]
+    if {![string match clk_tap_* $tap]} {
+      set kind gated
+    }
     incr registers $count
     if {$kind eq "port"} {
       incr port_registers $count
@@ -238,7 +254,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set early_slow [expr {$mean_slow - $slow}]
     set early_fast [expr {$mean_fast - $fast}]
     switch $kind {
-      registers {
+      registers - gated {
         set early_slow [expr {$aim - $slow}]
         set short $early_slow
       }
