@@ -64,6 +64,16 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_TOP_DIR)/feeds.tcl
 # uncertainty is margin enough. The platform's weak cells stay barred,
 # except the hold buffers, which give several buffers' delay in one cell.
 export HOLD_SLACK_MARGIN     = 5
+
+# The repair after the tree sizes cells and swaps pins and threshold
+# voltages, and buffers nothing. Where sizing alone left a few ends a few
+# ps short, its buffering pass took out about 2,000 of the placement's
+# repeaters and put in 2,800 of its own over the tiles, or, barred from
+# taking any out, put in 4,900, which legalization then stacked into the
+# channels: 175, 217, 26 and 31 tracks of global route overflow on four
+# trials of run top-10, against 1 to 4 where sizing alone met setup. The
+# routed repair takes the last ps on extracted wires.
+export SETUP_MOVE_SEQUENCE   = size,swap,vt_swap
 WEAK_CELLS                   = $(shell zcat -f $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib* | \
                                  grep -o '[A-Z][A-Za-z0-9]*xp[0-9]*_ASAP7_75t_R' | sed 's/_ASAP7_75t_R//' | \
                                  grep -v '^HB' | sort -u)

@@ -217,6 +217,36 @@ namespace eval ::floorplan {
     set x2 [lindex [pin_columns $sinks] 1]
     set band [list [expr {[lindex $row_y 1] + $tile_h + $row_halo}] [expr {[lindex $row_y 0] - $row_halo}]]
     keep_to "duplicate exchange 3 to 4" [chain_repeaters $sinks] $x1 $x2 $band
+    collapse_stacks "duplicate exchange 3 to 4" $sinks
+  }
+
+  # The placement's repair gives each exchange net four or five repeaters
+  # along its path over the tiles, and the move above stacks them in one
+  # spot, where they only add delay: on run top-10 about 860 of them stood
+  # in the north channel's east end, beside the global route's overflow.
+  # Each net keeps the buffer that drives its sink, and its inverters; the
+  # repair after the tree buffers again where timing needs it.
+  proc collapse_stacks {name sinks} {
+    set removed {}
+    foreach iterm $sinks {
+      set chain [chain_repeaters [list $iterm]]
+      set kept 0
+      foreach inst $chain {
+        if {[regexp {^INV} [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {!$kept} {
+          set kept 1
+          continue
+        }
+        lappend removed [$inst getName]
+      }
+    }
+    set removed [lsort -unique $removed]
+    if {[llength $removed]} {
+      remove_buffers {*}$removed
+    }
+    puts [format "feeds: %-28s %4d stacked buffers removed" $name [llength $removed]]
   }
 }
 
