@@ -31,12 +31,24 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults -f
 # ----------------------------------------------------------------------------
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
-# No margin beyond the constraints' own: the 35 ps of setup uncertainty
-# that this session once added on the tiles' and port registers' clock
-# pins covered views that read kinder than flat timing while the budgets'
-# reference was chosen without wires and the tiles' registers lay 23 to
-# 32 ps after the top's mean (run record "Top, a clock tree of its own");
-# both causes are gone.
+# Setup margin where flat timing reads later budgets. Flat timing counts
+# the port budgets from a register nearest the mean of all registers, the
+# tiles' included, which at SS lies ECO_SETUP_MARGIN_PS after the top's
+# own reference; in this session only, the clock pins of the lane and stub
+# port registers and of the tiles take that much more setup uncertainty.
+set eco_margin_pins [get_pins u_tile_*/clk]
+foreach cell [get_cells -quiet {u_lane_in.* u_stub_rx.*}] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $pin]} {
+    lappend eco_margin_pins {*}$pin
+  }
+}
+if {[llength $eco_margin_pins] < 12} {
+  error "eco_top: found [llength $eco_margin_pins] clock pins for the setup margin"
+}
+set eco_margin $::env(ECO_SETUP_MARGIN_PS)
+puts "eco_top: [llength $eco_margin_pins] clock pins with $eco_margin ps more setup uncertainty in this session"
+set_clock_uncertainty -setup [expr {30 + $eco_margin}] $eco_margin_pins
 repair_routed_timing -rounds 4 -all_gains -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
@@ -48,6 +60,7 @@ repair_routed_timing -rounds 2 -all_gains -hold_margin 10 -setup_margin 5 \
 # ----------------------------------------------------------------------------
 # Fill and save
 # ----------------------------------------------------------------------------
+unset_clock_uncertainty -setup $eco_margin_pins
 filler_placement $::env(FILL_CELLS)
 check_placement
 
