@@ -139,8 +139,16 @@ route-top: grt-top
 # the tools.
 TOP_ECO_SCRIPT   := $(PROJECT_ROOT)/tools/eco_top.tcl
 
+# Flat timing counts the port budgets from the mean of all registers, the
+# tiles' 92,000 included, and at SS its reference register lies about
+# 37 ps after the top's own (run top-10: 766.4 ps against 729.5 ps late
+# arrival), because the tiles are aimed at the top's mean as a compromise
+# of both corners (+14 ps at SS, -19 ps at FF). The routed repair keeps
+# that much more setup on the port registers and the paths into the tiles.
+ECO_SETUP_MARGIN_PS := 37
+
 eco-top: route-top
-	@$(STAGE) $(TOP_STAMPS)/eco.stamp "$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl" \
+	@$(STAGE) $(TOP_STAMPS)/eco.stamp "$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)" \
 	  $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPT) $(TOP_FLOW_FILES) $(FLOW_TOP)/supply_rc.tcl
 
 # Sign-off reads the DEF and the merged GDS. The hand-off views come from
