@@ -401,42 +401,56 @@ pin, and 17 taps whose leaf trees the tree builder makes, with delay
 cells ahead of the taps and drivers to balance them.
 
 The insertion delays below were measured by ``make clock-report``
-(``scripts/clock_report.tcl``) on the final databases of run tile-5 and
-run top-9, with the extracted wires and without derates. Skew is the
+(``scripts/clock_report.tcl``) on the final databases of run tile-6 and
+run top-10, with the extracted wires and without derates. Skew is the
 spread of the arrivals within a group. A tile's registers are given as
-its clock pins plus the tile's own mean (270.7 ps at SS, 144.7 ps at FF).
+its clock pins plus the tile's own mean (274.0 ps at SS, 145.4 ps at FF).
 
 =============================  =====  ======  ==============================  =======
 Group                          Pins   Corner  Insertion delay min, mean, max  Skew
 =============================  =====  ======  ==============================  =======
-tile registers (tile-5)        7,908  SS      257.8, 270.7, 284.5 ps          26.7 ps
-tile registers (tile-5)        7,908  FF      138.1, 144.7, 152.9 ps          14.9 ps
-top registers on clk           4,114  SS      669.2, 708.2, 743.9 ps          74.8 ps
-top registers on clk           4,114  FF      374.6, 399.5, 426.4 ps          51.8 ps
-lane port registers            1,009  SS      696.0, 720.8, 741.6 ps          45.6 ps
-lane port registers            1,009  FF      382.7, 399.6, 409.7 ps          27.1 ps
-stub port registers            216    SS      692.4, 709.4, 721.4 ps          29.0 ps
-stub port registers            216    FF      397.1, 410.3, 422.9 ps          25.8 ps
-strip registers behind gates   926    SS      669.2, 706.5, 743.9 ps          74.8 ps
-top registers on cfg_clk       89     SS      68.6, 168.3, 196.0 ps           127.3 ps
-tile clock pins                12     SS      435.4, 449.1, 469.6 ps          34.2 ps
-tile clock pins                12     FF      242.0, 255.9, 271.8 ps          29.7 ps
-tile registers in the top      12     SS      706.1, 719.8, 740.3 ps          34.2 ps
-tile registers in the top      12     FF      386.7, 400.6, 416.5 ps          29.7 ps
-SRAM clock pins                12     SS      615.3, 631.6, 652.9 ps          37.7 ps
-SRAM clock pins                12     FF      338.2, 352.8, 369.2 ps          31.0 ps
+tile registers (tile-6)        7,692  SS      254.6, 274.0, 289.5 ps          34.9 ps
+tile registers (tile-6)        7,692  FF      136.3, 145.4, 155.5 ps          19.2 ps
+top registers on clk           4,114  SS      694.8, 715.2, 756.3 ps          61.5 ps
+top registers on clk           4,114  FF      372.0, 401.6, 420.5 ps          48.4 ps
+lane port registers            1,009  SS      708.3, 731.0, 756.3 ps          48.0 ps
+lane port registers            1,009  FF      390.0, 402.1, 413.2 ps          23.2 ps
+stub port registers            216    SS      704.0, 711.5, 716.4 ps          12.5 ps
+stub port registers            216    FF      401.8, 410.6, 420.5 ps          18.7 ps
+strip registers behind gates   926    SS      697.7, 714.7, 723.7 ps          26.0 ps
+strip registers behind gates   926    FF      397.6, 406.9, 413.0 ps          15.3 ps
+top registers on cfg_clk       89     SS      68.1, 171.4, 196.7 ps           128.6 ps
+tile clock pins                12     SS      434.3, 449.1, 468.7 ps          34.4 ps
+tile clock pins                12     FF      245.0, 255.9, 270.8 ps          25.8 ps
+tile registers in the top      12     SS      708.3, 723.1, 742.7 ps          34.4 ps
+tile registers in the top      12     FF      390.4, 401.3, 416.2 ps          25.8 ps
+SRAM clock pins                12     SS      613.6, 630.6, 655.4 ps          41.7 ps
+SRAM clock pins                12     FF      338.5, 352.2, 367.8 ps          29.3 ps
 =============================  =====  ======  ==============================  =======
 
-Each tap's own leaf tree spreads its registers by 1 to 10 ps, except the
-stub port tap (29 ps) and the strip's clock gates, whose 53 gated leaf
-trees are built one by one and are not balanced against each other; they
-make most of the top's 74.8 ps of skew at SS. The tiles' registers lie
-12 ps after the mean of the top's registers at SS and 1 ps after it at
-FF. The lane port registers lie on the mean at FF and 13 ps after it at
-SS; the farthest port register lies 33.4 ps from the mean, within the
-48 ps that sign-off allows. The chip's clock tree
-can take the mean of the top's registers, 708.2 ps at SS and 399.5 ps at
-FF, as the block's insertion delay.
+Each tap's leaf tree spreads its registers by 1 to 17 ps, and each clock
+gate's registers are now a group of the balance, so the strip's gated
+registers spread over 26.0 ps at SS, where run top-9's unbalanced gated
+trees spread over 74.8 ps. The top's registers spread over 61.5 ps at SS,
+most of it the lane port taps of lanes 0 and 2 (754.4 and 746.7 ps at
+SS), which are aimed at the mean at FF and come out late at SS. The
+tiles' registers lie 7.9 ps after the mean of the top's registers at SS
+and 0.3 ps before it at FF. The farthest port register lies 41.1 ps from
+the mean at SS, within the 48 ps that sign-off allows. Every target of
+the specification (section 8) is met. The chip's clock tree can take the
+mean of the top's registers, 715.2 ps at SS and 401.6 ps at FF, as the
+block's insertion delay.
+
+Flat timing picks the port budgets' reference register among all
+registers, the tiles' included. On run top-10 that register's late
+arrival at SS lies 36.9 ps after that of the top's own reference, so
+every input budget starts that much later in flat timing than at the
+top's sign-off. The routed repair keeps 37 ps more setup on the port
+registers and the paths into the tiles for this reason; no other margin
+is kept beyond the constraints' own, except the final hold touch-up's
+20 ps at scan-in pins and at the ends reached from or reaching the ports,
+which covers the difference between the layout's extraction and
+sign-off's (up to 20 ps measured on run top-9).
 
 8. Resets
 =========

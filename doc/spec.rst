@@ -443,14 +443,37 @@ mean.
 Group                         Arrival
 ============================  ========================================
 other top registers, by tap   aim at SS
+registers behind each clock   aim at SS, delayed at the gate's clock
+gate                          pin; a gate does not set the aim
 lane and stub port registers  the mean at FF, at least 10 ps after it
                               at SS
 tile registers, by tile       mean of the top's registers at SS and FF
 ============================  ========================================
 
+The tree builder does not balance the leaf trees behind the clock gates
+against each other, so each gate's registers are a group of their own.
 The balance ends when every group is within 4 ps of its arrival or no
-delay cell, cell size or tap size brings it nearer; the arrivals of the
-built tree are given in the integration notes.
+delay cell, cell size or tap size brings it nearer. A gate whose tree is
+late can only be met by the others, so a late gate stays late.
+
+The targets of the built tree, measured on the routed layout by ``make
+clock-report`` at SS, are listed below. The integration notes give the
+arrivals measured.
+
+================================  ==========================================
+Group                             Target at SS
+================================  ==========================================
+top registers on ``clk``          spread at most 65 ps
+registers behind the clock gates  spread at most 30 ps
+lane and stub port registers      within 48 ps (5% of the period) of the
+                                  top's mean at SS and FF
+tile registers                    mean within 20 ps of the top's mean at
+                                  SS and FF
+================================  ==========================================
+
+Every picosecond of insertion that two groups do not share carries the
+5% derates on both sides of a path between them, which at FF the hold
+repair pays in delay cells, mostly at the port registers.
 
 The port registers have taps of their own so that they can be aimed apart
 from the other registers. A lead before the mean would let their hold

@@ -139,12 +139,12 @@ route-top: grt-top
 # the tools.
 TOP_ECO_SCRIPT   := $(PROJECT_ROOT)/tools/eco_top.tcl
 
-# Flat timing counts the port budgets from the mean of all registers, the
-# tiles' 92,000 included, and at SS its reference register lies about
-# 37 ps after the top's own (run top-10: 766.4 ps against 729.5 ps late
-# arrival), because the tiles are aimed at the top's mean as a compromise
-# of both corners (+14 ps at SS, -19 ps at FF). The routed repair keeps
-# that much more setup on the port registers and the paths into the tiles.
+# Flat timing picks the port budgets' reference register among all
+# registers, the tiles' 92,000 included, as the one nearest the mean at
+# both corners; on run top-10 that is a register of tile 8, whose late
+# arrival at SS lies 36.9 ps after that of the top's own reference (766.4
+# against 729.5 ps). The routed repair keeps that much more setup on the
+# port registers and the paths into the tiles.
 ECO_SETUP_MARGIN_PS := 37
 
 eco-top: route-top
@@ -192,10 +192,8 @@ TOP_CLOCK_SLEW   = $(TOP_ORFS_MAKE) CORNERS=typical run RUN_SCRIPT=$(TOOLS_DIR)/
 # the 5 ps that the repair after the tree holds. Output ports take the
 # same 20 ps as the ends reached from input ports: both count from the
 # budgets' reference register, whose arrival the two extractions read
-# apart by as much. The 40 ps that they once took covered a mean arrival
-# that flat timing found about 33 ps later, among the tiles' registers;
-# with the tiles' registers on the top's mean (1 ps at FF on run top-9)
-# that offset is gone.
+# apart by as much. With 20 ps in place of the 40 ps that they once took,
+# flat timing meets hold at FF by 13.5 ps (run top-10).
 HOLD_FIX_MARGIN_PS := 3
 HOLD_FIX_SCAN_MARGIN_PS := 20
 HOLD_FIX_PORT_MARGIN_PS := 20
