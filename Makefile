@@ -39,8 +39,8 @@ views: final-tile final-top
 # make them, because a flow setting changed since the last build would have
 # views rebuild the layouts. Run make views handoff to rebuild them first.
 HANDOFF_DIR      ?= $(BUILD)/handoff
-TILE_LAYOUT_RUN  ?= run tile-5, rebuilt unchanged at commit 7d9f9d6
-TOP_LAYOUT_RUN   ?= run top-9, commit 3ec8032; make signoff stops at its global route (3 tracks of overflow)
+TILE_LAYOUT_RUN  ?= run tile-6, built from an empty folder at commit 70e96b3
+TOP_LAYOUT_RUN   ?= run top-10, built from an empty folder at commit 70e96b3
 
 handoff:
 	OUT=$(HANDOFF_DIR) TILE_VIEWS=$(TILE_FINAL) TOP_VIEWS=$(TOP_FINAL) \
