@@ -139,13 +139,17 @@ route-top: grt-top
 # the tools.
 TOP_ECO_SCRIPT   := $(PROJECT_ROOT)/tools/eco_top.tcl
 
-# Flat timing picks the port budgets' reference register among all
-# registers, the tiles' 92,000 included, as the one nearest the mean at
-# both corners; on run top-10 that is a register of tile 8, whose late
-# arrival at SS lies 36.9 ps after that of the top's own reference (766.4
-# against 729.5 ps). The routed repair keeps that much more setup on the
-# port registers and the paths into the tiles.
-ECO_SETUP_MARGIN_PS := 37
+# The routed repair keeps more setup on the port registers and the paths
+# into the tiles, for two offsets measured on run top-10. Flat timing
+# picks the port budgets' reference register among all registers, the
+# tiles' 92,000 included, as the one nearest the mean at both corners: a
+# register of tile 8, whose late arrival at SS lies 36.9 ps after that of
+# the top's own reference (766.4 against 729.5 ps). And sign-off read the
+# path from the strip's stub registers into tile 0 43.7 ps slower than the
+# layout's extraction (32.3 ps of it in the launch clock through the
+# strip's tap), and missed setup there by 1.0 ps with a margin of 37 ps.
+# The margin covers the larger of the two.
+ECO_SETUP_MARGIN_PS := 45
 
 eco-top: route-top
 	@$(STAGE) $(TOP_STAMPS)/eco.stamp "$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco SUPPLY_RC_TCL=$(FLOW_TOP)/supply_rc.tcl ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)" \
