@@ -411,43 +411,46 @@ Group                          Pins   Corner  Insertion delay min, mean, max  Sk
 =============================  =====  ======  ==============================  =======
 tile registers (tile-6)        7,692  SS      254.6, 274.0, 289.5 ps          34.9 ps
 tile registers (tile-6)        7,692  FF      136.3, 145.4, 155.5 ps          19.2 ps
-top registers on clk           4,114  SS      694.8, 715.2, 756.3 ps          61.5 ps
-top registers on clk           4,114  FF      372.0, 401.6, 420.5 ps          48.4 ps
-lane port registers            1,009  SS      708.3, 731.0, 756.3 ps          48.0 ps
-lane port registers            1,009  FF      390.0, 402.1, 413.2 ps          23.2 ps
-stub port registers            216    SS      704.0, 711.5, 716.4 ps          12.5 ps
-stub port registers            216    FF      401.8, 410.6, 420.5 ps          18.7 ps
-strip registers behind gates   926    SS      697.7, 714.7, 723.7 ps          26.0 ps
-strip registers behind gates   926    FF      397.6, 406.9, 413.0 ps          15.3 ps
-top registers on cfg_clk       89     SS      68.1, 171.4, 196.7 ps           128.6 ps
-tile clock pins                12     SS      434.3, 449.1, 468.7 ps          34.4 ps
-tile clock pins                12     FF      245.0, 255.9, 270.8 ps          25.8 ps
-tile registers in the top      12     SS      708.3, 723.1, 742.7 ps          34.4 ps
-tile registers in the top      12     FF      390.4, 401.3, 416.2 ps          25.8 ps
-SRAM clock pins                12     SS      613.6, 630.6, 655.4 ps          41.7 ps
-SRAM clock pins                12     FF      338.5, 352.2, 367.8 ps          29.3 ps
+top registers on clk           4,114  SS      694.0, 715.3, 756.2 ps          62.2 ps
+top registers on clk           4,114  FF      372.9, 401.9, 420.3 ps          47.3 ps
+lane port registers            1,009  SS      708.9, 731.5, 756.2 ps          47.3 ps
+lane port registers            1,009  FF      390.1, 402.6, 412.1 ps          22.0 ps
+stub port registers            216    SS      703.2, 710.8, 715.6 ps          12.4 ps
+stub port registers            216    FF      401.5, 410.4, 420.3 ps          18.7 ps
+strip registers behind gates   926    SS      696.6, 713.7, 722.8 ps          26.2 ps
+strip registers behind gates   926    FF      397.4, 406.7, 412.7 ps          15.2 ps
+top registers on cfg_clk       89     SS      67.9, 171.2, 196.4 ps           128.5 ps
+tile clock pins                12     SS      435.6, 450.3, 471.8 ps          36.2 ps
+tile clock pins                12     FF      244.8, 256.8, 272.9 ps          28.1 ps
+tile registers in the top      12     SS      709.6, 724.3, 745.8 ps          36.2 ps
+tile registers in the top      12     FF      390.2, 402.2, 418.3 ps          28.1 ps
+SRAM clock pins                12     SS      615.6, 631.8, 656.3 ps          40.7 ps
+SRAM clock pins                12     FF      338.2, 352.9, 370.0 ps          31.8 ps
 =============================  =====  ======  ==============================  =======
 
 Each tap's leaf tree spreads its registers by 1 to 17 ps, and each clock
 gate's registers are now a group of the balance, so the strip's gated
-registers spread over 26.0 ps at SS, where run top-9's unbalanced gated
-trees spread over 74.8 ps. The top's registers spread over 61.5 ps at SS,
-most of it the lane port taps of lanes 0 and 2 (754.4 and 746.7 ps at
+registers spread over 26.2 ps at SS, where run top-9's unbalanced gated
+trees spread over 74.8 ps. The top's registers spread over 62.2 ps at SS,
+most of it the lane port taps of lanes 0 and 2 (754.4 and 748.6 ps at
 SS), which are aimed at the mean at FF and come out late at SS. The
-tiles' registers lie 7.9 ps after the mean of the top's registers at SS
-and 0.3 ps before it at FF. The farthest port register lies 41.1 ps from
+tiles' registers lie 9.0 ps after the mean of the top's registers at SS
+and 0.3 ps after it at FF. The farthest port register lies 40.9 ps from
 the mean at SS, within the 48 ps that sign-off allows. Every target of
 the specification (section 8) is met. The chip's clock tree can take the
-mean of the top's registers, 715.2 ps at SS and 401.6 ps at FF, as the
+mean of the top's registers, 715.3 ps at SS and 401.9 ps at FF, as the
 block's insertion delay.
 
 Flat timing picks the port budgets' reference register among all
 registers, the tiles' included. On run top-10 that register's late
 arrival at SS lies 36.9 ps after that of the top's own reference, so
 every input budget starts that much later in flat timing than at the
-top's sign-off. The routed repair keeps 37 ps more setup on the port
-registers and the paths into the tiles for this reason; no other margin
-is kept beyond the constraints' own, except the final hold touch-up's
+top's sign-off. Sign-off, in turn, read the path from the strip's stub
+registers into tile 0 43.7 ps slower than the layout's own extraction,
+32.3 ps of it in the launch clock through the strip's tap. The routed
+repair keeps 45 ps more setup on the port registers and the paths into
+the tiles, the larger of the two; no other margin is kept beyond the
+constraints' own, except the final hold touch-up's
 20 ps at scan-in pins and at the ends reached from or reaching the ports,
 which covers the difference between the layout's extraction and
 sign-off's (up to 20 ps measured on run top-9).
