@@ -58,3 +58,9 @@ followed by + carries the trial's own change, which its record gives.
   lanes 3 and 4, the muon collection and the stub links, 36 trials down to
   5 tracks of global-route overflow, and the routed top on that floorplan
   (run top-8) with its routed repair's margin for flat timing.
+* ``top_9.rst``: the top's own clock tree, its balance at both corners and
+  its trials at the global route after the tree (run top-9).
+* ``top_10.rst``: the tile's area report and the isolation row taken from
+  the stored pseudorapidity (run tile-6, 60.0%), the tile's pins frozen,
+  the constraints read after the wires, the demand at the overflowing
+  edges, and run top-10's trials down to a global route without overflow.

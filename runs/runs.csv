@@ -158,3 +158,32 @@ tile-5,3ec8032,tmc_tile,sign-off,+5.3,0,+12.9,,0,7533.5,top_9.rst
 tile-5,3ec8032,tmc_tile,sign-off (release bars),+5.3,0,+12.9,,0,7533.5,top_9.rst
 top-9,3ec8032,tmc_top,sign-off (levels judged side by side),+13.1,0,+3.2,3,0,167259.0,top_9.rst
 top-9,3ec8032,tmc_top,sign-off (release bars; record failed on power),+13.1,0,+3.2,3,0,167259.0,top_9.rst
+tile-6,6b04c91,tmc_tile,synthesis,,,,,,3960.8,top_10.rst
+tile-6,6b04c91,tmc_tile,final views,+9.6,0,+10.1,,,7533.5,top_10.rst
+top-10-a,f21f783,tmc_top,clock tree,+28.9,0,,4,,167259.0,top_10.rst
+top-10-b,f21f783+,tmc_top,clock tree,+18.2,0,,175,,167259.0,top_10.rst
+top-10-c,f21f783+,tmc_top,clock tree,+30.5,0,,217,,167259.0,top_10.rst
+top-10-d,f21f783+,tmc_top,clock tree,+17.2,0,,1,,167259.0,top_10.rst
+top-10-e,f21f783+,tmc_top,clock tree,+19.7,0,,3,,167259.0,top_10.rst
+top-10-f,f21f783+,tmc_top,clock tree,+20.4,0,,26,,167259.0,top_10.rst
+top-10-g,f21f783+,tmc_top,clock tree,+25.4,0,,31,,167259.0,top_10.rst
+top-10-h,c978a68,tmc_top,clock tree,+18.0,0,,0,,167259.0,top_10.rst
+top-10-i,c978a68+,tmc_top,clock tree,+18.2,0,,1,,167259.0,top_10.rst
+top-10-j,c978a68+,tmc_top,clock tree,+18.0,0,,3,,167259.0,top_10.rst
+top-10,c978a68,tmc_top,final views,+5.6,0,+19.3,0,,167259.0,top_10.rst
+top-10,c978a68,tmc_top,flat timing,-10.4,-37.9,+13.5,0,,167259.0,top_10.rst
+top-10,70e96b3,tmc_top,final views,+14.2,0,+15.3,0,,167259.0,top_10.rst
+top-10,70e96b3,tmc_top,flat timing,+12.1,0,+13.5,0,,167259.0,top_10.rst
+tile-6,70e96b3,tmc_tile,sign-off,+11.1,0,+9.1,,0,7533.5,top_10.rst
+top-10,70e96b3,tmc_top,sign-off (slack failed; stopped before its end),-1.0,-1.0,,0,,167259.0,top_10.rst
+top-10,a05ca16,tmc_top,final views,+2.1,0,+17.1,0,,167259.0,top_10.rst
+top-10,a05ca16,tmc_top,sign-off (timing only),+0.7,0,+7.2,0,,167259.0,top_10.rst
+top-10,a05ca16,tmc_top,flat timing,+2.9,0,+13.5,0,,167259.0,top_10.rst
+tile-6,a05ca16,tmc_tile,sign-off (make signoff from an empty folder; build lost),+11.1,0,+9.1,,0,7533.5,top_10.rst
+top-10,a05ca16,tmc_top,sign-off (make signoff from an empty folder; build lost),+0.7,0,+7.2,0,0,167259.0,top_10.rst
+tile-6,de2d1ac,tmc_tile,sign-off (make signoff from an empty folder),+11.1,0,+9.1,,0,7533.5,top_10.rst
+top-10,de2d1ac,tmc_top,final views,+2.1,0,+17.1,0,,167259.0,top_10.rst
+top-10,de2d1ac,tmc_top,sign-off (make signoff from an empty folder),+0.7,0,+7.2,0,0,167259.0,top_10.rst
+top-10,de2d1ac,tmc_top,flat timing (make signoff),+2.9,0,+13.5,0,,167259.0,top_10.rst
+tile-6,de2d1ac,tmc_tile,sign-off (release bars),+11.1,0,+9.1,,0,7533.5,top_10.rst
+top-10,de2d1ac,tmc_top,sign-off (release bars),+0.7,0,+7.2,0,0,167259.0,top_10.rst

@@ -108,3 +108,57 @@ gate-level runs failed from random start states, because the bench looked
 at ``mu_valid`` two edges after ``rst_n`` fell, one edge before the reset
 stages clear it. Both were fixed in the bench (two runs carry two tests
 each, and the check starts at the third edge).
+
+5. Release 1.2
+==============
+
+Run tile-6 (commit ``de2d1ac``, run record "Lane tile, area recovered at
+its cause") was signed off twice on the build of ``make signoff
+SIGNOFF_ARGS=--record`` from an empty folder: in that run (SIGNOFF PASS,
+27 checks, with the record written) and then with ``signoff run
+signoff/tmc_tile.toml --release -j 4``, which took 63 minutes beside the
+top's sign-off. The release run's verdict lines, as printed, are given
+below.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  size         2 of 2 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  lvs          7 of 7 items passed, 223 s
+    PASS  equiv        5 of 5 items passed, 313 s
+    PASS  crossings    2 of 2 items passed, 481 s
+    PASS  electrical   13 of 13 items passed, 870 s
+    PASS  parasitics   3 of 3 items passed, 871 s
+    PASS  corners      11 of 11 items passed, 874 s
+    PASS  slack        30 of 30 items passed, 874 s
+    PASS  grid         7 of 7 items passed, 886 s
+    PASS  exceptions   3 of 3 items passed, 2064 s
+    PASS  clocks       10 of 10 items passed, 2065 s
+    PASS  constrained  19 of 19 items passed, 2065 s
+    PASS  sdc          20 of 20 items passed, 2067 s
+    PASS  routing      6 of 6 items passed, 2186 s
+    PASS  bench        15 of 15 items passed, 2299 s
+    PASS  power        3 of 3 items passed, 2320 s
+    PASS  rtl          6 of 6 items passed, 2459 s
+    PASS  ir           2 of 2 items passed, 2499 s
+    PASS  coverage     3 of 3 items passed, 2652 s
+    PASS  drc          3 of 3 items passed, 3157 s
+    PASS  gatesim      24 of 24 items passed, 3299 s
+    PASS  mutants      2 of 2 items passed, 3760 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tmc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup at SS is +11.1 ps and hold at FF +9.1 ps, the power 3.76 mW at TT on
+the workload, and the static drop 0.28% on VDD and 0.25% on VSS. The same
+verdicts came from the same commands at commit ``a05ca16``, whose build
+was lost.

@@ -6,6 +6,10 @@
 Top sign-off
 =============================================
 
+Sections 1 to 5 record the first full sign-off run (run top-4) and
+section 6 run top-5. The runs of release 1.2 (run top-10, SIGNOFF PASS in
+``make signoff`` and with the release bars) are in section 7.
+
 1. Run
 ======
 
@@ -165,3 +169,62 @@ pins to 66.2 ps on 15, from the SRAM clock buffers of the final stage,
 whose threshold of 50 ps was set on the layout's own extraction, which
 reads these pins lower than sign-off does.
 
+7. Release 1.2
+==============
+
+Run top-10 (commit ``de2d1ac``, run record "Lane tile, area recovered at
+its cause"), on the views and GDS of run tile-6, was signed off twice on
+the build of ``make signoff SIGNOFF_ARGS=--record`` from an empty folder:
+in that run, after the tile's own run, with the record written::
+
+    SIGNOFF PASS tmc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and then with ``signoff run signoff/tmc_top.toml --release -j 8``, whose
+check of levels read the tile's run of the same ``make signoff``. The
+release run's verdict lines, as printed, are given below.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  design       14 of 14 items passed, 95 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  placement    4 of 4 items passed, 103 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  crossings    9 of 9 items passed, 173 s
+    PASS  rtl          6 of 6 items passed, 384 s
+    PASS  bench        16 of 16 items passed, 478 s
+    PASS  equiv        6 of 6 items passed, 573 s
+    PASS  parasitics   3 of 3 items passed, 601 s
+    PASS  electrical   13 of 13 items passed, 635 s
+    PASS  slack        42 of 42 items passed, 643 s
+    PASS  corners      11 of 11 items passed, 646 s
+    PASS  macros       15 of 15 items passed, 648 s
+    PASS  coverage     3 of 3 items passed, 651 s
+    PASS  gatesim      24 of 24 items passed, 904 s
+    PASS  power        4 of 4 items passed, 904 s
+    PASS  routing      6 of 6 items passed, 1078 s
+    PASS  ir           2 of 2 items passed, 1303 s
+    PASS  lvs          7 of 7 items passed, 1431 s
+    PASS  clocks       16 of 16 items passed, 1854 s
+    PASS  exceptions   3 of 3 items passed, 1854 s
+    PASS  constrained  19 of 19 items passed, 1855 s
+    PASS  sdc          21 of 21 items passed, 1858 s
+    PASS  mutants      2 of 2 items passed, 2444 s
+    PASS  drc          3 of 3 items passed, 5874 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup at SS is +0.7 ps and hold at FF +7.2 ps; the power is 125.05 mW at
+TT on the workload (each tile at its own run's 3.762 mW), and the static
+drop 0.97% on VDD and 0.90% on VSS. The record check compared the run
+with the figures that the ``make signoff`` run wrote to
+``runs/signoff.csv``. The same figures came from the same commands at
+commit ``a05ca16``, whose build was lost before its top's release run
+ended.

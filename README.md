@@ -12,7 +12,7 @@ fixed latency.
 
 ![Top, routed](doc/images/tmc_top.png)
 
-The picture is the routed top (520.56 x 326.16 um, run top-9), drawn by
+The picture is the routed top (520.56 x 326.16 um, run top-10), drawn by
 `scripts/layout_picture.sh` from its final DEF. The tiles stand in three
 rows, the middle row mirrored north to south, with the PLL keep-out at the
 southwest corner; the vertical wires over the tiles are the top's M7 (among
@@ -22,57 +22,105 @@ gap between tiles 8 and 7 is the muon collection.
 
 ![Lane tile, routed](doc/images/tmc_tile.png)
 
-The routed lane tile (85.70 x 92.38 um, run tile-5), drawn the same way.
+The routed lane tile (85.70 x 92.38 um, run tile-6), drawn the same way.
 
 ## Status
 
 The figures below come from the runs named beside them; the run table in
 `runs/` gives each run's commit. The RTL was frozen at commit `bd3eead`
-(latency 43, specification section 10) and changed twice since: two plain
-flops after each reset synchronizer (commit `bb537f7`, design review row
-DR-15), and the duplicate check of each lane pair moved from a unit of the
+(latency 43, specification section 10) and changed three times since: two
+plain flops after each reset synchronizer (commit `bb537f7`, design review
+row DR-15), the duplicate check of each lane pair moved from a unit of the
 top into the tile of the pair's lane (k + 1) mod 12 (commit `5c0e12e`,
-DR-18), because the top's channels could not route the pair units.
+DR-18), and the candidate buffer's entries no longer holding the
+isolation row, which is taken from the stored pseudorapidity at the read
+(commit `8d461e7`, design review section 4), for the tile's utilization.
 
-The top's core clock tree is now the block's own (specification section
-8, run record "Top, a clock tree of its own"): a root beside `clk`, a
-trunk to the column between tiles 8 and 7, spines along the channels, a
-driver beside each tile's clock pin, and 17 taps whose leaf trees the tree
-builder makes, balanced by delay cells so that the tiles' registers meet
-the top's mean arrival at both corners (+11 ps at SS, +1 ps at FF, where
-the stock tree left them +32 ps and +23 ps late) and the lane and stub
-port registers lead it. The layouts are run tile-5 (rebuilt unchanged) and
-run top-9, both built from an empty folder in a clean checkout of commit
-`7d9f9d6`, the top's final stage again at `73ebbd7`, which changed only
-the final hold touch-up.
+The layouts are run tile-6 and run top-10 (run record "Lane tile, area
+recovered at its cause"). `make signoff SIGNOFF_ARGS=--record` in a clean
+clone of commit `de2d1ac`, with an empty build folder and pinned threads
+(2026-12-21), rebuilt both levels to GDS, tile first, and gave SIGNOFF
+PASS for `tmc_tile` (27 checks) and `tmc_top` (29 checks) in both modes,
+with the project's own checks passing in the same run: the scan shift
+through every chain, the four-state reset check, the reset assertion
+check, flat timing in every mode, the IR sum and the target checks of
+both levels (no check failed, none open). `runs/signoff.csv` is that
+run's record. The global route after the clock tree ended without
+overflow, so the run went through to GDS without the diagnostic setting.
+The same command had given the same verdicts and figures at commit
+`a05ca16`, whose build was lost when its machine was shut down during the
+top's release run; commit `de2d1ac` differs from it only in the pending
+list, from which the overflow row was removed, and the final databases
+of both levels carry the checksums that the stage table gives for the
+`a05ca16` build (tile 887a90bf8204, top 2a200b4b805c). At commit
+`70e96b3`, with a routed repair margin of 37 ps, the top had missed
+setup by 1.0 ps (run record, section 4).
 
-`make signoff` from the empty build folder (commit `7d9f9d6`) stopped, as
-it must, where the top's global route after the clock tree ended with
-overflow (6 tracks). Every stage after it, and the top again from its
-floorplan at commit `e6b948a` (its clock settings changed), was built in
-the same folder with the diagnostic setting `ALLOW_OVERFLOW=1`, where the
-global route after the tree ends with 3 tracks (one on each of three
-gcell edges) and detailed routing with no violation. On that build,
-`make signoff ALLOW_OVERFLOW=1 SIGNOFF_ARGS=--record` at commit `3ec8032`
-(2026-12-21) gave SIGNOFF PASS for `tmc_tile` (27 checks) and SIGNOFF FAIL for
-`tmc_top` on its check of levels alone (28 checks passed): that run
-judged the two levels side by side, and the top's check found no run of
-the tile's own on its GDS while the tile's was still going; run again
-alone once the tile's had ended, the check passed (`--only levels`), and
-`make signoff` now judges the tile first. Setup at SS is +5.3 ps and
-+13.1 ps, hold at FF +12.9 ps and +3.2 ps. The project checks of that run
-passed: scan shift through every chain, reset from X, reset assertion,
-flat timing of both levels in every mode and corner (func SS setup
-+24.1 ps, FF hold +9.3 ps), the IR sum (VDD 1.19%, VSS 1.13%) and both
-target checks, with the tile's utilization listed open.
-The design is nevertheless **not signed off**: the global route gate
-stops `make signoff` from an empty folder, and the tile's utilization is
-61.2%; both stand in `signoff/pending` as the project's rows.
+## Release 1.2
+
+Release 1.2 is commit `de2d1ac`: the layouts of run tile-6 and run
+top-10, as the `make signoff` run above built them. The later commits
+change documents, the run table, the run records and the Makefile's
+labels of the layouts' runs only. It is a signed-off release. Verdicts
+of the release runs (`signoff run --release` on that build, 2026-12-21,
+lock and record included, the record being `runs/signoff.csv` from the
+`make signoff` run): `tmc_tile` SIGNOFF PASS, 28 checks; `tmc_top`
+SIGNOFF PASS, 30 checks. The gate-level runs of both show the workload bit-exact
+against the model at latency 43. The hand-off folder is what `make
+handoff` built from commit `de2d1ac` and that build (`build/handoff`,
+manifest naming commit `de2d1ac`, tree clean, the layouts' runs labelled
+on the command line as built at `de2d1ac`).
+
+The figures before (release 1.1: runs tile-5 and top-9) and after
+(release 1.2: runs tile-6 and top-10) are listed below.
+
+| Figure | Release 1.1 | Release 1.2 | Run, source |
+|---|---|---|---|
+| Tile utilization (synthesized cells over the frozen core) | 61.2% (miss) | 60.0% | tile-5, tile-6; `scripts/check_targets.sh` |
+| Tile cells, registers, area at synthesis | 23,121, 7,908, 4,034.1 um2 | 22,869, 7,692, 3,960.8 um2 | tile-5, tile-6; `scripts/area_report.py` |
+| Global route overflow after the tree | 3 tracks (miss) | 0 | top-9, top-10; `make grt-top` |
+| `make signoff` from an empty folder | stops at the global route | SIGNOFF PASS at both levels, the project's checks passing | top-9 at `7d9f9d6`; top-10 at `de2d1ac` (and at `a05ca16`, build lost) |
+| Hold cells of the repair after the tree (lane port, stub port, other) | 2,683 (2,140, 294, 249) | 2,743 (2,219, 282, 242) | top-9, top-10; clock tree stage log |
+| Setup buffers of the repair after the tree | 0 | 0 (the repair only sizes and swaps) | top-9, top-10 |
+| Routed repair's setup margin on port and tile clock pins | 35 ps, from run top-8's views | 45 ps, the larger of two measured offsets (flat timing's reference 36.9 ps later at SS; sign-off 43.7 ps slower than the layout's extraction on a strip-to-tile path) | top-8, top-10; run record "Lane tile, area recovered at its cause" |
+| Final touch-up's hold margin at output ports | 40 ps | 20 ps | top-9, top-10 |
+| Final touch-up's delay cells | 700 | 548 | top-9, top-10; final stage log |
+| Top registers' insertion at SS, mean and spread | 708.2 ps, 74.8 ps | 715.3 ps, 62.2 ps | top-9, top-10; `make clock-report` |
+| Registers behind the strip's clock gates, spread at SS | 74.8 ps | 26.2 ps | top-9, top-10; `make clock-report` |
+| Tiles' registers against the top's mean, SS and FF | +12 ps, +1 ps | +9.0 ps, +0.3 ps | top-9, top-10; `make clock-report` |
+| Setup at SS, tile and top (sign-off) | +5.3 ps, +13.1 ps | +11.1 ps, +0.7 ps | `make signoff` runs |
+| Hold at FF, tile and top (sign-off) | +12.9 ps, +3.2 ps | +9.1 ps, +7.2 ps | `make signoff` runs |
+| Flat timing, func SS setup and FF hold | +24.1 ps, +9.3 ps | +2.9 ps, +13.5 ps | `make flat-timing` in `make signoff` |
+| Top power at TT on the workload | 124.5 mW | 125.1 mW (by group below) | top-9 release run, top-10 `make signoff` run; `scripts/power_groups.py` |
+| Tile power at TT on the workload | 3.75 mW | 3.76 mW | tile-5, tile-6 sign-off |
+| IR drop summed over the levels, VDD and VSS | 1.19%, 1.13% | 1.24%, 1.16% | `make ir-sum` |
+
+The top's power at TT on the sustained workload by group, in mW, from
+the instance table of each run's power check (`scripts/power_groups.py`)
+and the check's notes (each tile at its own run's power; 3 mW for each
+window SRAM, as the limits assume):
+
+| Group | Release 1.1 (top-9, release run) | Release 1.2 (top-10, `make signoff` run) |
+|---|---|---|
+| Clock network (tree, clock gates, delay cells on clock nets) | 3.21 | 3.58 |
+| Registers | 4.03 | 4.08 |
+| Logic (repair buffers and hold cells included) | 1.02 | 1.06 |
+| SRAMs, by their Liberty | 35.20 | 35.19 |
+| Tiles, 12 at their own runs' power | 45.01 (3.751 each) | 45.14 (3.762 each) |
+| SRAMs, the limits' 3 mW each | 36.00 | 36.00 |
+| Total, as the check reports it | 124.47 | 125.05 |
+
+The check counts each SRAM with both its Liberty power and the 3 mW of
+the limits; the total is given as the check reports it. The clock
+network rose by 0.37 mW between the runs; the rise was not traced to
+its cells. The recorded figure is now the
+`make signoff` run's 125.05 mW (79.5 mW was recorded at release 1.1,
+while the tile's run had not ended).
 
 ## Release 1.1
 
 Release 1.1 is made from the layouts of run tile-5 and run top-9 in the
-build described above (top at commit `3ec8032`; the later commits change
+build of that release (top at commit `3ec8032`; the later commits change
 documents, the run table, the pending list and the order of `make
 signoff` only). It is released under the requirements' rule for a target
 that three different, well-founded attempts have missed, and it is **not
@@ -131,49 +179,58 @@ and modes, both levels to GDS and hand-off views (`make handoff`), the
 stage table (`make stage-table`), flat timing met in every mode and
 corner, the scan shift through every chain, the four-state reset check,
 the reset assertion check, the IR sum, the SLVT share, the top's own
-clock tree with its balance at both corners (`make clock-report`), and
-the routed repair as a touch-up.
+clock tree with its balance at both corners and of each clock gate's
+leaf tree (`make clock-report`), the tile's utilization (60.0%, run
+tile-6), the global route after the tree without overflow (run top-10),
+the tile's pins frozen for the top, the constraints read after the
+wires in every session that times or repairs the design, and `make
+signoff` from an empty folder passing at both levels with the project's
+checks, followed by the release runs of both levels (release 1.2).
 
-Open (each project miss also stands in `signoff/pending`):
-- The top's global route after the clock tree ends with 3 tracks of
-  overflow, one on each of three gcell edges (run top-9; 5 on run top-8,
-  35 on run top-6), so `make signoff` stops at `grt-top`: two in the north
-  channel at x = 416 um and one in the north band at x = 281 um. The
-  designed tree was the third well-founded attempt, after the floorplan
-  trials of runs top-7 and top-8; its trials gave 2 to 8 tracks, each
-  change moving the last few, and the router's 60 rounds in place of 30
-  gave the same.
-- Tile utilization is 61.2% of the core frozen at RTL freeze, against 60%
-  within one point (design review DR-21). The area-goal tile (61.0%,
-  signed off as run tile-6) was judged again under run top-9's tree: the
-  top's global route after the tree then ended with 84 to 105 tracks
-  (trial k2), against 2 to 8 on the balanced tile, and it was not taken.
-- The lane and stub port registers still take 2,140 and 294 hold cells
-  after the tree (2,176 and 361 on run top-8), and their 1,141 input
-  buffers are sized for hold. Their clock paths share only the root with
-  the budgets' reference register, and the derates on the unshared path
-  take about 40 ps at FF. A lead of their taps before the mean halved the
-  lane port hold cells, but the routed taps came out about 40 ps earlier
-  against the mean than the balance estimated on placed wires, and
-  sign-off then read them up to 58 ps from the mean, where it allows 48;
-  the taps are now aimed at the mean.
-- The repair after the tree, the routed repair and the views read the
-  constraints before the wires, so their budgets' reference register is
-  picked on a clock without wire delay (on the build of commit `7d9f9d6`
-  the final views read setup -36.4 ps and hold -29.9 ps at SS on port
-  paths that sign-off met).
-  The final hold touch-up and flat timing read them again after the wires.
-  The routed repair still keeps 35 ps more setup on paths into the tiles
-  and the port registers, a margin that came from run top-8's views; with
-  the tiles at the mean flat timing and sign-off now agree within about
-  10 ps, but the margin was not taken back.
-- `runs/signoff.csv` holds the top's power as the `make signoff` run took
-  it, 79.5 mW, before the tile's own run had given each tile's power; the
-  release run reads 124.5 mW and fails its record check on that figure
-  alone. The record was not written again.
-- The strip's 53 clock gates each drive a leaf tree of their own, not
-  balanced against each other (669 to 744 ps at SS, most of the top's
-  74.8 ps of skew).
+Open (of these, the isolation row's clamp case stands in
+`signoff/pending`; none is a miss of a target):
+- The routed repair is no touch-up. On run top-10 it starts from setup
+  at -111.8 ps (its 45 ps margin included) and 6,334 pins at or over
+  their slew or load limit on the extracted wires, and its two rounds
+  inserted 6,391 buffers and 1,276 hold cells (18% of the top's 41,531
+  cells) and made 7,768 resizes, against the aim of under 1% (routed
+  repair log of run top-10). Most of the top's repair is thus left to
+  the routed database, where each round costs a detailed route. Why the
+  routed wires stand so far beyond the estimate after the tree was not
+  measured.
+- Mutants survive at both levels in the `make signoff` run: the tile's
+  survivors 11, 12, 16, 93, 104 and 107 (the duplicate check's `lower`
+  term, the window interface's read strobe, the prediction's
+  pseudorapidity clamp, the candidate buffer's start and quality gate,
+  the resolver's tally) and the top's 5 and 103 (the duplicate check, the
+  window table read). Whether any is equivalent was not analysed; the
+  testbench is locked for this work, so no test was added.
+- The testbench holds the isolation row's clamp edges only weakly: a
+  mutant that sends pseudorapidity codes -640 to -513 to row 7 passes all
+  12 runs (design review DR-32). The testbench is locked for this work, so
+  the case stands in `signoff/pending`.
+- The lane and stub port registers still take 2,219 and 282 hold cells
+  after the tree, and their input buffers are sized for hold. Their clock
+  paths share only the root with the budgets' reference register, and the
+  derates on the unshared path take about 40 ps at FF. Reading the
+  constraints after the wires did not change the count, because that
+  session had already estimated the wires.
+- Two timing offsets are covered by the routed repair's 45 ps setup
+  margin on the port and tile clock pins, measured and not removed. Flat
+  timing picks the port budgets' reference among all 96,000 registers,
+  and on run top-10 it lies 36.9 ps after the top's own at SS. Sign-off
+  read the path from the strip's stub registers into tile 0 43.7 ps
+  slower than the layout's own extraction (32.3 ps of it in the launch
+  clock through the strip's tap); setting the cut resistances as sign-off
+  does left the layout's figure unchanged, and the cause was not found.
+  Sign-off's setup slack at the top is under 1 ps.
+- The trunk was not shortened: the latest tile sets the aim, and the top's
+  registers' mean insertion is 715.3 ps at SS (708.2 ps on run top-9).
+- The global route's last tracks still move with small changes (0, 1 and 3
+  tracks on the last three trials of run top-10), so the channels' east
+  ends stay the top's narrowest spaces.
+- Flat timing counts 888 drivers without parasitics, each without a load
+  (108 on run top-9); the rise was not traced.
 - The requirements place duplicate cancellation at the top; its comparison
   now stands in the tiles (DR-18, DR-22).
 
@@ -185,30 +242,30 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-5, top-9 sign-off |
-| Setup at SS | slack at least 0 | tile +5.3 ps; top +13.1 ps; flat +24.1 ps | tile-5, top-9 sign-off; `make flat-timing` |
-| Hold at SS and FF | slack at least 0 | tile +12.9 ps; top +3.2 ps; flat +9.3 ps (FF) | tile-5, top-9 sign-off; `make flat-timing` |
-| Flat timing across the hierarchy | every mode at SS and FF | met in both modes at SS and FF; 108 nets without load or driver unannotated | `make flat-timing`, top-9 |
-| Global route after the tree | no overflow (flow gate) | 3 tracks, one on each of three gcell edges; detailed route 0 violations (miss; 74 trials in four run records, the last with the top's own clock tree) | `make grt-top`, top-9 |
-| Routed repair | a touch-up, under 1% of the top's cells (aim) | 0.6% on run top-8; not counted again on run top-9, whose final hold touch-up added 700 delay cells (2.1%) | top-8, top-9 |
+| Core clock | 1.042 GHz (0.9596 ns) | met at both levels and flat | tile-6, top-10 `make signoff` |
+| Setup at SS | slack at least 0 | tile +11.1 ps; top +0.7 ps; flat +2.9 ps | tile-6, top-10 `make signoff` |
+| Hold at SS and FF | slack at least 0 | tile +9.1 ps; top +7.2 ps (FF); flat +13.5 ps (FF) | tile-6, top-10 `make signoff` |
+| Flat timing across the hierarchy | every mode at SS and FF | met in func and shift at SS and FF (worst: func SS setup +2.9 ps, FF hold +13.5 ps); 888 drivers without a load have no parasitics | `make flat-timing` in `make signoff`, top-10 |
+| Global route after the tree | no overflow (flow gate) | 0 tracks | `make grt-top`, top-10 |
+| Routed repair | a touch-up, under 1% of the top's cells (aim) | not met: two rounds inserted 6,391 buffers and 1,276 hold cells (18% of the top's 41,531 cells) and made 7,768 resizes | top-10 |
 | Latency | at most 52 cycles, equal on every crossing | 43 cycles, spread 0 | bench `workload` |
 | Throughput | 288 tracks per crossing | 288 | bench `workload` |
 | Muons bit-exact against the model | all runs | 12 of 12 runs (16 tests) | `tb/run_bench.sh`, sign-off bench |
-| Tile size (estimate) | 24,000 cells | 23,121 cells at `STUBS_PER_STATION` = 3 | tile-5 synthesis |
-| Top's own size (estimate) | 16,000 cells | 12,469 cells | top-9 sign-off, size |
-| SLVT share | at most 32% at each level | tile 9.0%, top 14.3% | `scripts/vt_share.py`, tile-5, top-9 |
-| Tile utilization | 60% | 61.2% of the frozen core (miss, DR-21; three attempts, run record "Top, global route overflow at the channel's east end") | `scripts/check_targets.sh`, tile-5 |
-| Channels between tiles | at most 12 um | 11.928 um widest | top-9 |
-| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-9 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.26%, VSS 0.25%; top VDD 0.94%, VSS 0.88%; sum VDD 1.19%, VSS 1.13% | tile-5, top-9 sign-off, `make ir-sum` |
-| Power | (reported) | tile 3.75 mW; top 124.5 mW, tiles and 3 mW per SRAM included (79.5 mW in the `make signoff` run, taken before the tile's own run had ended) | tile-5, top-9 sign-off with the release bars |
-| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-5, top-9 sign-off |
-| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% | tile-5, top-9 sign-off |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% | tile-5, top-9 sign-off |
-| Scan chains flushed | every chain | tile 2 of 2, top's own 2 of 2, 24 tile chains wired to the top's ports | `make scan-shift-tile scan-shift-top`, top-9 |
-| Control outputs after reset | none unknown | none unknown, top and tile | `make reset-x`, top-9 |
-| Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 asynchronous flops, 0 violations | `make reset-assert` |
-| Sign-off | SIGNOFF PASS at every level | with the release bars: tile SIGNOFF PASS (28 checks), top SIGNOFF FAIL on its record check alone (29 checks passed): the power figure recorded by the `make signoff` run, 79.5 mW, was taken while the tile's own run, which gives each tile's power, had not yet ended, and this run reads 124.5 mW; the record was not written again (open); in `make signoff` the top's check of levels failed alone, the levels having been judged side by side; `make signoff` stops at the top's global route (3 tracks of overflow) | tile-5, top-9 sign-off at `3ec8032` |
+| Tile size (estimate) | 24,000 cells | 22,869 cells at `STUBS_PER_STATION` = 3 | tile-6 synthesis |
+| Top's own size (estimate) | 16,000 cells | 12,442 cells, buffers and ties aside (12,446 synthesized) | top-10 sign-off, size |
+| SLVT share | at most 32% at each level | tile 8.6%, top 17.5% | `scripts/vt_share.py`, tile-6, top-10 |
+| Tile utilization | 60% | 60.0% of the frozen core synthesized (63.3% placed) | `scripts/check_targets.sh`, tile-6 |
+| Channels between tiles | at most 12 um | 11.928 um widest | top-10 |
+| Outline | 1.6:1, 70 x 70 um keep-out at the southwest | 520.560 x 326.160 um (1.596:1), keep-out empty and blocked on M1 to M7 | top-10 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.28%, VSS 0.25%; top VDD 0.97%, VSS 0.90%; sum 1.24% and 1.16% | tile-6, top-10 sign-off, `make ir-sum` |
+| Power | (reported) | tile 3.76 mW; top 125.1 mW at TT on the workload, tiles and SRAMs included | tile-6, top-10 sign-off |
+| Input and output budgets | 430, 400, 4500 ps in; 500, 4500 ps out | in the constraints; sign-off's sdc check passes | tile-6, top-10 sign-off |
+| Mutants | 26 of 30, 14 of 20 | tile 90.0% and 85.0%; top 96.7% and 95.0% (29 of 30, 19 of 20) | tile-6, top-10 sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 98.9% (one line and three branches not covered) | tile-6, top-10 sign-off |
+| Scan chains flushed | every chain | 26 of 26 chains (tile 3,846 flops a chain; top 4,111 and 86) | `make scan-shift-tile scan-shift-top` in `make signoff`, top-10 |
+| Control outputs after reset | none unknown | none unknown | `make reset-x` in `make signoff` |
+| Reset assertion on clock edges | every asynchronous flop feeds two plain flops | 4 flops, no violation | `make reset-assert` in `make signoff` |
+| Sign-off | SIGNOFF PASS at every level | tile PASS (27 checks; 28 with the release bars); top PASS (29 checks; 30 with the release bars) | tile-6, top-10 |
 
 ## Repository
 
