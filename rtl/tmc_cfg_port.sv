@@ -77,8 +77,10 @@ module tmc_cfg_port
 
   assign capture  = cfg_req & ~req_level & ~ack_seen & ~ack_sync;
   assign ack_rise = req_level & ack_sync & ~ack_seen;
-  assign ack_fall = ack_seen & ~req_level & ~ack_sync;
+  assign ack_fall = ack_seen & ~cfg_req & ~ack_sync;
 
+  // The request level falls as soon as the acknowledge is taken, so that a
+  // core leaving reset cannot see it again and repeat a finished access
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       req_level <= 1'b0;
@@ -86,7 +88,7 @@ module tmc_cfg_port
     end else begin
       if (capture) begin
         req_level <= 1'b1;
-      end else if (ack_seen && !cfg_req) begin
+      end else if (ack_rise) begin
         req_level <= 1'b0;
       end
       if (ack_rise) begin
@@ -211,8 +213,25 @@ module tmc_cfg_port
   logic       table_start;
   logic       table_last;
   logic       refuse;
+  logic [5:0] resume_count;
+  logic       resumed;
 
-  assign start       = req_sync & ~ack_level & ~busy;
+  // No access starts for 32 core cycles after a core reset. An acknowledge
+  // that the reset caught on its way out is taken by the configuration side
+  // at most two configuration cycles later, and the request level it lowers
+  // reaches the core within 24 core cycles at 100 MHz, so that access is not
+  // started again and its read data stay put until they have been sampled.
+  assign resumed = resume_count[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_count <= '0;
+    end else if (!resumed) begin
+      resume_count <= resume_count + 6'd1;
+    end
+  end
+
+  assign start       = req_sync & ~ack_level & ~busy & resumed;
   assign write       = start & req_we & (idle | ~idle_only);
   assign refuse      = start & req_we & idle_only & ~idle;
   assign table_start = write & (hit_table_write | hit_table_read);
@@ -575,7 +594,8 @@ module tmc_cfg_port
     endcase
   end
 
-  // Held from the start of an access until the next one
+  // Held from the start of an access until the configuration side has
+  // taken them, since the next start needs the request level to fall first
   tmc_clock_gate u_answer_core_gate (
     .clk       (clk),
     .enable    (start),
@@ -586,5 +606,10 @@ module tmc_cfg_port
   always_ff @(posedge answer_core_clk) begin
     core_rdata <= req_we ? 32'd0 : read_value;
   end
+
+  // The capture of read data is timed with its hold check cut, so a change
+  // in the configuration cycle that ends in the capture is an error
+  read_data_steady : assert property (@(posedge clk) disable iff (scan_en)
+                                      (ack_rise || $past(ack_rise)) |-> $stable(core_rdata));
 
 endmodule
