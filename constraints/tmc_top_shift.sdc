@@ -95,10 +95,12 @@ set_false_path -hold                      -from $request_held -to [get_clocks cl
 set_max_delay 959.6 -ignore_clock_latency -from $answer_level -to $answer_first
 set_false_path -hold                      -from $answer_level -to $answer_first
 
-# Read data are held in the core domain from before the acknowledge rises
-# until the next access, and the configuration side samples them two
-# configuration cycles after the acknowledge. The bound keeps their skew
-# well inside that, and hold cannot be violated while they are held.
+# Read data are loaded no later than the acknowledge and held until the
+# configuration side has sampled them, two configuration cycles after it. The next load needs
+# the request level, which falls only when that sample is taken, and after a
+# core reset the core side starts nothing for 32 cycles, longer than an
+# acknowledge already on its way takes to lower the request. The bound keeps
+# their skew well inside that, and hold cannot be violated while they are held.
 set_max_delay 959.6 -ignore_clock_latency -from $answer_held -to $answer_capture
 set_false_path -hold                      -from $answer_held -to $answer_capture
 

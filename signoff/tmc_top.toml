@@ -182,7 +182,7 @@ reason = "request held in the configuration domain while the request level is up
 scheme = "qualified"
 from   = ["u_cfg_port*core_rdata*"]
 modes  = ["func"]
-reason = "read data held in the core domain while the acknowledge level is up; the configuration side samples it only after the synchronized acknowledge"
+reason = "read data loaded with the acknowledge and held until the configuration side has sampled them after the synchronized acknowledge; the next load waits for the request level that this sample lowers, and after a core reset the core side starts nothing for 32 cycles, longer than an acknowledge on its way takes to lower it"
 
 [[crossing]]
 scheme = "other"
