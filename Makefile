@@ -14,7 +14,8 @@ SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 
 .PHONY: all vectors model-check bench views signoff ci ci-signoff ci-layout ci-flow ci-early ci-targets clean \
-        scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum handoff stage-table clock-report
+        scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum vt-share handoff stage-table \
+        clock-report
 
 all: views
 
@@ -60,7 +61,7 @@ signoff: views
 	@status=0; \
 	 $(SIGNOFF) run signoff/tmc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_tile || status=1; \
 	 $(SIGNOFF) run signoff/tmc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tmc_top || status=1; \
-	 $(MAKE) -k scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum || status=1; \
+	 $(MAKE) -k scan-shift-tile scan-shift-top reset-x reset-assert flat-timing ir-sum vt-share || status=1; \
 	 scripts/check_targets.sh tmc_tile || status=1; \
 	 scripts/check_targets.sh tmc_top || status=1; \
 	 exit $$status
@@ -76,6 +77,14 @@ flat-timing: final-tile final-top
 
 ir-sum:
 	scripts/ir_sum.py $(SIGNOFF_OUT)/tmc_tile/report.json $(SIGNOFF_OUT)/tmc_top/report.json
+
+# SLVT share of each level's final cells, against the specification's 32%
+SLVT_LIMIT_PCT   := 32
+vt-share: final-tile final-top
+	@status=0; \
+	 scripts/vt_share.py $(TILE_FINAL)/tmc_tile.def $(SLVT_LIMIT_PCT) || status=1; \
+	 scripts/vt_share.py $(TOP_FINAL)/tmc_top.def $(SLVT_LIMIT_PCT) || status=1; \
+	 exit $$status
 
 # The stage table's timing section and the clock report read the final
 # databases as they stand. Name the layouts' runs on the command line when
