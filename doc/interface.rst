@@ -245,20 +245,25 @@ Table command after ``RUN`` is cleared, before  refused, ``REFUSED`` set; the ho
                                                 send no muon
 ``RUN`` set in mid-crossing                     takes effect at the next cycle 0; that crossing has no
                                                 stubs, so it sends no muon
-Access while ``rst_n`` is low, or in the first  not acknowledged until the core side has left reset
-``cfg_clk`` cycle after it rises                (six ``clk`` edges after ``rst_n`` rises), then performed
-                                                on the reset state; a write marked idle is refused and
-                                                sets ``REFUSED``, since ``IDLE`` is 0 for 96 core cycles
-                                                after a core reset
+Access while ``rst_n`` is low, or in the first  started 32 core cycles after the core side has left
+``cfg_clk`` cycle after it rises                reset (six ``clk`` edges after ``rst_n`` rises) and
+                                                performed on the reset state; a write marked idle is
+                                                refused and sets ``REFUSED``, since ``IDLE`` is 0 for 96
+                                                core cycles after a core reset
 Access while ``cfg_rst_n`` is low               ignored; ``cfg_ack`` is low
 Access in the first ``cfg_clk`` cycle after     taken when the configuration side has left reset (four
 ``cfg_rst_n`` rises                             ``cfg_clk`` edges after the rise) and performed as usual
 ``cfg_rst_n`` asserted during an access         the access is abandoned; a write may or may not have
                                                 taken effect and is repeated by the host
-``rst_n`` asserted during an access             the access, table commands included, is ended and
-                                                performed again after the reset ends (a repeated write
-                                                has the same effect, except that a write marked idle is
-                                                refused, as above)
+``rst_n`` asserted during an access             an access acknowledged before ``rst_n`` falls is
+                                                complete and is not performed again; one that the core
+                                                has not answered, table commands included, is ended and
+                                                performed again as above (a repeated write has the same
+                                                effect, except that a write marked idle is refused); one
+                                                whose acknowledge is crossing to ``cfg_clk`` is either
+                                                complete or performed again, so a read returns the
+                                                value from before the reset or the one after it, never
+                                                a mix
 ``rst_n`` and ``cfg_rst_n`` together            each domain as when reset alone; the order of release is
                                                 free
 Two lanes own the same stub                     the duplicate of lower quality is cancelled; on equal
@@ -285,7 +290,8 @@ normal muon words, and ``mu_valid`` is low from the third. The block is
 then stopped, with ``RUN`` and every parameter cleared, and sends no muon
 whatever its inputs carry until the host has loaded the parameters again
 and set ``RUN``. The window SRAMs keep their contents. The register port
-keeps running; a request made during the reset waits for it to end.
+keeps running, and a request made during the reset is taken after it
+(section 4).
 
 A configuration reset (``cfg_rst_n``) clears only the register port's
 configuration-clock side. ``cfg_ack`` and ``cfg_rdata`` keep their levels

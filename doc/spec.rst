@@ -289,7 +289,12 @@ Row    Position    Lanes
 
 ``cfg_port`` receives the register port on ``cfg_clk``, passes each access
 to the core through a four-phase handshake with two-stage synchronizers in
-both directions, and holds the registers in the core domain. Coefficient,
+both directions, and holds the registers in the core domain. The
+configuration side lowers its request level as soon as it takes the
+acknowledge, and the core side starts no access for 32 core cycles after a
+core reset. An acknowledge that the reset catches on its way out therefore
+lowers the request before the core could start the access again, and the
+read data stay put until the configuration side has sampled them. Coefficient,
 threshold and lane-centre writes go to the tiles over the parameter bus;
 table words go to the tiles as four staged 32-bit words and a write or read
 command.
@@ -400,9 +405,8 @@ The top's units leave reset one cycle after the staged reset releases, and
 the tiles, which register their reset once more, one cycle after that. A
 ``trk_sof`` in the first cycle after ``lane_in`` leaves reset sends its
 crossing strobe to the tiles in the next cycle, which they take at their
-first edge out of reset. A register access waits for its request to pass
-the core side's synchronizer, so it reaches the tiles at least two cycles
-after they leave reset.
+first edge out of reset. A register access starts 32 cycles after the core side of
+``cfg_port`` leaves reset at the earliest, well after the tiles have left it.
 
 Registers are gated by ICG cells in a wrapper, with the test enable tied to
 ``scan_en``. The active stub bank, the fill bank, the candidate banks, the
