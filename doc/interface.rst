@@ -201,8 +201,8 @@ Counters saturate at 65535 and are cleared by any write to their address.
 of lane 3 (all 12 hold the same table), and its acknowledge comes after ``TABLE_RDATA`` is loaded.
 Coefficient registers are two's complement and read back as written, with
 the bits above their width zero. ``TABLE_WRITE`` and ``TABLE_READ`` read as
-zero. After a core reset ``STATUS`` reads 0, ``IDLE`` rises 96 core cycles
-later and ``LOCKED`` with the first ``trk_sof``. A ``TABLE_WRITE`` is in
+zero. After a core reset ``STATUS`` reads 0, ``IDLE`` rises as section 3.3
+gives and ``LOCKED`` with the first ``trk_sof``. A ``TABLE_WRITE`` is in
 every SRAM, and a ``TABLE_READ`` word in ``TABLE_RDATA``, before
 ``cfg_ack`` rises.
 
@@ -214,8 +214,8 @@ frame). Before the frame is locked it takes effect in the next core cycle.
 While ``RUN`` is not in effect, ``trk_valid`` and ``stb_valid`` are
 treated as low. ``DROP_COUNT`` counts only while ``RUN`` is in effect. ``IDLE`` is 1
 once ``RUN`` has been out of effect for 96 consecutive core cycles, counted
-from the end of a core reset or from the cycle in which ``RUN`` went out of
-effect. That is longer than the latency and the stub lead together, so no
+from the sixth ``clk`` edge after ``rst_n`` rises, or from the cycle in which
+``RUN`` went out of effect. That is longer than the latency and the stub lead together, so no
 crossing is then in the pipeline.
 
 4. Requests that meet
@@ -248,9 +248,10 @@ Table command after ``RUN`` is cleared, before  refused, ``REFUSED`` set; the ho
 Access while ``rst_n`` is low, or in the first  started 32 core cycles after the core side has left
 ``cfg_clk`` cycle after it rises                reset (six ``clk`` edges after ``rst_n`` rises) and
                                                 performed on the reset state; a write marked idle is
-                                                refused and sets ``REFUSED``, since ``IDLE`` is 0 for 96
-                                                core cycles after a core reset
-Access while ``cfg_rst_n`` is low               ignored; ``cfg_ack`` is low
+                                                refused and sets ``REFUSED``, since ``IDLE`` is still 0
+                                                (section 3.3)
+Access while ``cfg_rst_n`` is low               ignored; ``cfg_ack`` is low; a request still high when
+                                                the configuration side leaves reset is then taken
 Access in the first ``cfg_clk`` cycle after     taken when the configuration side has left reset (four
 ``cfg_rst_n`` rises                             ``cfg_clk`` edges after the rise) and performed as usual
 ``cfg_rst_n`` asserted during an access         the access is abandoned; a write may or may not have
@@ -263,7 +264,8 @@ Access in the first ``cfg_clk`` cycle after     taken when the configuration sid
                                                 whose acknowledge is crossing to ``cfg_clk`` is either
                                                 complete or performed again, so a read returns the
                                                 value from before the reset or the one after it, never
-                                                a mix
+                                                a mix; a table write cut by the reset may or may not be
+                                                in the SRAMs
 ``rst_n`` and ``cfg_rst_n`` together            each domain as when reset alone; the order of release is
                                                 free
 Two lanes own the same stub                     the duplicate of lower quality is cancelled; on equal
@@ -281,6 +283,7 @@ Counter write in the cycle it counts            the write wins; the count restar
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a synchronizer in their own domain. Each can be asserted alone.
+``rst_n`` must stay low for at least three ``clk`` cycles.
 
 A core reset (``rst_n``) clears every core-domain register: ``CTRL``,
 the counters, the coefficients, the lane and accept registers, the staged
@@ -289,21 +292,23 @@ The two core cycles that start after ``rst_n`` falls still carry the
 normal muon words, and ``mu_valid`` is low from the third. The block is
 then stopped, with ``RUN`` and every parameter cleared, and sends no muon
 whatever its inputs carry until the host has loaded the parameters again
-and set ``RUN``. The window SRAMs keep their contents. The register port
-keeps running, and a request made during the reset is taken after it
+and set ``RUN``. The window SRAMs keep their contents. The sixth ``clk``
+edge after ``rst_n`` rises is the first that samples ``trk_sof`` and the
+data ports. The register port keeps running, and a request made during the reset is taken after it
 (section 4).
 
 A configuration reset (``cfg_rst_n``) clears only the register port's
-configuration-clock side. ``cfg_ack`` and ``cfg_rdata`` keep their levels
-in the ``cfg_clk`` cycle that starts after ``cfg_rst_n`` falls, and are
-low from the next one until the reset ends. ``CTRL``, the parameters and
+configuration-clock side. ``cfg_ack`` and ``cfg_rdata`` can still take one
+step of the handshake in the ``cfg_clk`` cycle that starts after
+``cfg_rst_n`` falls, and are low from the next one until the reset ends. ``CTRL``, the parameters and
 the core are not affected, and the muon stream goes on.
 
 6. Clocks and modes
 ===================
 
 ``clk`` runs at 1.042 GHz (period 0.9596 ns), 26 times the bunch-crossing
-rate of 40.079 MHz. ``cfg_clk`` runs at 100 MHz. In scan shift mode
+rate of 40.079 MHz. ``cfg_clk`` runs at 100 MHz and may stop while no access
+is under way (``cfg_req`` and ``cfg_ack`` low). In scan shift mode
 (``scan_en`` = 1) both clocks run at 100 MHz and every register except the
 first stages of the synchronizers and the two flops of each reset
 synchronizer shifts on its chain. An ASAP7 scan flip-flop drives only its
