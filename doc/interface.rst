@@ -308,7 +308,9 @@ the core are not affected, and the muon stream goes on.
 
 ``clk`` runs at 1.042 GHz (period 0.9596 ns), 26 times the bunch-crossing
 rate of 40.079 MHz. ``cfg_clk`` runs at 100 MHz and may stop while no access
-is under way (``cfg_req`` and ``cfg_ack`` low). In scan shift mode
+is under way (``cfg_req`` and ``cfg_ack`` low). The register port's pause of
+32 core cycles after a core reset (section 4) holds for a ``cfg_clk`` of
+80 MHz or faster. In scan shift mode
 (``scan_en`` = 1) both clocks run at 100 MHz and every register except the
 first stages of the synchronizers and the two flops of each reset
 synchronizer shifts on its chain. An ASAP7 scan flip-flop drives only its

@@ -219,8 +219,9 @@ module tmc_cfg_port
   // No access starts for 32 core cycles after a core reset. An acknowledge
   // that the reset caught on its way out is taken by the configuration side
   // at most two configuration cycles later, and the request level it lowers
-  // reaches the core within 24 core cycles at 100 MHz, so that access is not
-  // started again and its read data stay put until they have been sampled.
+  // reaches the core within 26 core cycles at 100 MHz, both crossing bounds
+  // included, so that access is not started again and its read data stay
+  // put until they have been sampled.
   assign resumed = resume_count[5];
 
   always_ff @(posedge clk) begin
