@@ -67,8 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dr1_banks +cfg_period_ns=3.1",
-      "+test=dr2_dedup +cfg_period_ns=3.1",
+      "+test=dr1_banks,dr2_dedup +cfg_period_ns=3.1",
       "+test=dr4_swap,stale_slots +cfg_period_ns=3.1",
       "+test=dr5_ties +cfg_period_ns=3.1",
       "+test=dr6_late,dr11_wrap,slot_sweep +cfg_period_ns=3.1",
@@ -76,6 +75,7 @@
       "+test=random +cfg_period_ns=3.1",
       "+test=reset_core +cfg_period_ns=3.1",
       "+test=reset_cfg",
+      "+test=reset_handshake",
       "+test=config +cfg_period_ns=3.1",
       "+test=table_busy,run_control +cfg_period_ns=3.1"
     ]

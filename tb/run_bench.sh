@@ -3,16 +3,17 @@
 # run_bench.sh : build the top-level testbench and run every case
 # ============================================================================
 # Usage: tb/run_bench.sh [RUN...]   (default: all twelve runs)
+# BENCH_BUILD names the build folder (default build/bench).
 
 set -u
 
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=0.9596
-# Sign-off takes twelve runs at most, so three runs carry several tests each
-all_runs=(workload dr1_banks dr2_dedup dr4_swap,stale_slots dr5_ties dr6_late,dr11_wrap,slot_sweep limits random
-          reset_core reset_cfg config table_busy,run_control)
+# Sign-off takes twelve runs at most, so four runs carry several tests each
+all_runs=(workload dr1_banks,dr2_dedup dr4_swap,stale_slots dr5_ties dr6_late,dr11_wrap,slot_sweep limits random
+          reset_core reset_cfg reset_handshake config table_busy,run_control)
 runs=("$@")
 [ ${#runs[@]} -eq 0 ] && runs=("${all_runs[@]}")
 
@@ -22,11 +23,12 @@ runs=("$@")
 
 cases_of() {
   case "$1" in
-    reset_core)  echo workload restart ;;
-    reset_cfg)   echo workload ;;
-    config)      echo restart ;;
-    run_control) echo workload ;;
-    *)           echo "$1" ;;
+    reset_core)      echo workload restart ;;
+    reset_cfg)       echo workload ;;
+    reset_handshake) ;;
+    config)          echo restart ;;
+    run_control)     echo workload ;;
+    *)               echo "$1" ;;
   esac
 }
 
@@ -74,10 +76,11 @@ fi
 # ----------------------------------------------------------------------------
 
 # The register clock runs at its own 100 MHz in workload (whose activity
-# gives power) and reset_cfg; elsewhere it is shortened to save time.
+# gives power), reset_cfg and reset_handshake (whose core resets are timed
+# for it); elsewhere it is shortened to save time.
 extra_of() {
   case "$1" in
-    workload|reset_cfg) ;;
+    workload|reset_cfg|reset_handshake) ;;
     *) echo "+cfg_period_ns=3.1" ;;
   esac
 }

@@ -76,8 +76,9 @@ module tmc_tb;
   end
 
   // The odd offset keeps cfg_clk edges away from any fixed phase of clk.
-  // Runs other than workload and reset_cfg may shorten the period
-  // to save time; the handshake does not depend on the ratio of the clocks.
+  // Runs other than workload, reset_cfg and reset_handshake may shorten the
+  // period to save time. The handshake does not depend on the ratio of the
+  // clocks, but the core resets of reset_handshake are timed for 10 ns.
   real  cfg_period_ns = 10.0;
 
   initial begin
@@ -837,6 +838,201 @@ module tmc_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Core reset during a register access
+  // ------------------------------------------------------------------------
+
+  realtime ack_rose_at   = -1.0;
+  realtime reset_fell_at = -1.0;
+
+  always @(posedge cfg_ack) ack_rose_at = $realtime;
+
+  // These accesses drive the port directly, because the agent lowers
+  // cfg_req as soon as it sees cfg_ack
+  task automatic raise_request(input bit write, input logic [15:0] addr, input logic [31:0] data);
+    if ($realtime != cfg_ready_at) @(negedge cfg_clk);
+    cfg_we      = write;
+    cfg_addr    = addr;
+    cfg_wdata   = data;
+    cfg_req     = 1'b1;
+    ack_allowed = 1'b1;
+  endtask
+
+  task automatic await_ack(input logic level, output int waited);
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > ACK_WATCHDOG) begin
+        $display("BENCH FAIL %s: cfg_ack not %b within %0d cfg cycles", test_name, level, ACK_WATCHDOG);
+        $fatal(1, "register port watchdog");
+      end
+    end while (cfg_ack !== level);
+  endtask
+
+  task automatic lower_request();
+    int waited;
+    cfg_req   = 1'b0;
+    cfg_we    = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+    await_ack(1'b0, waited);
+    if (waited > ACK_LATEST) fail($sformatf("cfg_ack fell %0d cfg cycles after cfg_req", waited));
+    ack_allowed  = 1'b0;
+    cfg_ready_at = $realtime;
+  endtask
+
+  // One track in lane 0 and one stub per station in cycle 0 of every
+  // crossing, with every field zero. The cleared accept ranges and windows
+  // take them, so a block left running by the reset would send muons.
+  task automatic traffic_after_reset(input int crossings, input string what);
+    int sent;
+    int first;
+
+    @(posedge clk);
+    stream_active = 1'b1;
+    sent          = 0;
+    first         = -1;
+    for (int j = 0; j < (crossings + 2) * CROSSING; j++) begin
+      @(negedge clk);
+      if (mu_valid !== 1'b0 || mu_data !== '0) begin
+        if (first < 0) first = j;
+        sent++;
+      end
+      apply_idle();
+      if (j < crossings * CROSSING && j % CROSSING == 0) begin
+        trk_sof   = 1'b1;
+        trk_valid = 12'h001;
+        stb_valid = 8'h55;
+      end
+    end
+    @(posedge clk);
+    stream_active = 1'b0;
+    if (sent != 0)
+      fail($sformatf("%s: muons in %0d cycles of traffic after the reset, the first %0d cycles after it began",
+                     what, sent, first));
+  endtask
+
+  // The host keeps cfg_req high for hold cfg cycles after it sees cfg_ack,
+  // and rst_n falls half_cycles half cfg cycles after it sees cfg_ack
+  task automatic write_held_over_reset(input logic [15:0] addr, input logic [31:0] data,
+                                       input int half_cycles, input int hold);
+    int waited;
+
+    raise_request(1'b1, addr, data);
+    await_ack(1'b1, waited);
+    if (waited < ACK_EARLIEST || waited > ACK_LATEST)
+      fail($sformatf("cfg_ack %0d cfg cycles after cfg_req (write %h)", waited, addr));
+    if (cfg_rdata !== '0) fail($sformatf("cfg_rdata %h on a write to %h", cfg_rdata, addr));
+
+    fork
+      begin
+        repeat (hold) begin
+          @(negedge cfg_clk);
+          if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack fell while cfg_req was high (write %h)", addr));
+        end
+        lower_request();
+      end
+      begin
+        #(half_cycles * cfg_period_ns / 2.0);
+        pulse_core_reset(6);
+      end
+    join
+  endtask
+
+  // rst_n falls delay core cycles after cfg_req rises. The read returns the
+  // value from before the reset or the one after it, and the one from
+  // before if cfg_ack rose first.
+  task automatic read_over_reset(input logic [15:0] addr, input logic [31:0] prior, input logic [31:0] cleared,
+                                 input int delay, input int hold, output bit kept);
+    int          waited;
+    logic [31:0] got;
+    string       what;
+
+    what = $sformatf("read of %h, rst_n low %0d to %0d core cycles after cfg_req", addr, delay, delay + hold);
+    reset_fell_at = -1.0;
+    raise_request(1'b0, addr, '0);
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        #(0.2 * period_ns) rst_n = 1'b0;
+        reset_fell_at = $realtime;
+        repeat (hold) @(posedge clk);
+        #(0.3 * period_ns) rst_n = 1'b1;
+        lock_cycle = -1;
+      end
+      begin
+        await_ack(1'b1, waited);
+        got = cfg_rdata;
+        if (waited < ACK_EARLIEST || waited > ACK_LATEST)
+          fail($sformatf("%s: cfg_ack %0d cfg cycles after cfg_req", what, waited));
+      end
+    join
+    lower_request();
+
+    kept = (got === prior);
+    if (got !== prior && got !== cleared)
+      fail($sformatf("%s: %h, neither %h from before the reset nor %h from after it", what, got, prior, cleared));
+    else if (ack_rose_at < reset_fell_at && got !== prior)
+      fail($sformatf("%s: acknowledged before rst_n fell, reads %h, expected %h", what, got, prior));
+  endtask
+
+  task automatic test_reset_handshake();
+    logic [15:0] held_addr  [$];
+    int          held_delay [$];
+    int          held_hold  [$];
+    int          read_delay [$];
+    int          read_hold  [$];
+    logic [31:0] value;
+    string       what;
+    int          kept_count;
+    bit          kept;
+
+    if (cfg_period_ns != 10.0)
+      fail($sformatf("cfg_clk period %0.1f ns, these cases are timed for 10 ns", cfg_period_ns));
+
+    // Writes held over the reset, the delay in half cfg cycles
+    held_addr  = '{A_CTRL, A_TABLE_DATA + 16'd2, A_KETA + 16'd1, A_CTRL,
+                   A_TABLE_DATA + 16'd2, A_KETA + 16'd1, A_CTRL, A_TABLE_DATA + 16'd2};
+    held_delay = '{1, 2, 3, 4, 1, 2, 3, 4};
+    held_hold  = '{2, 2, 2, 2, 20, 20, 20, 20};
+    foreach (held_addr[i]) begin
+      what = $sformatf("write of %h held %0d cfg cycles after cfg_ack, rst_n %0.1f cycles after it",
+                       held_addr[i], held_hold[i], held_delay[i] / 2.0);
+      if (held_addr[i] == A_KETA + 16'd1) poll_reg(A_STATUS, ST_IDLE, "IDLE before KETA1 write");
+      write_held_over_reset(held_addr[i], 32'h1, held_delay[i], held_hold[i]);
+      case (held_addr[i])
+        A_CTRL: begin
+          fork
+            traffic_after_reset(3, what);
+            check_reg(A_CTRL, 32'h0, what);
+          join
+        end
+        A_KETA + 16'd1: check_masked(A_STATUS, ST_REFUSED, 32'h0, what);
+        default:        check_reg(held_addr[i], 32'h0, what);
+      endcase
+    end
+    $display("%s: %0d writes held over a core reset", test_name, held_addr.size());
+
+    // Reads crossing the reset, the delay in core cycles. The core answers
+    // about 8 cycles after cfg_req and cfg_ack rises about 36 cycles after
+    // it, so most delays fall while the answer crosses to cfg_clk. With the
+    // shortest hold, delays 11 to 15 bring the core out of reset while
+    // cfg_clk takes the answer, so a read started again at once would
+    // change the data under the sampling edge.
+    read_delay = '{4, 11, 12, 13, 14, 15, 13, 24, 30, 42};
+    read_hold  = '{18, 14, 14, 14, 14, 14, 16, 16, 18, 14};
+    kept_count = 0;
+    foreach (read_delay[i]) begin
+      value = pattern(400 + i);
+      cfg_write(A_TABLE_DATA + 16'd2, value);
+      read_over_reset(A_TABLE_DATA + 16'd2, value, 32'h0, read_delay[i], read_hold[i], kept);
+      kept_count += int'(kept);
+    end
+    $display("%s: %0d reads over a core reset, %0d returned the value from before it", test_name,
+             read_delay.size(), kept_count);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Table commands while running
   // ------------------------------------------------------------------------
 
@@ -1355,11 +1551,12 @@ module tmc_tb;
       reset_all();
 
       case (test_name)
-        "reset_core":  test_reset_core();
-        "reset_cfg":   test_reset_cfg();
-        "config":      test_config();
-        "table_busy":  test_table_busy();
-        "run_control": test_run_control();
+        "reset_core":      test_reset_core();
+        "reset_cfg":       test_reset_cfg();
+        "reset_handshake": test_reset_handshake();
+        "config":          test_config();
+        "table_busy":      test_table_busy();
+        "run_control":     test_run_control();
         default: begin
           load_case(test_name);
           run_case(test_name == "workload");
