@@ -223,3 +223,63 @@ DR-33  The package function with early returns must be read alike by   low      
        simulators.                                                               new lines. The placed netlist of run tile-6 is proved       (equivalent), the bench, 12 runs
                                                                                  equal to this RTL.
 =====  ==============================================================  ========  ==========================================================  ==============================================
+
+5. Register port after a core reset
+===================================
+
+A core reset that came after the host had seen ``cfg_ack``, while it still
+held ``cfg_req``, let the core find the request again and perform the
+access a second time, and a read whose acknowledge was crossing when the
+reset came had its data reloaded while the configuration side sampled
+them. Commit 5b7df54 mends the register port: the configuration side
+lowers its request level when it takes the acknowledge, and the core side
+starts no access for 32 core cycles after its reset. The change was
+reviewed against the interface and the RTL by working the cases below
+through it, in a stand-alone simulation of ``tmc_cfg_port`` with the top's
+reset synchronizers and a model of the synchronizers' delay and
+metastability, kept outside the project (1,800 to 5,000 reset phases a
+sweep, ``cfg_clk`` at 10 and 3.1 ns). Rows DR-36, DR-39 and DR-40 rest on
+reasoning alone, the others on that simulation. Each severity is that of
+the failing case had it occurred.
+
+The rows are listed below.
+
+=====  ==============================================================  ========  ==========================================================  ==============================================
+Row    Failing case                                                    Severity  Fix or finding                                              Covered by
+=====  ==============================================================  ========  ==========================================================  ==============================================
+DR-34  A core reset after the host has seen ``cfg_ack``, with          high      Fixed (commit 5b7df54). The configuration side lowers its   ``reset_handshake`` (fails on commit fb66203);
+       ``cfg_req`` still high, lets the core find the request again              request level when it takes the acknowledge, and the core   the review's sweeps
+       and perform the access a second time: ``CTRL``, a staged table            side starts no access for 32 core cycles after its reset.
+       word or ``REFUSED`` are set again on the reset state.                     Swept over every phase of reads, writes and both table
+                                                                                 commands at ``cfg_clk`` 10 and 3.1 ns, no access was
+                                                                                 performed again after its acknowledge and none hung.
+DR-35  A read whose acknowledge is crossing when the core reset comes  high      Fixed by the same change. A read returned the value from    ``reset_handshake``, ``read_data_steady``
+       is started again after the reset, and ``core_rdata`` changes              before the reset or the one after it, never a mix, and      (fires on commit fb66203)
+       0.28 ns before the ``cfg_clk`` edge that samples it, so the 32            ``core_rdata`` never changed within one core period before
+       ``answer`` flops can take a mix of two words.                             or 0.3 ns after the sampling edge. The assertion
+                                                                                 ``read_data_steady`` in the RTL checks this on every run.
+DR-36  The 32-cycle pause could be short. From the reset reaching the  low       No fault at 100 MHz, with six cycles of margin. The margin  ``reset_handshake`` at ``cfg_clk`` 10 ns
+       port, the acknowledge can be taken two configuration cycles               is gone for a ``cfg_clk`` period above 12.9 ns, so
+       later and the lowered request reaches the core in 26 core                 interface section 6 now says the pause holds for 80 MHz or
+       cycles, both 959.6 ps crossing bounds included (simulated                 faster. A pause cut to 16 cycles fails at 10 ns and passes
+       worst 24).                                                                at 3.1 ns, so the check runs at 10 ns.
+DR-37  A ``rst_n`` pulse shorter than a core cycle, or the             medium    No fault. The port always sees at least one reset edge,     ``reset_cfg``, the review's sweeps
+       configuration reset at any phase, alone or with the core reset            and no access was acknowledged twice or with another's
+       in either order of release, could hang the port or acknowledge            answer. A request held over a configuration reset is
+       one access with another's answer.                                         performed again, as interface section 4 allows.
+DR-38  Back-to-back accesses could overlap, or ``cfg_ack`` could fall  medium    No fault. ``cfg_ack`` rose 5 to 8 edges after ``cfg_req``   the bench, 12 runs; the review's 300 accesses
+       outside the bounds of interface section 3.1, now that the                 at 10 ns (5 to 15 at 3.1 ns) and fell at most 3 edges
+       request level falls at the acknowledge.                                   after ``cfg_req`` fell. A new request is taken only once
+                                                                                 the old acknowledge has fallen on both sides.
+DR-39  The hold cuts and the bound on the register port's crossings,   medium    Still true. The request words change only on a new          sign-off crossing check; ``reset_handshake``
+       and the crossing waivers, rest on the request words and read              capture, which waits for the core's acknowledge to fall.
+       data being held while sampled.                                            ``core_rdata`` is loaded only at a start, which needs the
+                                                                                 request level to fall and rise again, or 32 cycles after a
+                                                                                 core reset. The reasons in the constraints and the
+                                                                                 sign-off configuration now say so.
+DR-40  The pause counter adds flops to the top's scan chain and the    low       No fault. The six flops join the core clock's chain, which  ``scan-shift-top`` and ``reset-x`` in ``make
+       assertion must be read by every tool.                                     stays odd and inverts. The assertion is off while           signoff``
+                                                                                 ``scan_en`` is 1, is not in netlists, and is checked by
+                                                                                 the bench's simulator without options. The four-state
+                                                                                 reset check passes.
+=====  ==============================================================  ========  ==========================================================  ==============================================
