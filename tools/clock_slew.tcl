@@ -48,7 +48,8 @@ set nets [slow_clock_nets $limit]
 # An SRAM's clock pin on a slow net gets a buffer of its own, so the leaf
 # drives its registers as the tree built it and the SRAM's clock comes a
 # buffer later, which only adds to the read data's hold margin. A slow net
-# without an SRAM gets a strong buffer after its driver.
+# without an SRAM gets a strong buffer after its driver, or before all its
+# loads where the driver is kept as built (a balance delay cell).
 if {[llength $nets]} {
   remove_fillers
   global_route -start_incremental
@@ -64,6 +65,15 @@ if {[llength $nets]} {
       [llength [$net getITerms]] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $macro_pins]
     if {[llength $macro_pins]} {
       insert_buffer -load_pins [get_pins $macro_pins] -buffer_cell $buffer_cell -buffer_name clock_slew \
+        -net_name clock_slew
+    } elseif {[[$driver getInst] isDoNotTouch]} {
+      set load_pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      insert_buffer -load_pins [get_pins $load_pins] -buffer_cell $buffer_cell -buffer_name clock_slew \
         -net_name clock_slew
     } else {
       insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name clock_slew -net_name clock_slew
