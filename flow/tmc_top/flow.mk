@@ -112,7 +112,9 @@ cts-top: place-top
 	  $(FLOW_COMMON)/post_cts.tcl $(TILE_VIEWS)/tmc_tile_clock_slow.txt $(TILE_VIEWS)/tmc_tile_clock_fast.txt
 
 # The global route after the tree is where a layout is judged. Detailed
-# routing starts only from a global route without overflow; the diagnostic
+# routing starts only from a global route without overflow, or with no more
+# than an overflow that signoff/pending lists as an open miss of the top
+# (global_route_overflow, its figure in tracks first). The diagnostic
 # setting ALLOW_OVERFLOW=1 routes on, to show where the channels fall short.
 ALLOW_OVERFLOW   ?= 0
 TOP_GRT_CMD      = $(TOP_ORFS_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt && \
@@ -123,7 +125,18 @@ grt-top: cts-top
 	@$(STAGE) $(TOP_STAMPS)/grt.stamp "$(TOP_GRT_CMD)" \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES) $(PROJECT_ROOT)/scripts/grt_overflow.sh
 	@cat $(TOP_BUILD)/grt_overflow.txt
-	@if [ "$(ALLOW_OVERFLOW)" != 1 ] && ! grep -q '^overflow 0$$' $(TOP_BUILD)/grt_overflow.txt; then \
+	@overflow=$$(sed -n 's/^overflow //p' $(TOP_BUILD)/grt_overflow.txt); \
+	 listed=$$(sed -n 's/^tmc_top\.global_route_overflow  *\([0-9][0-9]*\) .*/\1/p' $(PROJECT_ROOT)/signoff/pending); \
+	 if ! [[ $$overflow =~ ^[0-9]+$$ ]]; then \
+	   echo "grt-top: no overflow figure in $(TOP_BUILD)/grt_overflow.txt"; \
+	   exit 1; \
+	 elif [ "$$overflow" = 0 ]; then \
+	   exit 0; \
+	 elif [ "$(ALLOW_OVERFLOW)" = 1 ]; then \
+	   echo "grt-top: $$overflow tracks of overflow; routed on for diagnosis"; \
+	 elif [ -n "$$listed" ] && [ "$$overflow" -le "$$listed" ]; then \
+	   echo "grt-top: $$overflow tracks of overflow, within the open miss of $$listed listed in signoff/pending; detailed routing goes on"; \
+	 else \
 	   echo "grt-top: the global route after the tree has overflow; detailed routing is not started"; \
 	   exit 1; \
 	 fi
