@@ -44,7 +44,8 @@ def elaborate(design_path, out_path):
         path = os.path.join("tb", "models", name)
         if name.endswith(".sv") and path not in files:
             files.append(path)
-    script = (f"read_slang --top {design['top']} {' '.join(files)}; "
+    # Assertions hold no register, and the frontend takes no concurrent ones
+    script = (f"read_slang --ignore-assertions --top {design['top']} {' '.join(files)}; "
               f"hierarchy -top {design['top']}; proc; flatten; opt_clean; "
               f"write_json {out_path}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
