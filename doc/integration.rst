@@ -401,7 +401,7 @@ cells ahead of the taps and drivers to balance them.
 
 The insertion delays below were measured by ``make clock-report``
 (``scripts/clock_report.tcl``) on the final databases of run tile-6 and
-run top-10, with the extracted wires and without derates. Skew is the
+run top-11, with the extracted wires and without derates. Skew is the
 spread of the arrivals within a group. A tile's registers are given as
 its clock pins plus the tile's own mean (274.0 ps at SS, 145.4 ps at FF).
 
@@ -410,35 +410,33 @@ Group                          Pins   Corner  Insertion delay min, mean, max  Sk
 =============================  =====  ======  ==============================  =======
 tile registers (tile-6)        7,692  SS      254.6, 274.0, 289.5 ps          34.9 ps
 tile registers (tile-6)        7,692  FF      136.3, 145.4, 155.5 ps          19.2 ps
-top registers on clk           4,114  SS      694.0, 715.3, 756.2 ps          62.2 ps
-top registers on clk           4,114  FF      372.9, 401.9, 420.3 ps          47.3 ps
-lane port registers            1,009  SS      708.9, 731.5, 756.2 ps          47.3 ps
-lane port registers            1,009  FF      390.1, 402.6, 412.1 ps          22.0 ps
-stub port registers            216    SS      703.2, 710.8, 715.6 ps          12.4 ps
-stub port registers            216    FF      401.5, 410.4, 420.3 ps          18.7 ps
-strip registers behind gates   926    SS      696.6, 713.7, 722.8 ps          26.2 ps
-strip registers behind gates   926    FF      397.4, 406.7, 412.7 ps          15.2 ps
-top registers on cfg_clk       89     SS      67.9, 171.2, 196.4 ps           128.5 ps
-tile clock pins                12     SS      435.6, 450.3, 471.8 ps          36.2 ps
-tile clock pins                12     FF      244.8, 256.8, 272.9 ps          28.1 ps
-tile registers in the top      12     SS      709.6, 724.3, 745.8 ps          36.2 ps
-tile registers in the top      12     FF      390.2, 402.2, 418.3 ps          28.1 ps
-SRAM clock pins                12     SS      615.6, 631.8, 656.3 ps          40.7 ps
-SRAM clock pins                12     FF      338.2, 352.9, 370.0 ps          31.8 ps
+top registers on clk           4,120  SS      678.8, 696.4, 746.5 ps          67.8 ps
+top registers on clk           4,120  FF      365.4, 392.0, 418.5 ps          53.1 ps
+lane port registers            1,009  SS      693.7, 712.4, 746.5 ps          52.8 ps
+lane port registers            1,009  FF      381.3, 393.2, 408.8 ps          27.5 ps
+stub port registers            216    SS      695.7, 707.9, 720.3 ps          24.6 ps
+stub port registers            216    FF      396.1, 406.0, 418.5 ps          22.4 ps
+strip registers behind gates   926    SS      683.2, 693.5, 731.6 ps          48.5 ps
+strip registers behind gates   926    FF      386.7, 393.1, 406.6 ps          19.9 ps
+top registers on cfg_clk       89     SS      70.5, 172.1, 198.6 ps           128.1 ps
+tile clock pins                12     SS      414.2, 431.6, 461.5 ps          47.4 ps
+tile clock pins                12     FF      240.9, 245.5, 254.6 ps          13.6 ps
+tile registers in the top      12     SS      688.2, 705.6, 735.5 ps          47.4 ps
+tile registers in the top      12     FF      386.3, 390.9, 400.0 ps          13.6 ps
+SRAM clock pins                12     SS      593.6, 612.4, 645.9 ps          52.2 ps
+SRAM clock pins                12     FF      335.1, 341.3, 350.4 ps          15.3 ps
 =============================  =====  ======  ==============================  =======
 
-Each tap's leaf tree spreads its registers by 1 to 17 ps, and each clock
-gate's registers are now a group of the balance, so the strip's gated
-registers spread over 26.2 ps at SS, where run top-9's unbalanced gated
-trees spread over 74.8 ps. The top's registers spread over 62.2 ps at SS,
-most of it the lane port taps of lanes 0 and 2 (754.4 and 748.6 ps at
-SS), which are aimed at the mean at FF and come out late at SS. The
-tiles' registers lie 9.0 ps after the mean of the top's registers at SS
-and 0.3 ps after it at FF. The farthest port register lies 40.9 ps from
-the mean at SS, within the 48 ps that sign-off allows. Every target of
-the specification (section 8) is met. The chip's clock tree can take the
-mean of the top's registers, 715.3 ps at SS and 401.9 ps at FF, as the
-block's insertion delay.
+Each tap's leaf tree spreads its registers by 0.1 to 12 ps, and each clock
+gate's registers are a group of the balance. The strip's gated registers
+spread over 48.5 ps at SS (26.2 ps on run top-10). The top's registers
+spread over 67.8 ps at SS, most of it the lane port tap of band 0, whose
+registers are aimed at the mean at FF and come out at 744.5 ps at SS.
+The tiles' registers lie 9.2 ps after the mean of the top's registers at
+SS and 1.1 ps before it at FF. Sign-off's clock check, which holds the
+registers on port paths to the mean at every corner, passes. The chip's
+clock tree can take the mean of the top's registers, 696.4 ps at SS and
+392.0 ps at FF, as the block's insertion delay.
 
 Flat timing picks the port budgets' reference register among all
 registers, the tiles' included. On run top-10 that register's late

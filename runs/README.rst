@@ -64,3 +64,6 @@ followed by + carries the trial's own change, which its record gives.
   the stored pseudorapidity (run tile-6, 60.0%), the tile's pins frozen,
   the constraints read after the wires, the demand at the overflowing
   edges, and run top-10's trials down to a global route without overflow.
+* ``top_11.rst``: the top laid out again on the mended register port (run
+  top-11), the twelve trials at the global route after the tree, which
+  ends 2 tracks over the router's margin, and the final clock-slew fix.

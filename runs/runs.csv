@@ -187,3 +187,17 @@ top-10,de2d1ac,tmc_top,sign-off (make signoff from an empty folder),+0.7,0,+7.2,
 top-10,de2d1ac,tmc_top,flat timing (make signoff),+2.9,0,+13.5,0,,167259.0,top_10.rst
 tile-6,de2d1ac,tmc_tile,sign-off (release bars),+11.1,0,+9.1,,0,7533.5,top_10.rst
 top-10,de2d1ac,tmc_top,sign-off (release bars),+0.7,0,+7.2,0,0,167259.0,top_10.rst
+top-11-a,ebe53ff,tmc_top,clock tree,,,,2,,167259.0,top_11.rst
+top-11-b,14dbb4c+,tmc_top,clock tree,,,,2,,167259.0,top_11.rst
+top-11-c,14dbb4c+,tmc_top,clock tree,,,,19,,167259.0,top_11.rst
+top-11-d,14dbb4c+,tmc_top,clock tree,,,,6,,167259.0,top_11.rst
+top-11-e,14dbb4c+,tmc_top,clock tree,,,,2,,167259.0,top_11.rst
+top-11-e,14dbb4c+,tmc_top,final views (diagnosis),+1.0,0,,2,0,167259.0,top_11.rst
+top-11-f,14dbb4c+,tmc_top,clock tree,,,,2,,167259.0,top_11.rst
+top-11-g,14dbb4c+,tmc_top,clock tree,,,,7,,167259.0,top_11.rst
+top-11-h,14dbb4c+,tmc_top,clock tree,,,,1,,167259.0,top_11.rst
+top-11-i,14dbb4c+,tmc_top,clock tree,,,,4,,167259.0,top_11.rst
+top-11-j,14dbb4c+,tmc_top,clock tree,,,,5,,167259.0,top_11.rst
+top-11-k,14dbb4c+,tmc_top,clock tree,,,,2,,167259.0,top_11.rst
+top-11-l,14dbb4c+,tmc_top,clock tree,,,,5,,167259.0,top_11.rst
+top-11,ebe53ff,tmc_top,final views,+10.0,0,+18.1,2,0,167259.0,top_11.rst
