@@ -40,8 +40,8 @@ views: final-tile final-top
 # make them, because a flow setting changed since the last build would have
 # views rebuild the layouts. Run make views handoff to rebuild them first.
 HANDOFF_DIR      ?= $(BUILD)/handoff
-TILE_LAYOUT_RUN  ?= run tile-6, built from an empty folder at commit de2d1ac
-TOP_LAYOUT_RUN   ?= run top-10, built from an empty folder at commit de2d1ac
+TILE_LAYOUT_RUN  ?= run tile-6, built from an empty folder at commit ebe53ff
+TOP_LAYOUT_RUN   ?= run top-11, built from an empty folder at commit ebe53ff
 
 handoff:
 	OUT=$(HANDOFF_DIR) TILE_VIEWS=$(TILE_FINAL) TOP_VIEWS=$(TOP_FINAL) \

@@ -7,12 +7,11 @@ Fruiteater-TMC integration notes
 =============================================
 
 The correlator is delivered as one hard block, ``tmc_top``, which holds 12
-lane tiles and 12 window SRAMs. The layouts of run tile-6 and run top-10
+lane tiles and 12 window SRAMs. The layouts of run tile-6 and run top-11
 give SIGNOFF PASS at both levels in ``make signoff`` from an empty build
-folder (README, release 1.2). Every figure of the top below comes from run
-top-10 unless another run is named; the tables of spaces and pins were
-read on run top-9 and not read again on run top-10, which keeps its
-floorplan. ``make handoff`` copies the views of both levels (GDS, LEF,
+folder (README, release 1.3). Every figure of the top below comes from run
+top-11 unless another run is named; the tables of spaces and pins were
+read on run top-9 and not read again since, as the floorplan is kept. ``make handoff`` copies the views of both levels (GDS, LEF,
 Liberty at SS, TT and FF, final netlist, SPEF and the constraints of each
 mode) into one folder with a manifest of their checksums and the commit.
 
@@ -316,7 +315,7 @@ The block is a 520.560 x 326.160 um rectangle (169,786 um2). Its
 southwest corner holds a 70 x 70 um keep-out for the chip's PLL, in which
 the layout has no cells and no wires on M1 to M7, the signal layers of the
 block. The supply mesh on M8 and M9 passes over it. The abstract of run
-top-10 obstructs the whole outline on M1 to M9, the keep-out included, so a
+top-11 obstructs the whole outline on M1 to M9, the keep-out included, so a
 PLL placed in the keep-out needs the abstract opened on M1 to M7 over it.
 That has not been done.
 
@@ -374,12 +373,12 @@ Sign-off feeds each pad at up to three points 5 um apart on the M9 strap
 of its own net under the pad, which is the hook-up the chip's bump layer
 must provide.
 
-The static IR drop of run top-10's sign-off (``make signoff``) is 0.97% on
+The static IR drop of run top-11's sign-off (``make signoff``) is 0.97% on
 VDD and 0.90% on VSS, against the top's share of 2%. With the tile's own
-drop (tile-6, 0.28% and 0.25%) the sums are 1.24% and 1.16% against 3%.
-The power of the workload at the typical corner is 125.1 mW (top-10
-sign-off in ``make signoff``), with each tile counted at its own 3.76 mW
-(tile-6 sign-off).
+drop (tile-6, 0.28% and 0.25%) the sums are 1.25% and 1.16% against 3%.
+The power of the workload at the typical corner is 125.6 mW (top-11
+sign-off in ``make signoff``), with each tile counted at its own 3.80 mW
+(tile-6 sign-off in the same run).
 
 Each window SRAM is assumed to draw 3 mW, which is the figure that
 sign-off's power and IR-drop checks take for it (36 mW for the 12). The
@@ -482,13 +481,13 @@ gives what each reset does at the ports.
 Every register of the block is on a scan chain, except the two flops of
 each reset synchronizer and the first stage of each handshake
 synchronizer, six flops in all. The chains are listed below, with their
-lengths in the netlists of run tile-6 and run top-10.
+lengths in the netlists of run tile-6 and run top-11.
 
 ======  ========================  =======  =====  ========
 Chain   Registers                 Clock    Flops  Polarity
 ======  ========================  =======  =====  ========
 2k + c  chain *c* of tile *k*     clk      3,846  true
-24      the top's own registers   clk      4,111  inverted
+24      the top's own registers   clk      4,117  inverted
 25      the register port's side  cfg_clk  86     true
 ======  ========================  =======  =====  ========
 
@@ -499,7 +498,7 @@ register shifts. Each stage is an ASAP7 scan flop that drives only its
 inverted output, so a chain of odd length delivers the complement of what
 was shifted in. The tile chains pass only buffers between the ports and
 the tile pins. The flush through every chain was simulated on the placed
-netlists of runs tile-6 and top-10 (``make scan-shift-tile scan-shift-top``
+netlists of runs tile-6 and top-11 (``make scan-shift-tile scan-shift-top``
 in ``make signoff``, every chain passed).
 
 10. Port budgets of the top

@@ -201,3 +201,6 @@ top-11-j,14dbb4c+,tmc_top,clock tree,,,,5,,167259.0,top_11.rst
 top-11-k,14dbb4c+,tmc_top,clock tree,,,,2,,167259.0,top_11.rst
 top-11-l,14dbb4c+,tmc_top,clock tree,,,,5,,167259.0,top_11.rst
 top-11,ebe53ff,tmc_top,final views,+10.0,0,+18.1,2,0,167259.0,top_11.rst
+top-11,ebe53ff,tmc_top,sign-off (make signoff from an empty folder),+12.0,0,+8.2,2,0,167259.0,top_11.rst
+top-11,8fc2422,tmc_top,flat timing (make signoff),+10.0,0,+13.5,2,,167259.0,top_11.rst
+tile-6,ebe53ff,tmc_tile,sign-off (make signoff from an empty folder),+11.1,0,+9.1,,0,7533.5,top_11.rst

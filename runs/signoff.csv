@@ -10,7 +10,7 @@ tmc_tile,excepted_endpoints,0
 tmc_tile,exceptions,2
 tmc_tile,hold_slack_ns,0.009099
 tmc_tile,period_ns,0.9596
-tmc_tile,power_mw,3.76167
+tmc_tile,power_mw,3.80486
 tmc_tile,setup_slack_ns,0.011091
 tmc_tile,synth_cells,22869
 tmc_tile,timed_endpoints,32408
@@ -19,16 +19,16 @@ tmc_top,bench_latency_cycles,43
 tmc_top,bench_latency_spread_cycles,0
 tmc_top,bench_muons,384
 tmc_top,bench_tracks_per_crossing,288
-tmc_top,cell_area_um2,4921.16
+tmc_top,cell_area_um2,4905.95
 tmc_top,core_area_um2,167259
 tmc_top,die_area_um2,169786
 tmc_top,excepted_endpoints,3808
 tmc_top,exceptions,24
-tmc_top,hold_slack_ns,0.007189
+tmc_top,hold_slack_ns,0.008234
 tmc_top,max_delays_ns,0.9596
 tmc_top,period_ns,0.9596
-tmc_top,power_mw,125.05
-tmc_top,setup_slack_ns,0.00068
-tmc_top,synth_cells,12446
-tmc_top,timed_endpoints,37712
-tmc_top,wire_length_um,1.23006e+06
+tmc_top,power_mw,125.603
+tmc_top,setup_slack_ns,0.011981
+tmc_top,synth_cells,12487
+tmc_top,timed_endpoints,37736
+tmc_top,wire_length_um,1.18688e+06

@@ -162,3 +162,19 @@ Setup at SS is +11.1 ps and hold at FF +9.1 ps, the power 3.76 mW at TT on
 the workload, and the static drop 0.28% on VDD and 0.25% on VSS. The same
 verdicts came from the same commands at commit ``a05ca16``, whose build
 was lost.
+
+6. Run tile-6 in make signoff at ebe53ff
+========================================
+
+The tile, unchanged since run tile-6 and rebuilt from an empty folder to
+the same database (sha256 887a90bf8204), was signed off first in the same
+``make signoff`` run as run top-11 (clean clone of commit ``ebe53ff``,
+2026-12-22)::
+
+    SIGNOFF PASS tmc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +11.1 ps and hold +9.1 ps, as before. The power on the
+workload is 3.80 mW at TT (3.76 mW at commit ``de2d1ac``); the bench's
+runs changed since (``reset_handshake`` added, ``dr1_banks`` and
+``dr2_dedup`` in one run), and the cause of the difference was not
+traced. Its release run was not made on this build.

@@ -228,3 +228,61 @@ with the figures that the ``make signoff`` run wrote to
 ``runs/signoff.csv``. The same figures came from the same commands at
 commit ``a05ca16``, whose build was lost before its top's release run
 ended.
+
+8. Run top-11
+=============
+
+Run top-11 (the mended register port, run record "Top, register port
+mended"), on the views and GDS of run tile-6, was signed off in ``make
+signoff SIGNOFF_ARGS=--record`` from an empty build folder in a clean
+clone of commit ``ebe53ff`` (2026-12-22), after the tile's own run. Its
+verdict lines, as printed, are given below. The release run
+(``--release``) was not made on this build.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  crossings    9 of 9 items passed, 134 s
+    PASS  grid         7 of 7 items passed, 142 s
+    PASS  equiv        6 of 6 items passed, 309 s
+    PASS  rtl          6 of 6 items passed, 316 s
+    PASS  bench        16 of 16 items passed, 318 s
+    PASS  parasitics   3 of 3 items passed, 605 s
+    PASS  electrical   13 of 13 items passed, 606 s
+    PASS  slack        42 of 42 items passed, 612 s
+    PASS  corners      11 of 11 items passed, 616 s
+    PASS  coverage     3 of 3 items passed, 619 s
+    PASS  macros       15 of 15 items passed, 761 s
+    PASS  power        4 of 4 items passed, 923 s
+    PASS  gatesim      24 of 24 items passed, 928 s
+    PASS  routing      6 of 6 items passed, 984 s
+    PASS  lvs          7 of 7 items passed, 1296 s
+    PASS  ir           2 of 2 items passed, 1378 s
+    PASS  clocks       16 of 16 items passed, 1761 s
+    PASS  exceptions   3 of 3 items passed, 1761 s
+    PASS  constrained  19 of 19 items passed, 1761 s
+    PASS  sdc          21 of 21 items passed, 1763 s
+    PASS  mutants      2 of 2 items passed, 2510 s
+    PASS  drc          3 of 3 items passed, 4752 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tmc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +12.0 ps and hold at FF +8.2 ps, against +0.7 ps and
++7.2 ps on run top-10. The power is 125.6 mW at TT on the workload (each
+tile at its own run's 3.80 mW), the static drop 0.97% on VDD and 0.90% on
+VSS, and 29 of 30 drawn mutants and 19 of 20 in control logic were caught
+(survivors 5 and 103, as on run top-10). The DRC ran on 350 of the die's
+1,749 windows, as on earlier runs. The top's global route after the tree
+had ended 2 tracks over the router's margin, which ``signoff/pending``
+lists as the top's open miss; the router's own DRC count at the end of
+detailed routing was 0.

@@ -124,3 +124,33 @@ final views, setup at SS, hold (worst corner)     +2.1 ps, +17.1 ps     +10.0 ps
 ================================================  ====================  ====================
 
 The routed repair is still no touch-up (open since run top-10).
+
+5. Sign-off
+===========
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit
+``ebe53ff`` with an empty build folder and pinned threads (2026-12-22).
+Both levels were rebuilt to GDS; the top's final database has the sha256
+of the build above (f5ddb9b32dc9). Before the project's checks ran, the
+clone was moved to commit ``8fc2422``, whose reset assertion check reads
+the RTL without assertions (the check's frontend takes no concurrent
+assertion, and CI at ``ebe53ff`` had failed on it); no layout or sign-off
+input changed. The run ended with status 0.
+
+=========================================  ==================================
+Check                                      Result
+=========================================  ==================================
+``tmc_tile``                               SIGNOFF PASS, 27 checks
+``tmc_top``                                SIGNOFF PASS, 29 checks
+sign-off setup at SS, hold at FF (top)     +12.0 ps, +8.2 ps
+scan shift                                 26 chains (top 4,117 and 86 flops)
+four-state reset, reset assertion          pass; 4 flops, 0 violations
+flat timing, func SS setup and FF hold     +10.0 ps, +13.5 ps (888 unannotated)
+IR sum, VDD and VSS                        1.25%, 1.16%
+SLVT share, tile and top                   8.6%, 17.9%
+target checks                              tile 20 checks; top 30 checks, 1 open
+=========================================  ==================================
+
+The top's open row is the global route's overflow. The release runs were
+not made on this build, and the hand-off folder was built from it at
+commit ``8fc2422``.
